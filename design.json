@@ -1,0 +1,34 @@
+{
+  "top": "safflower_its",
+  "files": [
+    "rtl/its_sync.v",
+    "rtl/its_clock_gate.v",
+    "rtl/its_sram_dt.v",
+    "rtl/its_sram_tc.v",
+    "rtl/its_sram_rf128.v",
+    "rtl/its_sram_rf32.v",
+    "rtl/safflower_its.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tb_safflower_its",
+    "files": ["tb/tb_safflower_its.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/its_model.py",
+  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

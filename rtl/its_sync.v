@@ -1,0 +1,26 @@
+module its_sync #(
+  parameter WIDTH = 1,
+  parameter RESET_VALUE = 0
+) (
+  input  wire             clk,
+  input  wire             rst,
+  input  wire [WIDTH-1:0] async_in,
+  output wire [WIDTH-1:0] sync_out
+);
+
+  reg [WIDTH-1:0] stage1;
+  reg [WIDTH-1:0] stage2;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
+    end else begin
+      stage1 <= async_in;
+      stage2 <= stage1;
+    end
+  end
+
+  assign sync_out = stage2;
+
+endmodule
