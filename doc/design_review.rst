@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again after the
+unit boundaries were drawn. Each finding below is a failing case that was worked through
+the plan step by step. The plan was changed as stated, and the Interface specification and
+the Implementation plan describe the design after these fixes. A run named ``test=NAME``
+is a run of the top-level testbench, ``make model`` runs the protocol models, and the
+other entries are reports of the implementation flow kept with the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At a tracker depth of 40 or 48, 40 messages for new devices arrive back to back
+       while reads are slow. The 33rd misses with every parking slot full and cannot stall,
+       so it is lost or overwrites a parked message, and each later ``SYNC`` waits
+       forever.
+     - high
+     - The queue is read only when a parking slot can be reserved, and a hit releases its
+       reservation. Entries beyond 40 are never used, so the depth is chosen within 16
+       to 40.
+     - The case at depth 48 cannot run, because the testbench cannot override
+       parameters. ``test=misses`` fills every entry and slot at the built depth, checks
+       that all messages land and that a following ``SYNC`` is acknowledged.
+   * - R2
+     - Device 0x0001 is evicted from the device-table cache while its translation way
+       stays. ``INV_EVENT`` cannot form the ITE address and is acknowledged with the way
+       still valid, so the next message sets the old interrupt. ``INV_DEVICE`` finds none
+       of the device's ways.
+     - high
+     - ``INV_EVENT`` reads the device-table entry when the device is not cached. Each
+       translation way records device ID bits 7:0, and ``INV_DEVICE`` sweeps all 512
+       sets by that field.
+     - ``test=invalidate``, with this case and with ``INV_DEVICE`` followed by reuse of
+       the same ITT memory by another device.
+   * - R3
+     - ``INV_DEVICE`` reads device-table set 2, a fill for another device reads the same
+       set one cycle later, the command writes its way invalid, and the fill then writes
+       back its older copy with the way valid again.
+     - high
+     - Every device-table set update is a read and a write of one set that no other
+       access splits.
+     - ``test=invalidate``, with a fill offset by -3 to +3 cycles against
+       ``INV_DEVICE``, and the protocol model of ``make model`` (one device-table way,
+       two devices), in which a set update is one step.
+   * - R4
+     - Core 5 holds two undelivered interrupts with its counter at 0 when ``rst_n``
+       pulses. The counter returns to 2 and the core then returns two credits, so the
+       counter wraps and the core is never served, or four interrupts go to two slots.
+     - high
+     - The counter saturates at 2, a credit at 2 increments ``ERROR_COUNT``, and the
+       delivery receivers must be reset with ``rst_n``.
+     - ``test=reset_clk``, with a core model that holds two interrupts across the reset
+       and returns two credits, and ``test=credits``.
+   * - R5
+     - ``SYNC`` waits behind 300-cycle reads when ``cfg_rst_n`` is asserted. The
+       handshake is cleared but the command is not, so its completion acknowledges a
+       later ``INV_EVENT`` early, or a read returns the ``SYNC``'s data.
+     - high
+     - The running command is orphaned. It completes without an acknowledge, and no new
+       request is taken until it has completed.
+     - ``test=reset_cfg``, with ``cfg_rst_n`` asserted at each ``cfg_clk`` cycle of a
+       ``SYNC`` and of an ``INV_EVENT`` with misses parked, then ``ID`` reads and an
+       ``INV_EVENT``.
+   * - R6
+     - With ``dlv_ready`` registered at its pin, the output register is loaded at edge t,
+       the core takes the interrupt at t+1 and the register changes only at t+2, so the
+       core takes it twice. A registered ``m_axi_arready`` repeats each read.
+     - high
+     - On both interfaces on which the block sends, the ready input goes from the pin to
+       the output register's load enable and the queue pop.
+     - ``test=workload``, with both ready inputs held high, an AXI protocol monitor, one
+       delivery per pick and one read per walk.
+   * - R7
+     - Message M misses and its walk is marked stale by ``INV_DEVICE``. M replays, misses
+       again and parks under the same entry, still covered by the command, so its next
+       walk is stale too. M never lands and ``csr_ack`` never comes.
+     - high
+     - The walk writes its result into the in-flight entry, and the replay carries it to
+       the collection stage, so a replay never looks up the caches again.
+     - ``test=ordering``, holding the device-table beat while ``INV_DEVICE`` is written.
+       M lands once with the old ITE before ``csr_ack``, after exactly two reads.
+   * - R8
+     - The scanner queues interrupt 100 and sends a separate clear that waits behind a
+       burst of sets. The interrupt is delivered, the device posts it again, its set
+       lands, and the late clear then erases it.
+     - medium
+     - A pick is an operation of the bank's update pipeline, which finds and clears the
+       lowest bit of the word as read or forwarded. The interrupt is queued only after
+       that write, and sets and picks alternate.
+     - ``test=ordering``, with this case, and the delivery scoreboard rules in every run.
+   * - R9
+     - The 64x256 macro has 520 M4 pins on a 46.8 um edge and about 1,300 hold buffers on
+       its inputs. Its nets fill 81% of a 10 um channel, and in the sketch the pins faced
+       the die edge or the densest logic.
+     - medium
+     - The macro is placed mirrored at the north-west, with its pins facing a 20 um strip
+       of partial placement blockage for its hold buffers, fill register and compare.
+     - Global-route congestion report (no overflow within 20 um of the pin edge) and
+       detailed-route report (no pin-access error on the macro).
+   * - R10
+     - About 1,600 macro input pins need about five hold buffers each, 8,000 cells or 16%
+       of the intended size, which the size table left out.
+     - medium
+     - The size target counts the synthesized logic cells. Hold buffers and the clock
+       tree are reported separately.
+     - Cell count by type after hold repair, in the run record of the first routed run.
+   * - R11
+     - One in-flight entry is about 750 cells. Sizing the outline at 52% from the first
+       synthesis and then raising the depth by 8 starts the floorplan at about 55%.
+     - medium
+     - The depth is set, the netlist is synthesized again, and the outline is sized from
+       that netlist. Depth and outline are frozen together.
+     - CI floorplan check, which reports 52% utilization on the netlist built at the
+       frozen depth.
+   * - R12
+     - A lookup misses ITE address A in the cycle after a fill of A was written past it.
+       Its new walk fills A into a second way. After the ITE changes, ``INV_EVENT``
+       clears one copy and the next message hits the other, old one.
+     - high
+     - A set holds at most one valid way per tag in both caches. A fill overwrites the
+       way with its tag before it chooses a victim, and an invalidation clears every
+       matching way.
+     - ``test=invalidate``, with two messages for one ITE offset against its fill and
+       then an ``INV_EVENT``.
+   * - R13
+     - ``INV_ALL`` sweeps the translation cache for 256 cycles. A message read from the
+       queue after the command entered hits a set that the sweep has not reached yet and
+       uses the old entry, or a fill made during the sweep survives it.
+     - high
+     - From the command's entry until its cache updates are done, no message leaves the
+       queue and no fill is made. The snapshot of covered messages is taken at entry.
+     - ``test=invalidate``, with messages sent throughout an ``INV_ALL``, and those
+       accepted after the acknowledge checked against the new tables.
+   * - R14
+     - Both macros of a bank finish a pick in one cycle while the two-entry output queue
+       has one free entry. The second interrupt's bit is already cleared and the
+       interrupt has nowhere to go, so it is lost.
+     - high
+     - A core is chosen only when an output-queue entry can be reserved for its pick. The
+       entry is held until the interrupt leaves, and the queue accepts one interrupt from
+       each macro in the same cycle.
+     - ``test=credits``, with ``dlv_ready`` held low for long stretches while every core
+       of a bank has interrupts pending, and the delivery scoreboard rules in every run.
+   * - R15
+     - A register read waits for the done toggle from ``clk`` when ``rst_n`` pulses. The
+       reset clears the toggle flop, the ``cfg_clk`` side sees a toggle and acknowledges
+       the read with data that was never read.
+     - high
+     - The crossing is a four-phase level handshake. A reset of ``clk`` clears the
+       acknowledge level, and the request stays pending and is performed after the
+       initialization sweep.
+     - ``test=reset_clk`` and ``test=reset_both``, with the reset asserted at each cycle
+       of a register read and of a command.
+   * - R16
+     - ``CTRL.enable`` had neither a reset value nor a defined effect. Messages arriving
+       before software had written ``DT_BASE`` could be walked at base 0, setting wrong
+       interrupts, and moving the device table had no defined way to stop traffic.
+     - medium
+     - ``CTRL.enable`` resets to 0 and gates only queue reads. The Interface specification
+       gives the sequence for moving the device table.
+     - ``test=csr``, with messages sent before ``enable`` is set, held in the queue until
+       ``msg_ready`` falls, and translated once it is set.
+
+The review did not judge static IR drop or SRAM clock skew, because the plan gave no strap
+widths, pitches or tap point for the SRAM clocks. They are covered by the sign-off checks
+of the routed database, ``ir`` and ``timing``. The other budgets that were recomputed held:
+every named pipeline stage at the slow corner with on-chip variation and the macro derate
+(an estimate resting on typical-only SRAM views), pin counts on every edge, the macro rows
+and channels within about 260 x 130 um, and room for the parity ECO.

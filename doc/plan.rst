@@ -1,0 +1,656 @@
+Implementation plan
+===================
+
+Safflower-ITS translates device messages into pending interrupts for the 32 cores of a
+quadrant and delivers them, as specified in the Interface specification. It is built flat
+in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, with
+about 50,000 logic cells and 19 SRAM macros. This plan gives the structure of the design,
+its pipelines and macros, its clocks, resets and scan, and the floorplan and power grid,
+and derives the main sizes and margins. Figures that rest on the typical-only SRAM views,
+or on cell areas before synthesis, are marked as estimates.
+
+
+Units
+-----
+
+Each module is in a file of its name. SRAMs, clock gates and synchronizers are reached only
+through wrappers (``its_sram_*``, ``its_clock_gate``, ``its_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Unit
+     - Function
+     - Macros
+   * - ``its_ingress``
+     - Message input register, message queue, ``msg_ready``.
+     - 1 x ``fakeregfile_128x64``
+   * - ``its_lookup``
+     - Lookup control: queue reads, command entry, fill and replay slots, collection
+       stage, initialization and invalidation sweeps.
+     -
+   * - ``its_dtc``
+     - Device-table cache, 64 sets of 4 ways, one 256-bit word a set.
+     - 1 x ``fakeram7_64x256``
+   * - ``its_tc``
+     - Translation cache, 512 sets of 4 ways, one way a macro word.
+     - 8 x ``fakeram_256x64``
+   * - ``its_collection``
+     - 64 collection entries (valid, core) in clock-gated flops.
+     -
+   * - ``its_tracker``
+     - ``TRACKER_DEPTH`` in-flight entries, miss-buffer reservations, wait mask and stale
+       marks of commands, replays.
+     -
+   * - ``its_miss_buffer``
+     - Parked messages (device, event, entry, miss kind).
+     - 1 x ``fakeregfile_32x46``
+   * - ``its_walker``
+     - AXI4 read master, table walks, cache fills, the device-table read of
+       ``INV_EVENT``.
+     -
+   * - ``its_pending_bank`` (x4)
+     - Bitmaps of eight cores, 256 summary flops, one update pipeline a macro.
+     - 2 x ``fakeregfile_128x64`` each
+   * - ``its_scanner``
+     - Per-bank choice of core and word, credits, output queues, delivery arbiter.
+     -
+   * - ``its_csr``
+     - Register port on ``cfg_clk``, level handshake into ``clk``, registers and
+       counters.
+     -
+   * - ``its_reset``
+     - Reset synchronizers and reset tree roots of both domains.
+     -
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 8 16 12 12 16
+
+   * - Macro
+     - Use
+     - Count
+     - Outline (um)
+     - Area (um2)
+     - Signal pins
+     - Switching inputs
+   * - ``fakeram7_64x256``
+     - device-table cache
+     - 1
+     - 33.25 x 46.80
+     - 1,556
+     - 520
+     - 264
+   * - ``fakeram_256x64``
+     - translation cache
+     - 8
+     - 16.72 x 42.00
+     - 5,618
+     - 8 x 138
+     - 8 x 74
+   * - ``fakeregfile_128x64``
+     - queue, pending banks
+     - 9
+     - 8.36 x 33.60
+     - 2,528
+     - 9 x 208
+     - 9 x 80
+   * - ``fakeregfile_32x46``
+     - miss buffer
+     - 1
+     - 6.08 x 16.80
+     - 102
+     - 150
+     - 58
+   * - Total
+     -
+     - 19
+     -
+     - 9,804
+     -
+     - 1,634
+
+The fakerams are single-port and the fakeregfiles have one read and one write port, all
+clocked by ``clk``. All signal pins are on the macro's west edge in M4, and the supply
+stripes are in M4. The write masks of the fakeregfiles are tied, so they switch nothing
+and need no hold buffers. The kit ships no usable model for ``fakeram7_64x256`` and a model
+with the wrong ports for the fakeregfiles, so the project has its own. A read returns data
+one cycle after the edge that samples the address and holds it while the read enable is
+low. A write cycle of a fakeram returns the old word, and a fakeregfile read of a word
+written at the same edge returns the old word.
+
+
+Translation pipeline
+--------------------
+
+Edge 0 is the edge at which a message is accepted. Without contention no stage waits on
+another unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Action
+   * - 0
+     - Message captured in the input register at the west pins.
+   * - 1
+     - Queue write.
+   * - 2
+     - Queue read, in-flight entry allocated. A read of the word written at the same edge
+       returns old data, which the queue's occupancy count accounts for.
+   * - 3
+     - Device-table cache read of set D[5:0].
+   * - 4
+     - Tag compare and way select registered (hit, ITT base, ITT size).
+   * - 5
+     - Translation-cache read of the four macros of one half. The ITE address and the set
+       hash are formed in cycle 4.
+   * - 6
+     - Half select, tag compare and way select registered (hit, interrupt number,
+       collection). The entry is resolved as hit, device-table miss, translation-cache
+       miss or drop.
+   * - 7
+     - Collection lookup registered at the bank input (core, interrupt number).
+   * - 8
+     - Bank macro read of the bitmap word.
+   * - 9
+     - Bank macro write of the word with the bit set, summary bit set.
+
+The pending bit is written 9 cycles after acceptance, within the specification's bound of
+10. The cycle to spare is kept for a bank input queue, and the parity ECO adds no stage.
+
+A message is read from the queue only when an in-flight entry is free, a miss-buffer slot
+can be reserved for it, each bank can take eight more sets, ``CTRL.enable`` is 1 and no
+command is updating the caches. Fills, then the slot needed by a replay, then the queue,
+take the pipeline in that order. A hit releases its reservation at edge 6, so the
+32-entry miss buffer cannot overflow.
+
+Misses and walks
+~~~~~~~~~~~~~~~~
+
+A miss parks the message in the miss buffer, and its in-flight entry records the walk. The
+walker reads the device-table entry when needed, fills the device-table cache, reads the
+ITE and fills the translation cache. It issues one read a cycle at most, with ``arid``
+equal to the entry index, and can have a read outstanding for each entry. It writes the
+result (interrupt number, collection) into the entry, and the message replays from there
+into the collection stage at edge 7. A replay never looks up the caches again, so it uses
+the data that its walk read. A miss on an entry whose walk is in flight, and not stale,
+waits for that walk.
+
+A device-table set update is a read and a write of one set that no other access
+splits, because the macro has no write mask. A fill first reads its set, overwrites the
+way with its tag, and otherwise takes an invalid way or a victim, so a set holds at most one
+valid way per tag. A translation-cache way is 64 bits: valid, tag A[47:12], interrupt
+number, collection, device ID bits 7:0, bit 62 spare and bit 63 parity (written 0 and read
+by nothing until the parity ECO). Way w of set s is in macro 2w + s[8] at address s[7:0].
+
+Commands
+~~~~~~~~
+
+A command enters at the queue-read point. The tracker copies each busy entry that the
+command covers into the wait mask and marks their walks stale. Until the command's cache
+updates are done, no message is read and no fill is taken. ``INV_DEVICE`` and ``INV_ALL``
+sweep the 512 translation sets in 256 cycles, both halves at once. ``INV_EVENT`` takes the
+ITE address from the device-table cache, or from a read with ID 63 when the device is not
+cached. The command completes when its updates are done and the wait mask is empty.
+
+Pending banks and delivery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank b holds cores 8b to 8b+7. Macro 0 of a bank holds cores 0 to 3 of the bank and macro 1
+cores 4 to 7, at word address {core[1:0], intid[10:6]}. Each access to a macro goes through
+its read, modify and write pipeline, either a set from the lookup or a pick from the
+scanner. A forwarding path from the write stage to the modify stage catches back-to-back
+updates of one word, because a read at the edge of the write returns the old word. Sets and
+picks alternate when both wait.
+
+Each bank's scanner chooses, round robin, a core that has a summary bit set and a credit,
+and only when it can reserve an entry of the bank's two-entry output queue. It
+priority-encodes that core's 32 summary bits to the lowest non-zero word and sends a pick
+into the update pipeline, whose modify stage clears the lowest set bit of the word as read
+or forwarded. The interrupt enters the reserved output entry when that write is done. The
+output queue takes one interrupt from each macro in the same cycle. A round-robin arbiter
+moves the bank queues onto the delivery register. With the pending write at edge 9, the
+six-cycle schedule to the port is: core choice (10), word choice (11), macro read (12),
+modify and write (13), output queue (14) and delivery register (15).
+
+
+Sizing of the in-flight tracker
+-------------------------------
+
+At one message per cycle a hit holds its entry from edge 2 to its landing after edge 9, so
+hits alone need about 8 entries. Up to 32 further messages can be parked. Entries beyond 40
+are never used, and below 16 the miss rate falls short of what the AXI port can carry, so
+``TRACKER_DEPTH`` lies in 16 to 40. The tracker is the largest unit: an entry is about 150
+flops with its compares, about 750 cells. With all messages missing both caches and a read
+latency of L cycles, each message holds its entry for about 2L + 20 cycles, so the miss rate
+is about ``TRACKER_DEPTH`` / (2L + 20) messages a cycle (an estimate).
+
+.. list-table:: Effect of the depth (estimates, 0.152 um2 a logic cell)
+   :header-rows: 1
+   :widths: 12 18 14 18 18 20
+
+   * - Depth
+     - Logic cells
+     - Cell area (um2)
+     - Core at 52% (um2)
+     - Core (um)
+     - Miss rate at L = 100
+   * - 16
+     - 38,000
+     - 5,780
+     - 29,960
+     - 245 x 122
+     - 0.07
+   * - 24
+     - 44,000
+     - 6,690
+     - 31,720
+     - 252 x 126
+     - 0.11
+   * - 32
+     - 50,000
+     - 7,600
+     - 33,470
+     - 259 x 129
+     - 0.15
+   * - 40
+     - 56,000
+     - 8,510
+     - 35,220
+     - 265 x 133
+     - 0.18
+
+The depth is set after the first synthesis to come nearest to 50,000 logic cells. The
+netlist is then synthesized again at that depth and the outline is sized from it, so that
+depth and outline are frozen together.
+
+
+Size
+----
+
+.. list-table:: Logic cells at ``TRACKER_DEPTH`` 32 (estimates)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells
+   * - In-flight tracker
+     - 24,000
+   * - Pending banks and summaries
+     - 9,000
+   * - Scanner
+     - 4,000
+   * - Translation-cache datapath
+     - 3,000
+   * - Walker and miss buffer
+     - 2,500
+   * - Collection table
+     - 2,000
+   * - Device-table cache datapath, ITE address
+     - 2,000
+   * - Register block and crossings
+     - 2,000
+   * - Ingress, resets and clock gates
+     - 1,500
+   * - Total
+     - 50,000
+
+The count is that of the synthesized netlist's logic cells (sign-off's ``logic_cells``,
+without buffers and ties). Layout adds hold buffers, about five on each of the 1,634
+switching macro inputs or about 8,200 cells, and the clock tree. The run records report
+both separately.
+
+
+Protocol model
+--------------
+
+The ordering protocol of invalidations, walks and fills is model-checked in Murphi
+(``make model``, outside CI). The model works at the message level with two devices, two
+events, two in-flight entries, one device-table way and two translation ways, so that
+requests collide on each table. It lets a fill choose any victim, so it assumes no
+replacement policy, and it marks each cached copy as current, replaced in memory, or
+covered by an invalidation. It checks that each cache holds one valid way per entry, that
+the wait mask holds only busy entries, and that no covered copy is filled while a command
+waits. At each acknowledge it checks that no cache way, no translation in flight and no
+read in flight holds a copy that the command covered. As liveness it checks that every
+translation lands or is dropped and every command is acknowledged. Each of the five rules
+of the fixes (stale fills dropped, tag match before victim, acknowledge after the wait
+mask, no wait on a stale walk, replay from the entry) is a constant of the model, so that
+each can be switched off. It leaves out the pending banks, credits, the register crossing
+and cycle timing.
+
+
+Clocks
+------
+
+``clk`` (850 MHz, 1176 ps) clocks all processing and the message, AXI and delivery ports.
+``cfg_clk`` (100 MHz) clocks only the register port's front end, about 100 flops. The two
+are asynchronous and meet only in the register crossing. There is no generated or divided
+clock, so no port needs a forwarded clock. In scan shift both clocks run at 100 MHz on the
+same pins, with no clock multiplexer.
+
+Each clock has one tree from its south-edge pin. Clock gates (``ICGx*_ASAP7_75t_R`` behind
+``its_clock_gate``) gate the in-flight entries, the collection table, the summary flops,
+the counters and the register file, with ``scan_en`` as test enable so that all flops
+shift. The SRAM clock pins are disconnected before the tree is built and joined to the
+register tree afterwards, at buffers whose arrival matches the nearby flops. A tree built
+with the macros on a separate branch clocks them well before their flops, which costs
+hold buffers on the macro inputs and setup on the macro outputs. Clock wires are
+estimated on M5.
+
+The crossings are two-stage synchronizers (``its_sync``), kept out of the scan chains. The
+register port hands over a request level and an acknowledge level, and the address, data
+and read data that go with them are held stable for at least two cycles of the receiving
+clock before they are sampled. Those paths are bounded by a maximum delay of one ``clk``
+period (1176 ps) and have no hold check.
+
+
+Resets
+------
+
+ASAP7 scan flops have no asynchronous reset, so every register is reset synchronously.
+Each reset pin goes through a two-stage synchronizer to a tree root register
+(``its_reset``), and each unit registers the reset once more before use. An output is
+therefore low at the fifth edge after its reset pin falls: two synchronizer stages, the
+root, the unit's own stage and the output register.
+
+After ``rst_n`` is released, the initialization sweep writes all cache ways invalid and
+all bitmap words zero. It takes 256 cycles, because the translation macros have 256 words
+and the other macros fewer. The ports behind it stay closed until the sweep ends, and
+``msg_ready`` rises at most 300 cycles after the pin rises (4 cycles of reset tree, 256 of
+sweep and the queue's ready pipeline, with margin).
+
+The minimum low time of 60 ns is six ``cfg_clk`` periods: one for the phase of the
+asynchronous edge, two for the synchronizer, two for the reset tree and one for the other
+domain to see the request or acknowledge level fall through its own synchronizer. At
+``clk`` the same time is 51 cycles, far beyond the 5 that the ``clk`` domain needs.
+
+The register crossing is a four-phase level handshake. A reset of ``clk`` alone clears the
+acknowledge level, so no false completion is possible, and a pending request is performed
+after the sweep. The ``cfg_clk`` side lowers its request level when it raises
+``csr_ack``, so a completed request is not performed again after a ``clk`` reset. A reset of
+``cfg_clk`` alone lowers the request level. A command still running then completes
+without raising the acknowledge, and the ``clk`` side takes no new request until it is
+done.
+
+The AXI interconnect and the cores' delivery receivers must be reset with ``rst_n``,
+because a beat or a credit from before a reset cannot be told apart from a new one.
+
+
+Scan
+----
+
+Scan uses 16 chains of ``SDFH*`` flops. Chains 0 to 14 are on ``clk`` and chain 15 on
+``cfg_clk``, so no chain mixes clocks. The flops have only an inverting output, so the
+chains invert. Synthesis maps to flops that have a scan twin (``DFFHQx4`` is not used), the
+flops are swapped for scan flops after synthesis and the chains are stitched in placement
+order. The scan ports stand in the RTL with ``scan_out`` tied low and are listed as inserted
+in the sign-off configuration. About 9,000 flops (an estimate) give about 600 flops a
+``clk`` chain, or 6 us of shift at 100 MHz, and the ``cfg_clk`` chain holds about 100.
+
+
+Timing budget
+-------------
+
+.. list-table:: Register-to-register stage at SS (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 1176
+   * - Setup uncertainty
+     - -35
+   * - 5% late derate on about 1,000 ps of data path, and 5% on the uncommon clock path
+     - about -60
+   * - Left for clock-to-output, logic and setup
+     - about 1080
+
+A macro read costs 218 ps in the typical view, plus the 10% derate for a cell with only a
+typical view, about 240 ps, so a stage that starts at a macro output has about 840 ps left.
+A macro input needs 50 ps of setup. No stage should need more than about 25 levels of
+simple gates. The stages most at risk are the device-table compare (edge 4), the eight
+translation macros converging on one compare (edge 6), the collection lookup and bank
+decode (edge 7), each bank's read, modify and write loop (edges 8 and 9), and the scanner's
+reduction of 1,024 summary bits. The edge 6 stage keeps 150 ps of setup slack at freeze
+for the parity check of the ECO. SLVT cells are at most 25% of all cells.
+
+.. list-table:: Port budgets (estimates after on-chip variation)
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Path
+     - External
+     - Inside
+     - Use of the inside share
+   * - Message inputs to input register
+     - 640 ps
+     - about 480 ps
+     - Input buffer and wire to a register at the pin.
+   * - ``m_axi_arready`` to AR register enable and queue pop
+     - 530 ps
+     - about 550 ps
+     - A two-level buffer tree to about 55 enables, and the pop.
+   * - ``dlv_ready`` to delivery register enable and queue pop
+     - 590 ps
+     - about 490 ps
+     - A buffer tree to 17 enables and the arbiter's pop.
+   * - Outputs from their pin registers
+     - 530 to 640 ps
+     - 480 to 580 ps
+     - Clock-to-output and an output buffer.
+   * - Register port
+     - 4 ns
+     - about 5.9 ns
+     - Not critical.
+
+Port budgets count from the mean clock arrival at the registers, so each port register is
+placed at its pin and clocked from the same tree level, to keep it within the sign-off's
+skew window around that mean.
+
+Hold is checked at FF with 8 ps of uncertainty. The macros need 50 ps of hold at all
+corners, while a flop's clock-to-output at FF is about 25 ps, so each switching macro input
+needs about 35 to 45 ps of added delay, about five buffers. That gives the 8,200 hold
+buffers of the size section and sets the channel widths of the floorplan.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle twice as wide as it is tall, with the core inset by 1.08 um on
+every side and the height on the 0.54 um row-pair grid. The core is sized for 52%
+utilization, counting cells, taps and macros. With the estimates of 7,600 um2 of cells and
+9,804 um2 of macros, the core is 33,470 um2, which gives a core of 129 um by 260 um and a die
+of about 131 by 262 um. The floorplan script computes the outline from the synthesized
+netlist, in two passes so that the taps are counted.
+
+Placement
+~~~~~~~~~
+
+Data flows from west to east: message pins and queue, device-table cache, walker and
+tracker, translation cache, pending banks and delivery pins. Macros sit in rows flush with
+the north and south core edges, and the logic fills the middle band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Macro
+     - Orientation
+     - Place
+   * - Device-table cache
+     - MY
+     - North-west corner. Its 520 pins face east into a 20 um strip with a 40% placement
+       density limit, for its hold buffers, its 256-bit fill register and its compare.
+   * - Message queue
+     - MY
+     - South edge, 2 um east of the keep-out, pins facing east.
+   * - Miss buffer
+     - R0
+     - North edge, 2 um west of the translation cache, pins facing west into the walker.
+   * - Translation cache
+     - pairs MY, R0
+     - Four on the north edge and four on the south edge, west of the banks. Each pair's
+       pins face one 12 um channel with a 50% density limit.
+   * - Pending banks
+     - pairs MY, R0
+     - Two banks on the north edge and two on the south edge, 20 um from the east core
+       edge and 5 um east of the translation cache. Each bank's pins face one 10 um
+       channel with a 50% density limit.
+
+At the estimated outline the walker region between the strip and the miss buffer is about
+30 um wide, and the middle band between the translation-cache rows is about 45 um tall. The
+middle band beside the translation-cache compare keeps about 10% free area for the parity
+ECO (about 330 cells).
+
+The channels were sized from the hold buffers and the routing. The device-table macro has
+about 1,300 hold buffers on its inputs, and its 520 nets would fill 81% of the vertical
+tracks of a 10 um channel, so it gets a 20 um strip. A translation pair has 148 switching
+inputs, about 740 buffers, and a bank pair 160 inputs, about 800 buffers, which fit a 12 um
+and a 10 um channel at half density.
+
+Keep-out
+~~~~~~~~
+
+The 25 x 25 um square at the south-west corner of the die holds the quadrant's process
+monitor and thermal diode. It has a hard placement blockage and routing obstructions on M1
+to M4, and the rows in it are cut back, so no cell, rail or signal below M5 enters it. No
+pin lies along it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Interface
+     - Edge
+     - Place
+   * - Message input
+     - west, M4
+     - Between the keep-out and the device-table macro.
+   * - AXI4 read master
+     - north, M5
+     - Over the walker, between the strip and the miss buffer.
+   * - Delivery
+     - east, M4
+     - Along the east edge, 10 um from each core corner.
+   * - Register port
+     - south, M5
+     - East of the message queue, with ``cfg_clk`` and ``cfg_rst_n``.
+   * - Clock, reset and scan
+     - south, M5
+     - East of the register port, up to the translation-cache row.
+
+The order of the pins within each group is given in the Integration notes.
+
+Frozen outline and depth
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+This table is to be set from the first synthesis, when depth and outline are frozen
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Frozen value
+   * - ``TRACKER_DEPTH``
+     - to be set from the first synthesis
+   * - Logic cells, cell area (um2)
+     - to be set from the first synthesis
+   * - Tap area, macro area (um2)
+     - to be set from the first synthesis
+   * - Die (um)
+     - to be set from the first synthesis
+   * - Core (um)
+     - to be set from the first synthesis
+   * - Utilization
+     - to be set from the first synthesis
+
+
+Power grid
+----------
+
+Signals use M1 to M7. The grid has M1 and M2 rails on each row, M5 and M6 straps at 5.4 um,
+M7 ties at 10.8 um, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The
+M5 pitch is below the width of the narrowest macro (6.08 um), so M5 straps cross every
+macro and land on its M4 supply stripes. The rails stop at the keep-out. The quadrant feeds each M9
+strap at two points, at one quarter and three quarters of the block's height, as given in
+the Integration notes.
+
+The limit is a static drop of 3% of 0.63 V, 18.9 mV, on each rail at SS, from the M9 pins
+down. The drop of the quadrant's own grid above the M9 pins is the quadrant's share and
+comes on top of it.
+
+.. list-table:: Current (estimates)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Load
+     - mW
+     - mA
+   * - 9 macros of 256x64 and 64x256, 1.8 mW each
+     - 16.2
+     - 25.7
+   * - 10 smaller macros, 0.6 mW each
+     - 6.0
+     - 9.5
+   * - Logic and clock tree (until the workload's power run)
+     - about 25
+     - about 40
+   * - Total
+     - about 47
+     - about 75
+
+The average current density is about 2.3 uA/um2, and about 3 uA/um2 over the
+translation-cache rows. The drop is estimated level by level with the sign-off's sheet
+resistance of 0.4 ohm a square for M9 and the kit's values below it.
+
+.. list-table:: Drop per rail (estimates)
+   :header-rows: 1
+   :widths: 26 44 14 16
+
+   * - Level
+     - Structure
+     - Drop
+     - Budget
+   * - M9 and M8 mesh
+     - 1.6 um straps at 21.6 um pitch for each net, no point more than 33 um along a
+       strap from a feed point
+     - 8.8 mV
+     - 11 mV
+   * - Via stacks down to M6
+     - Via arrays at the M6, M7 and M8 crossings
+     - 1.0 mV
+     - 2 mV
+   * - M5, M6 and M7 straps
+     - 0.12 um (M5) and 0.288 um (M6) at 5.4 um, 0.544 um (M7) at 10.8 um
+     - 0.8 mV
+     - 2 mV
+   * - Rails and macro pins
+     - M1 and M2 rails, M4 to M5 vias on each macro stripe
+     - 1.5 mV
+     - 2 mV
+   * - Total
+     -
+     - 12.1 mV
+     - 17 mV of 18.9
+
+The M9 term is that of a strap that collects the current of its 21.6 um strip over 33 um
+from a feed point, j P r L^2 / 2 = 3 uA/um2 x 21.6 um x 0.25 ohm/um x (33 um)^2 / 2, with no
+credit for the M8 straps that share the load. It dominates, so the number of feed points
+matters more than strap width. Halving the M9 pitch halves it. The sign-off's IR check on the routed
+database, fed at the points listed in the sign-off configuration, gives the figure.
