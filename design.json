@@ -7,6 +7,21 @@
     "rtl/its_sram_tc.v",
     "rtl/its_sram_rf128.v",
     "rtl/its_sram_rf32.v",
+    "rtl/its_reset.v",
+    "rtl/its_csr.v",
+    "rtl/its_ingress.v",
+    "rtl/its_collection.v",
+    "rtl/its_dtc.v",
+    "rtl/its_tc.v",
+    "rtl/its_prefix_adder.v",
+    "rtl/its_lookup.v",
+    "rtl/its_tracker.v",
+    "rtl/its_miss_buffer.v",
+    "rtl/its_walker.v",
+    "rtl/its_bank_update.v",
+    "rtl/its_bank_scan.v",
+    "rtl/its_pending_bank.v",
+    "rtl/its_scanner.v",
     "rtl/safflower_its.v"
   ],
   "inc": [],
