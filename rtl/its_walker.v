@@ -3,6 +3,7 @@ module its_walker #(
 ) (
   input  wire                        clk,
   input  wire                        rst,
+  input  wire                        init_busy,
   input  wire [39:0]                 dt_base,
 
   output reg                         m_axi_arvalid,
@@ -166,7 +167,7 @@ module its_walker #(
       m_axi_rready <= 1'b0;
     end else begin
       r_valid <= m_axi_rvalid & m_axi_rready;
-      m_axi_rready <= 1'b1;
+      m_axi_rready <= ~init_busy;
     end
     r_id <= m_axi_rid;
     r_flag <= {m_axi_rdata[127], m_axi_rdata[63]};

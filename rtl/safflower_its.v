@@ -484,6 +484,7 @@ module safflower_its #(
   ) u_walker (
     .clk                 (clk),
     .rst                 (rst),
+    .init_busy           (init_busy),
     .dt_base             (dt_base),
     .m_axi_arvalid       (m_axi_arvalid),
     .m_axi_arready       (m_axi_arready),
