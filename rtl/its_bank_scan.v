@@ -25,7 +25,6 @@ module its_bank_scan (
 
   localparam QUEUE_DEPTH = 4;
 
-  integer i;
   genvar c;
 
   // per core reduction of the summary bits
@@ -37,28 +36,40 @@ module its_bank_scan (
   generate
     for (c = 0; c < 8; c = c + 1) begin : reduce
       wire [31:0] bits;
-      reg  [31:0] below;
-      reg  [31:0] lowest;
+      reg  [15:0] pair_any;
+      reg  [15:0] pair_index;
+      reg  [7:0]  quad_any;
+      reg  [15:0] quad_index;
+      reg  [3:0]  oct_any;
+      reg  [11:0] oct_index;
+      reg  [1:0]  half_any;
+      reg  [7:0]  half_index;
       reg  [4:0]  index;
+      integer k;
 
       assign bits = summary[32*c +: 32];
 
       always @(*) begin
-        below = {bits[30:0], 1'b0};
-        below = below | {below[30:0], 1'b0};
-        below = below | {below[29:0], 2'b0};
-        below = below | {below[27:0], 4'b0};
-        below = below | {below[23:0], 8'b0};
-        below = below | {below[15:0], 16'b0};
-        lowest = bits & ~below;
-        index[0] = |(lowest & 32'haaaa_aaaa);
-        index[1] = |(lowest & 32'hcccc_cccc);
-        index[2] = |(lowest & 32'hf0f0_f0f0);
-        index[3] = |(lowest & 32'hff00_ff00);
-        index[4] = |(lowest & 32'hffff_0000);
+        for (k = 0; k < 16; k = k + 1) begin
+          pair_any[k] = bits[2*k] | bits[2*k+1];
+          pair_index[k] = ~bits[2*k];
+        end
+        for (k = 0; k < 8; k = k + 1) begin
+          quad_any[k] = pair_any[2*k] | pair_any[2*k+1];
+          quad_index[2*k +: 2] = pair_any[2*k] ? {1'b0, pair_index[2*k]} : {1'b1, pair_index[2*k+1]};
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+          oct_any[k] = quad_any[2*k] | quad_any[2*k+1];
+          oct_index[3*k +: 3] = quad_any[2*k] ? {1'b0, quad_index[4*k +: 2]} : {1'b1, quad_index[4*k+2 +: 2]};
+        end
+        for (k = 0; k < 2; k = k + 1) begin
+          half_any[k] = oct_any[2*k] | oct_any[2*k+1];
+          half_index[4*k +: 4] = oct_any[2*k] ? {1'b0, oct_index[6*k +: 3]} : {1'b1, oct_index[6*k+3 +: 3]};
+        end
+        index = half_any[0] ? {1'b0, half_index[3:0]} : {1'b1, half_index[7:4]};
       end
 
-      assign reduced_pending[c] = |bits;
+      assign reduced_pending[c] = half_any[0] | half_any[1];
       assign reduced_word[5*c +: 5] = index;
     end
   endgenerate
@@ -80,7 +91,8 @@ module its_bank_scan (
   wire [1:0] pushed;
   wire [1:0] released;
 
-  always @(*) begin
+  always @(*) begin : completed
+    integer i;
     for (i = 0; i < 8; i = i + 1) begin
       done_hit[i] = done_valid[i / 4] & (done_core[2 * (i / 4) +: 2] == i[1:0]);
       restore[i] = done_hit[i] & done_empty[i / 4];
@@ -100,23 +112,26 @@ module its_bank_scan (
   generate
     for (c = 0; c < 8; c = c + 1) begin : credits
       reg  [1:0] credit;
-      wire       taken;
       wire       returned;
-      wire [2:0] total;
+      wire [2:0] kept;
+      wire [1:0] credit_kept;
+      wire [1:0] credit_taken;
 
-      assign taken = choose & grant[c];
       assign returned = credit_pulse[c] & (credit != 2'd2);
       assign credit_error[c] = credit_pulse[c] & (credit == 2'd2);
-      assign total = {1'b0, credit} + {2'd0, returned} + {2'd0, restore[c]} - {2'd0, taken};
       assign credit_ok[c] = (credit != 2'd0);
+      assign kept = {1'b0, credit} + {2'd0, returned} + {2'd0, restore[c]};
+      assign credit_kept = (kept[2:1] != 2'b00) ? 2'd2 : kept[1:0];
+      assign credit_taken = (kept[2:1] != 2'b00) ? 2'd1 : kept[1:0] - 2'd1;
 
+      // the pick arrives late from the round robin, so it selects between two prepared values
       always @(posedge clk) begin
         if (rst)
           credit <= 2'd2;
-        else if (total[2:1] != 2'b00)
-          credit <= 2'd2;
+        else if (choose & grant[c])
+          credit <= credit_taken;
         else
-          credit <= total[1:0];
+          credit <= credit_kept;
       end
     end
   endgenerate
@@ -135,7 +150,8 @@ module its_bank_scan (
   assign slot_free = ~pick_valid | pick_taken;
   assign entry_free = (held < QUEUE_DEPTH);
 
-  always @(*) begin
+  always @(*) begin : round_robin
+    integer i;
     eligible = core_pending & credit_ok & ~busy;
     masked = eligible & priority_mask;
     candidates = (|masked) ? masked : eligible;
@@ -163,7 +179,8 @@ module its_bank_scan (
   // pick request, held until the bank takes it
   reg [2:0] grant_index;
 
-  always @(*) begin
+  always @(*) begin : grant_encode
+    integer i;
     grant_index = 3'd0;
     for (i = 0; i < 8; i = i + 1)
       grant_index = grant_index | ({3{grant[i]}} & i[2:0]);
@@ -212,14 +229,17 @@ module its_bank_scan (
   reg  [1:0]  read_pointer;
   reg  [2:0]  count;
   wire [1:0]  second_pointer;
+  wire [2:0]  count_pushed;
   wire [13:0] first_data;
   wire [13:0] second_data;
 
   assign first_data = {1'b0, done_core[1:0], done_intid[10:0]};
   assign second_data = {1'b1, done_core[3:2], done_intid[21:11]};
   assign second_pointer = pushed[0] ? write_pointer + 2'd1 : write_pointer;
+  assign count_pushed = count + {2'd0, pushed[0]} + {2'd0, pushed[1]};
 
-  always @(*) begin
+  always @(*) begin : queue_write
+    integer i;
     entries_next = entries;
     for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
       if (pushed[0] & (write_pointer == i[1:0]))
@@ -243,7 +263,10 @@ module its_bank_scan (
       write_pointer <= write_pointer + {1'b0, pushed[0]} + {1'b0, pushed[1]};
       if (queue_pop)
         read_pointer <= read_pointer + 2'd1;
-      count <= count + {2'd0, pushed[0]} + {2'd0, pushed[1]} - {2'd0, queue_pop};
+      if (queue_pop)
+        count <= count_pushed - 3'd1;
+      else
+        count <= count_pushed;
     end
   end
 

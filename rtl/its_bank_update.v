@@ -27,7 +27,6 @@ module its_bank_update (
   output wire [10:0]  done_intid
 );
 
-  integer i;
   genvar g;
 
   // set and pick arbitration, alternating when both wait
@@ -95,10 +94,8 @@ module its_bank_update (
 
   assign word = modify_forward ? forward_data : read_data;
 
-  // lowest set bit for a pick
+  // bits below the lowest set bit survive a pick
   reg [63:0] below;
-  reg [63:0] lowest;
-  reg [5:0]  lowest_index;
 
   always @(*) begin
     below = {word[62:0], 1'b0};
@@ -108,13 +105,6 @@ module its_bank_update (
     below = below | {below[55:0], 8'b0};
     below = below | {below[47:0], 16'b0};
     below = below | {below[31:0], 32'b0};
-    lowest = word & ~below;
-    lowest_index[0] = |(lowest & 64'haaaa_aaaa_aaaa_aaaa);
-    lowest_index[1] = |(lowest & 64'hcccc_cccc_cccc_cccc);
-    lowest_index[2] = |(lowest & 64'hf0f0_f0f0_f0f0_f0f0);
-    lowest_index[3] = |(lowest & 64'hff00_ff00_ff00_ff00);
-    lowest_index[4] = |(lowest & 64'hffff_0000_ffff_0000);
-    lowest_index[5] = |(lowest & 64'hffff_ffff_0000_0000);
   end
 
   // new word
@@ -122,13 +112,65 @@ module its_bank_update (
   wire [63:0] new_word;
   wire        new_summary;
 
-  always @(*) begin
+  always @(*) begin : set_decode
+    integer i;
     for (i = 0; i < 64; i = i + 1)
       set_mask[i] = (modify_bit == i[5:0]);
   end
 
   assign new_word = modify_pick ? (word & below) : (word | set_mask);
-  assign new_summary = ~modify_pick | (|(word & below));
+
+  // lowest set bit and occupancy trees, a pick leaves the word non-zero when it held two bits or more
+  reg [31:0] pair_index;
+  reg [31:0] quad_index;
+  reg [23:0] oct_index;
+  reg [15:0] hex_index;
+  reg [9:0]  half_index;
+  reg [5:0]  lowest_index;
+  reg [31:0] pair_any;
+  reg [31:0] pair_two;
+  reg [15:0] quad_any;
+  reg [15:0] quad_two;
+  reg [7:0]  oct_any;
+  reg [7:0]  oct_two;
+  reg [3:0]  hex_any;
+  reg [3:0]  hex_two;
+  reg [1:0]  half_any;
+  reg [1:0]  half_two;
+  wire       word_two;
+
+  always @(*) begin : occupancy
+    integer i;
+    for (i = 0; i < 32; i = i + 1) begin
+      pair_any[i] = word[2*i] | word[2*i+1];
+      pair_two[i] = word[2*i] & word[2*i+1];
+      pair_index[i] = ~word[2*i];
+    end
+    for (i = 0; i < 16; i = i + 1) begin
+      quad_any[i] = pair_any[2*i] | pair_any[2*i+1];
+      quad_two[i] = pair_two[2*i] | pair_two[2*i+1] | (pair_any[2*i] & pair_any[2*i+1]);
+      quad_index[2*i +: 2] = pair_any[2*i] ? {1'b0, pair_index[2*i]} : {1'b1, pair_index[2*i+1]};
+    end
+    for (i = 0; i < 8; i = i + 1) begin
+      oct_any[i] = quad_any[2*i] | quad_any[2*i+1];
+      oct_two[i] = quad_two[2*i] | quad_two[2*i+1] | (quad_any[2*i] & quad_any[2*i+1]);
+      oct_index[3*i +: 3] = quad_any[2*i] ? {1'b0, quad_index[4*i +: 2]} : {1'b1, quad_index[4*i+2 +: 2]};
+    end
+    for (i = 0; i < 4; i = i + 1) begin
+      hex_any[i] = oct_any[2*i] | oct_any[2*i+1];
+      hex_two[i] = oct_two[2*i] | oct_two[2*i+1] | (oct_any[2*i] & oct_any[2*i+1]);
+      hex_index[4*i +: 4] = oct_any[2*i] ? {1'b0, oct_index[6*i +: 3]} : {1'b1, oct_index[6*i+3 +: 3]};
+    end
+    for (i = 0; i < 2; i = i + 1) begin
+      half_any[i] = hex_any[2*i] | hex_any[2*i+1];
+      half_two[i] = hex_two[2*i] | hex_two[2*i+1] | (hex_any[2*i] & hex_any[2*i+1]);
+      half_index[5*i +: 5] = hex_any[2*i] ? {1'b0, hex_index[8*i +: 4]} : {1'b1, hex_index[8*i+4 +: 4]};
+    end
+    lowest_index = half_any[0] ? {1'b0, half_index[4:0]} : {1'b1, half_index[9:5]};
+  end
+
+  assign word_two = half_two[0] | half_two[1] | (half_any[0] & half_any[1]);
+  assign new_summary = ~modify_pick | word_two;
 
   // write port, taken by the init sweep while it runs
   assign write_enable = init_active | modify_valid;
@@ -194,7 +236,7 @@ module its_bank_update (
   always @(posedge clk) begin
     if (modify_valid) begin
       result_pick <= modify_pick;
-      result_empty <= ~|word;
+      result_empty <= ~(half_any[0] | half_any[1]);
       result_address <= modify_address;
       result_bit <= lowest_index;
       result_tag <= modify_tag;

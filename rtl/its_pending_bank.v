@@ -97,6 +97,13 @@ module its_pending_bank #(
   assign dequeue = ~queue_empty & (|set_grant);
   assign enqueue = input_valid & ~(queue_empty & (|set_grant));
 
+  // the grant arrives late, so it selects between two prepared counts
+  wire [4:0] count_idle;
+  wire [4:0] count_granted;
+
+  assign count_idle = count + {4'd0, input_valid};
+  assign count_granted = queue_empty ? 5'd0 : count + {4'd0, input_valid} - 5'd1;
+
   always @(posedge clk) begin
     if (rst_local) begin
       write_pointer <= 4'd0;
@@ -108,20 +115,23 @@ module its_pending_bank #(
         write_pointer <= write_pointer + 4'd1;
       if (dequeue)
         read_pointer <= read_pointer + 4'd1;
-      count <= count + {4'd0, enqueue} - {4'd0, dequeue};
+      if (|set_grant)
+        count <= count_granted;
+      else
+        count <= count_idle;
     end
   end
 
-  // room counts the set presented at this edge, which is not yet known
-  wire [4:0] count_next;
+  // room leaves out this cycle's dequeue to stay off the grant path, and also reserves the set presented at this edge
+  wire [4:0] count_bound;
 
-  assign count_next = count + {4'd0, enqueue} - {4'd0, dequeue};
+  assign count_bound = count + {4'd0, input_valid};
 
   always @(posedge clk) begin
     if (rst_local)
       bank_room <= 1'b0;
     else
-      bank_room <= ~init_active & (count_next <= QUEUE_DEPTH - ROOM_SETS - 1);
+      bank_room <= ~init_active & (count_bound <= QUEUE_DEPTH - ROOM_SETS - 1);
   end
 
   // update pipelines, macro 0 for cores 0 to 3 of the bank

@@ -23,7 +23,6 @@ module its_scanner (
   output reg  [5:0]    credit_errors
 );
 
-  integer i;
   genvar b;
 
   // local reset
@@ -84,7 +83,8 @@ module its_scanner (
   reg  [4:0]  select_core;
   reg  [10:0] select_intid;
 
-  always @(*) begin
+  always @(*) begin : bank_select
+    integer i;
     masked = queue_valid & priority_mask;
     candidates = (|masked) ? masked : queue_valid;
     candidates_below = 4'd0;
@@ -145,7 +145,8 @@ module its_scanner (
       credit_error_seen <= credit_error;
   end
 
-  always @(*) begin
+  always @(*) begin : error_count
+    integer i;
     for (i = 0; i < 16; i = i + 1)
       sum_pairs[2*i +: 2] = {1'b0, credit_error_seen[2*i]} + {1'b0, credit_error_seen[2*i+1]};
     for (i = 0; i < 8; i = i + 1)
