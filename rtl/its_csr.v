@@ -163,7 +163,7 @@ module its_csr #(
     .sync_out (request_sync)
   );
 
-  wire take = access_state == ACCESS_IDLE && request_sync && !rst_q;
+  wire take = access_state == ACCESS_IDLE && request_sync && !init_busy && !rst_q;
   wire execute = access_state == ACCESS_EXECUTE;
   wire execute_write = execute && access_write;
 
@@ -201,7 +201,7 @@ module its_csr #(
       cmd_valid <= 1'b0;
       coll_write <= 1'b0;
     end else begin
-      cmd_valid <= execute_write && select_command && !init_busy;
+      cmd_valid <= execute_write && select_command;
       coll_write <= execute_write && select_collection;
       case (access_state)
         ACCESS_IDLE: begin
@@ -211,10 +211,7 @@ module its_csr #(
         end
         ACCESS_EXECUTE: begin
           if (access_write && select_command) begin
-            // a command waits here for the init sweep, other accesses go ahead
-            if (!init_busy) begin
-              access_state <= ACCESS_COMMAND;
-            end
+            access_state <= ACCESS_COMMAND;
           end else begin
             access_state <= ACCESS_HOLD;
           end
