@@ -33,14 +33,34 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tb_safflower_its",
-    "files": ["tb/tb_safflower_its.sv"],
+    "files": [
+      "model/its_model.sv",
+      "tb/its_bench_pkg.sv",
+      "tb/its_msg_source.sv",
+      "tb/its_axi_memory.sv",
+      "tb/its_delivery_sink.sv",
+      "tb/its_csr_requester.sv",
+      "tb/tb_safflower_its.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hits",
+      "+test=misses",
+      "+test=invalidate",
+      "+test=ordering",
+      "+test=credits",
+      "+test=reset_clk",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=csr",
+      "+test=random"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/its_model.py",
+  "model": "model/its_model.sv",
   "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_32x46"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
