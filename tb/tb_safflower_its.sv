@@ -1292,7 +1292,8 @@ module tb_safflower_its;
     if (u_memory.command_reads == reads)
       model.invalidated_event(16'd1, 16'd3);
     u_memory.clear_errors();
-    expected_extra_errors = u_memory.command_reads - reads;
+    // a failed command read invalidates and counts nothing
+    expected_extra_errors = 0;
     check_errors("INV_EVENT with an error response");
 
     // R8 the same interrupt posted again at each cycle after its delivery
