@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, and again aft
 unit boundaries were drawn. Each finding below is a failing case that was worked through
 the plan step by step. The plan was changed as stated, and the Interface specification and
 the Implementation plan describe the design after these fixes. A run named ``test=NAME``
-is a run of the top-level testbench, ``make model`` runs the protocol models, and the
-other entries are reports of the implementation flow kept with the run records.
+is a run of the top-level testbench. A name such as
+``ordering_pipeline.SET_UPDATE_UNSPLIT`` is a variant of a protocol model, run by
+``make model``, which must fail with the rule of the fix switched off (see Ordering
+protocol models). ``make flow-floorplan-check`` is the floorplan and scan check of CI.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +18,7 @@ other entries are reports of the implementation flow kept with the run records.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - At a tracker depth of 40 or 48, 40 messages for new devices arrive back to back
        while reads are slow. The 33rd misses with every parking slot full and cannot stall,
@@ -27,8 +29,9 @@ other entries are reports of the implementation flow kept with the run records.
        reservation. Entries beyond 40 are never used, so the depth is chosen within 16
        to 40.
      - The case at depth 48 cannot run, because the testbench cannot override
-       parameters. ``test=misses`` fills every entry and slot at the built depth, checks
-       that all messages land and that a following ``SYNC`` is acknowledged.
+       parameters. ``test=misses`` sends 48 messages for new devices with reads of 200 to
+       220 cycles, which fills every entry and parking slot at the built depth, and
+       checks that every message lands with no error. No ``SYNC`` follows it.
    * - R2
      - Device 0x0001 is evicted from the device-table cache while its translation way
        stays. ``INV_EVENT`` cannot form the ITE address and is acknowledged with the way
@@ -38,8 +41,11 @@ other entries are reports of the implementation flow kept with the run records.
      - ``INV_EVENT`` reads the device-table entry when the device is not cached. Each
        translation way records device ID bits 7:0, and ``INV_DEVICE`` sweeps all 512
        sets by that field.
-     - ``test=invalidate``, with this case and with ``INV_DEVICE`` followed by reuse of
-       the same ITT memory by another device.
+     - ``test=ordering`` evicts device 0x0001 from its set with fills of 15 other
+       devices, rewrites its ITE and writes ``INV_EVENT``. The next message must get the
+       new interrupt. The run reports, but does not fail, when the device stays cached
+       and no read with ID 63 is made. ``test=invalidate`` gives the ITT of a device
+       retired by ``INV_DEVICE`` to another device.
    * - R3
      - ``INV_DEVICE`` reads device-table set 2, a fill for another device reads the same
        set one cycle later, the command writes its way invalid, and the fill then writes
@@ -47,9 +53,10 @@ other entries are reports of the implementation flow kept with the run records.
      - high
      - Every device-table set update is a read and a write of one set that no other
        access splits.
-     - ``test=invalidate``, with a fill offset by -3 to +3 cycles against
-       ``INV_DEVICE``, and the protocol model of ``make model`` (one device-table way,
-       two devices), in which a set update is one step.
+     - ``ordering_pipeline.SET_UPDATE_UNSPLIT``, whose counterexample is this case
+       with ``INV_ALL``. ``test=invalidate`` holds the beat of a fill of another device
+       into the set that ``INV_DEVICE`` clears, and releases it at each offset from 0 to
+       30 ``clk`` cycles after ``csr_req`` rises.
    * - R4
      - Core 5 holds two undelivered interrupts with its counter at 0 when ``rst_n``
        pulses. The counter returns to 2 and the core then returns two credits, so the
@@ -57,8 +64,9 @@ other entries are reports of the implementation flow kept with the run records.
      - high
      - The counter saturates at 2, a credit at 2 increments ``ERROR_COUNT``, and the
        delivery receivers must be reset with ``rst_n``.
-     - ``test=reset_clk``, with a core model that holds two interrupts across the reset
-       and returns two credits, and ``test=credits``.
+     - ``test=credits``. The receiver of core 5 holds two interrupts across a pulse of
+       ``rst_n`` and then returns two credits, which must count two errors, and core 5
+       must be served afterwards.
    * - R5
      - ``SYNC`` waits behind 300-cycle reads when ``cfg_rst_n`` is asserted. The
        handshake is cleared but the command is not, so its completion acknowledges a
@@ -66,9 +74,11 @@ other entries are reports of the implementation flow kept with the run records.
      - high
      - The running command is orphaned. It completes without an acknowledge, and no new
        request is taken until it has completed.
-     - ``test=reset_cfg``, with ``cfg_rst_n`` asserted at each ``cfg_clk`` cycle of a
-       ``SYNC`` and of an ``INV_EVENT`` with misses parked, then ``ID`` reads and an
-       ``INV_EVENT``.
+     - ``test=reset_cfg`` asserts ``cfg_rst_n`` 1, 3 and 5 ``cfg_clk`` cycles into a
+       ``SYNC`` whose covered read is held, and 3 cycles into such an ``INV_EVENT``. The
+       ``ID`` read that follows must return the ID. After 3 and 5 cycles, and for the
+       ``INV_EVENT``, it must not be taken while the orphaned command waits for its read.
+       Not every cycle of the handshake is covered yet.
    * - R6
      - With ``dlv_ready`` registered at its pin, the output register is loaded at edge t,
        the core takes the interrupt at t+1 and the register changes only at t+2, so the
@@ -76,8 +86,10 @@ other entries are reports of the implementation flow kept with the run records.
      - high
      - On both interfaces on which the block sends, the ready input goes from the pin to
        the output register's load enable and the queue pop.
-     - ``test=workload``, with both ready inputs held high, an AXI protocol monitor, one
-       delivery per pick and one read per walk.
+     - The AXI monitor of every run fails on an ID issued again while its read is
+       outstanding, and the delivery scoreboard on a delivery that matches no pending
+       interrupt. ``test=workload`` holds both ready inputs high, and ``test=misses`` and
+       ``test=random`` drive them at random.
    * - R7
      - Message M misses and its walk is marked stale by ``INV_DEVICE``. M replays, misses
        again and parks under the same entry, still covered by the command, so its next
@@ -85,8 +97,10 @@ other entries are reports of the implementation flow kept with the run records.
      - high
      - The walk writes its result into the in-flight entry, and the replay carries it to
        the collection stage, so a replay never looks up the caches again.
-     - ``test=ordering``, holding the device-table beat while ``INV_DEVICE`` is written.
-       M lands once with the old ITE before ``csr_ack``, after exactly two reads.
+     - ``ordering_protocol.REPLAY_FROM_TRACKER``, and ``test=ordering``, which holds the
+       device-table beat while ``INV_DEVICE`` is written. M must be delivered within 8
+       cycles of ``csr_ack``, with the interrupt that its walk read, after exactly two
+       reads.
    * - R8
      - The scanner queues interrupt 100 and sends a separate clear that waits behind a
        burst of sets. The interrupt is delivered, the device posts it again, its set
@@ -95,7 +109,8 @@ other entries are reports of the implementation flow kept with the run records.
      - A pick is an operation of the bank's update pipeline, which finds and clears the
        lowest bit of the word as read or forwarded. The interrupt is queued only after
        that write, and sets and picks alternate.
-     - ``test=ordering``, with this case, and the delivery scoreboard rules in every run.
+     - ``test=ordering`` posts the same interrupt again at each of 14 offsets after its
+       delivery. The delivery scoreboard rules hold in every run.
    * - R9
      - The 64x256 macro has 520 M4 pins on a 46.8 um edge and about 1,300 hold buffers on
        its inputs. Its nets fill 81% of a 10 um channel, and in the sketch the pins faced
@@ -103,23 +118,26 @@ other entries are reports of the implementation flow kept with the run records.
      - medium
      - The macro is placed mirrored at the north-west, with its pins facing a 20 um strip
        of partial placement blockage for its hold buffers, fill register and compare.
-     - Global-route congestion report (no overflow within 20 um of the pin edge) and
-       detailed-route report (no pin-access error on the macro).
+     - ``make flow-floorplan-check`` requires the macro in MY at the north-west with
+       20 um free in front of its pins. The routing reports are not covered yet, because
+       the flow ends at detailed placement.
    * - R10
      - About 1,600 macro input pins need about five hold buffers each, 8,000 cells or 16%
        of the intended size, which the size table left out.
      - medium
      - The size target counts the synthesized logic cells. Hold buffers and the clock
        tree are reported separately.
-     - Cell count by type after hold repair, in the run record of the first routed run.
+     - Not covered yet, because no run has reached hold repair. The trial synthesis
+       counts 49,473 logic cells at depth 32, without hold buffers.
    * - R11
      - One in-flight entry is about 750 cells. Sizing the outline at 52% from the first
        synthesis and then raising the depth by 8 starts the floorplan at about 55%.
      - medium
      - The depth is set, the netlist is synthesized again, and the outline is sized from
        that netlist. Depth and outline are frozen together.
-     - CI floorplan check, which reports 52% utilization on the netlist built at the
-       frozen depth.
+     - ``make flow-floorplan-check`` fails unless the utilization at the floorplan is
+       within 0.5 points of 52% for the netlist built at the set depth (51.86% for the
+       trial netlist at depth 32). The depth and outline are not frozen yet.
    * - R12
      - A lookup misses ITE address A in the cycle after a fill of A was written past it.
        Its new walk fills A into a second way. After the ITE changes, ``INV_EVENT``
@@ -128,8 +146,10 @@ other entries are reports of the implementation flow kept with the run records.
      - A set holds at most one valid way per tag in both caches. A fill overwrites the
        way with its tag before it chooses a victim, and an invalidation clears every
        matching way.
-     - ``test=invalidate``, with two messages for one ITE offset against its fill and
-       then an ``INV_EVENT``.
+     - ``ordering_protocol.MATCH_BEFORE_VICTIM``, and ``test=ordering``, in which two
+       messages for one ITE sent back to back make at most two ITE reads and, after
+       ``INV_EVENT``, the next message reads the ITE again. Offsets of the second message
+       against the first fill are not covered yet.
    * - R13
      - ``INV_ALL`` sweeps the translation cache for 256 cycles. A message read from the
        queue after the command entered hits a set that the sweep has not reached yet and
@@ -137,8 +157,10 @@ other entries are reports of the implementation flow kept with the run records.
      - high
      - From the command's entry until its cache updates are done, no message leaves the
        queue and no fill is made. The snapshot of covered messages is taken at entry.
-     - ``test=invalidate``, with messages sent throughout an ``INV_ALL``, and those
-       accepted after the acknowledge checked against the new tables.
+     - ``ordering_pipeline.QUEUE_HELD_FOR_COMMAND``, and ``test=invalidate``, which
+       sends messages before, during and after ``INV_ALL`` in its rounds of commands
+       against traffic, and checks those accepted after the acknowledge against the new
+       tables.
    * - R14
      - Both macros of a bank finish a pick in one cycle while the two-entry output queue
        has one free entry. The second interrupt's bit is already cleared and the
@@ -147,8 +169,10 @@ other entries are reports of the implementation flow kept with the run records.
      - A core is chosen only when an output-queue entry can be reserved for its pick. The
        entry is held until the interrupt leaves, and the queue accepts one interrupt from
        each macro in the same cycle.
-     - ``test=credits``, with ``dlv_ready`` held low for long stretches while every core
-       of a bank has interrupts pending, and the delivery scoreboard rules in every run.
+     - ``test=workload`` holds ``dlv_ready`` low while interrupts become pending for all
+       32 cores, then high. ``test=credits`` drives ``dlv_ready`` high in 60% of cycles
+       while one core at a time returns no credits. The delivery scoreboard rules hold in every
+       run.
    * - R15
      - A register read waits for the done toggle from ``clk`` when ``rst_n`` pulses. The
        reset clears the toggle flop, the ``cfg_clk`` side sees a toggle and acknowledges
@@ -157,8 +181,12 @@ other entries are reports of the implementation flow kept with the run records.
      - The crossing is a four-phase level handshake. A reset of ``clk`` clears the
        acknowledge level, and the request stays pending and is performed after the
        initialization sweep.
-     - ``test=reset_clk`` and ``test=reset_both``, with the reset asserted at each cycle
-       of a register read and of a command.
+     - ``test=reset_clk`` and ``test=reset_both`` assert the reset at twelve points of
+       ``ID`` reads, ``CTRL`` and ``COLLECTION`` writes and ``SYNC`` commands, from 0 to 5
+       ``cfg_clk`` cycles and 0 to 7 ``clk`` cycles after ``csr_req`` rises. A read that is
+       acknowledged must return the ID, and under ``rst_n`` alone every access must be
+       acknowledged. Not
+       every cycle of the handshake is covered yet.
    * - R16
      - ``CTRL.enable`` had neither a reset value nor a defined effect. Messages arriving
        before software had written ``DT_BASE`` could be walked at base 0, setting wrong
@@ -166,12 +194,13 @@ other entries are reports of the implementation flow kept with the run records.
      - medium
      - ``CTRL.enable`` resets to 0 and gates only queue reads. The Interface specification
        gives the sequence for moving the device table.
-     - ``test=csr``, with messages sent before ``enable`` is set, held in the queue until
-       ``msg_ready`` falls, and translated once it is set.
+     - ``test=csr``. With ``enable`` at 0, 128 to 130 messages must be accepted before
+       ``msg_ready`` falls and none delivered, and all are translated once it is set. The
+       sequence for moving the device table is then run.
 
 The review did not judge static IR drop or SRAM clock skew, because the plan gave no strap
-widths, pitches or tap point for the SRAM clocks. They are covered by the sign-off checks
-of the routed database, ``ir`` and ``timing``. The other budgets that were recomputed held:
-every named pipeline stage at the slow corner with on-chip variation and the macro derate
-(an estimate resting on typical-only SRAM views), pin counts on every edge, the macro rows
-and channels within about 260 x 130 um, and room for the parity ECO.
+widths, pitches or tap point for the SRAM clocks. They are left to the sign-off checks of
+the routed database (``ir`` and ``timing``), which have not run yet. The other budgets that
+were recomputed held: every named pipeline stage at the slow corner with on-chip variation
+and the macro derate (an estimate resting on typical-only SRAM views), pin counts on every
+edge, the macro rows and channels within about 260 x 130 um, and room for the parity ECO.

@@ -9,5 +9,6 @@ flat ASAP7 block at 850 MHz.
 
    interface
    plan
+   ordering_model
    integration
    design_review

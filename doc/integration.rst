@@ -6,8 +6,9 @@ copies. The block is a rectangle twice as wide as it is tall, with its signal pi
 four edges, a 25 x 25 um keep-out at its south-west corner for the quadrant's process
 monitor and thermal diode, and its supply pins on M9. Signals and their protocols are
 specified in the Interface specification, and the floorplan is derived in the
-Implementation plan. Coordinates below are in um from the die's south-west corner, at the
-estimated outline of about 262 x 131 um. The hand-off LEF gives the final values.
+Implementation plan. Coordinates below are in um from the die's south-west corner. They
+were estimated for an outline of about 262 x 131 um, while the outline sized from the trial
+netlist is 267.84 x 133.92 um. The hand-off LEF gives the final values.
 
 
 Pins

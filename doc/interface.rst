@@ -407,11 +407,11 @@ message, which then sets no pending bit and increments ``ERROR_COUNT`` by one.
 3. Take ``COLLECTION[collection]`` from the ITE. It must be valid.
 4. Set bit ``interrupt number`` of core ``COLLECTION[collection].core``.
 
-A read that returns an error response, or a beat with ``m_axi_rlast`` low, also drops
-the message. The translation uses the cached device-table entry and ITE where they are
-present, and memory otherwise, so a change to either in memory is seen only after the
-matching invalidation command (see `Commands`_). ``COLLECTION`` is read at step 3, in the cycle in which the message reaches
-the collection stage.
+A read that returns an error response, or a beat with ``m_axi_rlast`` low, also drops the
+message. The translation uses the cached device-table entry and ITE where they are present,
+and memory otherwise, so a change to either in memory is seen only after the matching
+invalidation command (see `Commands`_). ``COLLECTION`` is read at step 3, in the cycle in
+which the message reaches the collection stage.
 
 Caches
 ~~~~~~
@@ -445,8 +445,19 @@ it, which ``INV_DEVICE`` matches.
 A message that misses the device-table cache increments ``DT_MISS_COUNT``. A message that
 hits it and misses the translation cache increments ``TC_MISS_COUNT``. A message counts at
 most one miss, and commands count none. A device-table miss reads the device-table entry
-and then the ITE. A translation-cache miss reads the ITE. A message whose entry is already
-being read by a walk that has not been marked stale waits for that walk and reads nothing.
+and then the ITE. A translation-cache miss reads the ITE.
+
+A miss reads nothing itself when a walk that is not stale is already waiting for the beat
+of the same entry. A device-table miss then waits for a walk of the same device, and a
+translation-cache miss for a walk of the same device and event, and each takes the data of
+that walk. A miss that comes after the walk's beat has been taken, but before its fill is
+written, reads the entry again. Both fills then write the one way that holds the entry.
+
+Waiting is matched by device and event, never by address. When devices A and B share an
+ITT, a miss of device B on an ITE that a walk of device A is reading does not wait
+for it, and reads the ITE again. The order of the two reads and of the two fills is free,
+each message counts its own miss, and both messages are translated with the ITE as read by
+their own walks.
 
 
 AXI4 read master
@@ -470,8 +481,15 @@ reset and the initialization sweep, so a beat is taken in the cycle it is offere
 
 At most one read is outstanding per ID, and an ID is reused only after the beat of its
 previous read has been taken, so beats of different IDs may return in any order. The block
-can have ``TRACKER_DEPTH`` + 1 reads outstanding. Two reads of one address can be
-outstanding when one of them belongs to a stale walk or to an ``INV_EVENT``.
+can have ``TRACKER_DEPTH`` + 1 reads outstanding.
+
+A read fetches the 16-byte line that holds its entry, and each line holds two entries (two
+device-table entries, or two ITEs of one ITT). The walks of the two entries of a line are
+independent, so two walks can read one line at once. At most two reads of one entry are
+outstanding at once, with three exceptions. The read of a stale walk can still be
+outstanding beside newer reads of its entry. The read with ID 63 of an ``INV_EVENT`` can be
+outstanding beside walks that read the same device-table entry. An ITE that several devices
+reach through a shared ITT can be read once for each of those devices (see `Caches`_).
 
 
 Delivery
@@ -535,6 +553,10 @@ The register port is a four-phase handshake on ``cfg_clk``.
 5. The block lowers ``csr_ack`` after it has sampled ``csr_req`` low. The next request
    may be raised once ``csr_ack`` is low.
 
+No register access is performed while the ``clk`` domain is in reset or in the
+initialization sweep. A request that is pending then waits, and is performed after the
+sweep.
+
 A register access (any address other than a command) is acknowledged within 10
 ``cfg_clk`` cycles of the edge at which ``csr_req`` is first sampled high, provided that
 the ``clk`` domain is out of reset and the sweep and no orphaned command is running (see
@@ -581,8 +603,10 @@ unmapped or write-only address returns 0.
      - ``STATUS``
      - R
      - 0
-     - Bit 0 initialization sweep running, bit 1 command running. An access waits for
-       both to clear, so a read through the port returns 0.
+     - Bit 0 initialization sweep running, bit 1 command running. Both bits read 0
+       through the port in practice, because no access is performed during the sweep and
+       a request waits while a command runs. This is a known weakness of the register
+       map, since software cannot see either state through it.
    * - 0x04
      - ``DT_BASE_LO``
      - RW
@@ -651,7 +675,8 @@ Several events in one cycle are all counted.
      - 1 per message
    * - ``COLLECTION`` entry not valid
      - 1 per message
-   * - Error response on a read that a message needs (each waiting message counts)
+   * - Error response, or a beat with ``m_axi_rlast`` low, on a read that a message
+       needs (each waiting message counts)
      - 1 per message
    * - Credit returned while the core's counter is at 2
      - 1 per credit
@@ -680,13 +705,15 @@ completes its own message with the data that it read, but its fill is discarded.
    * - ``INV_EVENT``
      - The translation way of ITE address A for (device, event). A is formed from the cached
        device-table entry, or from a read with ID 63 when the device is not cached. That
-       read fills nothing. When the entry is invalid, the read returns an error or the
-       event is out of range, nothing is invalidated and nothing is counted.
+       read fills nothing. When the entry is invalid, the read returns an error response
+       or a beat with ``m_axi_rlast`` low, or the event is out of range, nothing is
+       invalidated, nothing is counted and the command is acknowledged as usual.
      - Those with the same device and event.
    * - ``INV_DEVICE``
      - The device's device-table way, and every translation way whose recorded device ID
        bits 7:0 match. The translation cache is swept in 256 cycles. Ways of other devices
-       with the same low bits are also removed, which costs only misses.
+       with the same low bits are also removed, which costs only misses. A way of an ITE
+       that devices share records the device of its last fill, so it may stay.
      - Those with the same device.
    * - ``INV_ALL``
      - Both caches, swept in 256 cycles.
@@ -705,14 +732,18 @@ there.
 3. Any other message accepted before ``csr_ack`` rises may be covered or not. If it is
    translated with an entry that the command invalidates, it uses the old or the new entry.
 
-Software changes the tables as follows. After an ITE is changed, ``INV_EVENT`` is written.
-After a device-table entry is changed, ``INV_DEVICE`` is written, because ``INV_EVENT``
-forms A from the cached entry. A ``COLLECTION`` write needs no command, and takes effect
-for each message accepted after its acknowledge. Interrupts already pending stay with the
-core on which they were set. The device table is moved by clearing ``CTRL.enable``,
-writing ``SYNC``, writing ``DT_BASE_LO`` and ``DT_BASE_HI``, writing ``INV_ALL`` and setting
-``CTRL.enable``. A change of ``DT_BASE`` outside that sequence may let one walk use a mix of
-old and new base bits.
+Software changes the tables as follows. After an ITE is rewritten, ``INV_EVENT`` is written
+for its device and event. A change to a device-table entry is followed by ``INV_DEVICE`` or
+``INV_ALL`` before software relies on it. ``INV_EVENT`` covers only a rewritten ITE,
+because it forms A from the cached device-table entry. A rewritten ITE that several devices
+reach through a shared ITT is followed by ``INV_EVENT`` for each of those devices, or by
+``INV_ALL``. One ``INV_EVENT`` covers only the walks of its own device and event, and a
+walk of another device that read the old ITE can fill it again after that command. A
+``COLLECTION`` write needs no command, and takes effect for each message accepted after its
+acknowledge. Interrupts already pending stay with the core on which they were set. The
+device table is moved by clearing ``CTRL.enable``, writing ``SYNC``, writing ``DT_BASE_LO``
+and ``DT_BASE_HI``, writing ``INV_ALL`` and setting ``CTRL.enable``. A change of
+``DT_BASE`` outside that sequence may let one walk use a mix of old and new base bits.
 
 
 Requests that meet
@@ -735,8 +766,15 @@ order is free, either outcome is correct and the testbench must accept both.
        hold either way, and the order is free.
    * - A pending write to the bit that is being delivered
      - The interrupt is delivered once or twice, as the delivery rules allow.
-   * - Two in-flight messages that miss on one device-table entry or ITE
-     - One read serves both unless the walk in flight is stale. Both are translated.
+   * - Two in-flight messages of one device (and, for an ITE, one event) that miss on
+       one entry
+     - One read serves both, unless the walk in flight is stale or its beat has already
+       been taken. Both are translated.
+   * - Misses of two devices that share an ITT on one ITE
+     - Neither waits for the other. The ITE is read for each, in either order, and one
+       way holds it afterwards.
+   * - Walks of the two entries held in one 16-byte line
+     - Each reads the line. Order free.
    * - A cache fill and a lookup of the same set
      - Order free. The lookup hits or misses, and the translation is the same.
    * - Two fills of one entry
@@ -763,7 +801,8 @@ order is free, either outcome is correct and the testbench must accept both.
      - As given in `Credits`_.
    * - The in-flight entries or parking slots all used
      - No message leaves the queue until one is free. No message is lost.
-   * - An error response for a read on which several messages wait
+   * - An error response, or a beat with ``m_axi_rlast`` low, for a read on which
+       several messages wait
      - Each waiting message is dropped and counted. Nothing is filled, so a later
        message reads the entry again.
    * - A register request against a reset
@@ -801,7 +840,7 @@ ports still work, and a transfer made then is treated as made before the reset.
      - Constant
      - Constant
    * - ``csr_ack``
-     - Unchanged
+     - Unchanged. It can still rise up to 36 ns after ``rst_n`` falls (see below).
      - 0 from the fifth rising ``cfg_clk`` edge after ``cfg_rst_n`` falls, until the reset
        ends
    * - ``csr_rdata``
@@ -829,6 +868,16 @@ registers' reset values, and it may also have been performed before the reset. A
 interrupted by the reset is therefore run again on the empty caches. A request whose
 acknowledge had already risen is not performed again, and ``csr_ack`` falls after
 ``csr_req`` falls as usual, even while the ``clk`` domain is in reset.
+
+The reset takes five ``clk`` cycles to pass the synchronizer and the reset tree, and in
+those cycles the ``clk`` side can still complete an access. Its acknowledge level then
+needs up to three ``cfg_clk`` cycles to reach ``csr_ack``: one until the synchronizer
+samples it, one through the second stage and one to load ``csr_ack``. For a request
+completed just before the reset, ``csr_ack`` can therefore still rise up to 36 ns after
+``rst_n`` falls (5 x 1.176 ns + 3 x 10 ns = 35.9 ns). The reset clears that level within
+the same five cycles, which can be well under one ``cfg_clk`` cycle after it rose, so the
+synchronizer can also miss it. The request is then not acknowledged before the reset, and
+it is performed again after the sweep.
 
 Reset of ``cfg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

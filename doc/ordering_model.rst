@@ -67,11 +67,12 @@ take a step, and progress is checked by a liveness property instead.
 
 Times are wall-clock on four threads of the project machine, and the whole target takes
 seven to ten minutes. Under load from other jobs the two passing runs took up to 122 s and
-94 s, and ``REPLAY_FROM_TRACKER`` 201 s, which is the run nearest the limit. In both passing runs most of the time goes to the liveness pass,
-which the tool runs on one thread after the search. The state counts of the variants
-change from run to run, because the search on four threads can reach a different
-counterexample first. Each variant therefore accepts any failure of the checks that its
-rule protects, and the counterexamples below are the ones seen.
+94 s, and ``REPLAY_FROM_TRACKER`` 201 s, which is the run nearest the limit. In both
+passing runs most of the time goes to the liveness pass, which the tool runs on one thread
+after the search. The state counts of the variants change from run to run, because the
+search on four threads can reach a different counterexample first. Each variant therefore
+accepts any failure of the checks that its rule protects, and the counterexamples below are
+the ones seen.
 
 Properties
 ----------
@@ -146,18 +147,18 @@ a miss-buffer slot and both macro ports free at the edges it will use.
 
 A fill or an invalidation of a set is a read-modify-write that reads the set at one edge
 and writes the whole set two edges later. No other update of the set may use the port
-between the read and the write (``SET_UPDATE_UNSPLIT``). A lookup read may, because it
-can only miss and walk again. ``INV_ALL`` clears a set by a write alone. Fills are accepted only while no command is in
-its cache updates, one of each kind per cycle, and the stale check is made in the cycle
-of acceptance. A command enters at the queue-read point, takes its snapshot and then
-issues its steps in order: ``INV_EVENT`` looks the device up, reads it from memory on a
-miss and updates the translation set, while ``INV_DEVICE`` and ``INV_ALL`` update the
-device-table set and then sweep translation sets 0 and 1. Queue reads stop from the
-command's entry until its updates are done (``QUEUE_HELD_FOR_COMMAND``). Each step may
-wait any number of cycles, which stands in for the length of the full sweep and for
-other users of the ports. The walker takes a parked message in the next cycle, AXI reads
-return after any number of cycles, and the walker writes its result in the cycle after
-its last fill was accepted or dropped.
+between the read and the write (``SET_UPDATE_UNSPLIT``). A lookup read may, because it can
+only miss and walk again. ``INV_ALL`` clears a set by a write alone. Fills are accepted
+only while no command is in its cache updates, one of each kind per cycle, and the stale
+check is made in the cycle of acceptance. A command enters at the queue-read point, takes
+its snapshot and then issues its steps in order: ``INV_EVENT`` looks the device up, reads
+it from memory on a miss and updates the translation set, while ``INV_DEVICE`` and
+``INV_ALL`` update the device-table set and then sweep translation sets 0 and 1. Queue
+reads stop from the command's entry until its updates are done
+(``QUEUE_HELD_FOR_COMMAND``). Each step may wait any number of cycles, which stands in for
+the length of the full sweep and for other users of the ports. The walker takes a parked
+message in the next cycle, AXI reads return after any number of cycles, and the walker
+writes its result in the cycle after its last fill was accepted or dropped.
 
 The pipeline model is bounded so that its liveness pass stays within the time limit: at
 most three messages, one memory rewrite (of a device-table entry or an ITE) and one
@@ -180,6 +181,10 @@ follow the same choices or show that its own choice keeps the properties.
   accepted or dropped, so the entry cannot be freed and reused while an old fill waits.
 * A miss waits only on a walk that is not stale in the cycle it starts waiting. A waiter
   takes the data of the walk it waits on and does not fill.
+* A device-table miss waits on a walk of the same device, and a translation-cache miss on a
+  walk of the same device and event, never on a walk of another device that reads the same
+  ITE. Two devices that share an ITT therefore each read a shared ITE, and their fills meet
+  on one way through the tag match.
 * The wait mask covers every busy entry that matches the command, including entries whose
   read is still on the AXI channel. ``SYNC`` marks the walks in its mask stale like the
   invalidations do.
@@ -260,12 +265,12 @@ Left out
 --------
 
 Neither model holds the pending banks, the delivery scanner and credits, the register
-crossing, resets, ``CTRL.enable``, ITT size checks or AXI error responses. The only drop of
-a walk is an invalid device-table entry, and the message model stands in for an invalid
-collection by a drop at edge 7. The message model has no cycle timing and treats each
-sweep as one step. The pipeline model has one event per device, one translation way per
-set and two sets, no waiting on another walk's read, and the bounds stated above, so
-commands after commands, several rewrites and eviction from the translation cache are
-checked only in the message model. The liveness property lets the checker choose the
-order of events after traffic stops, so it shows that every translation can land and not
-that an arbiter is fair under endless traffic.
+crossing, resets, ``CTRL.enable``, ITT size checks, AXI error responses or devices that
+share an ITT. The only drop of a walk is an invalid device-table entry, and the message
+model stands in for an invalid collection by a drop at edge 7. The message model has no
+cycle timing and treats each sweep as one step. The pipeline model has one event per
+device, one translation way per set and two sets, no waiting on another walk's read, and
+the bounds stated above, so commands after commands, several rewrites and eviction from the
+translation cache are checked only in the message model. The liveness property lets the
+checker choose the order of events after traffic stops, so it shows that every translation
+can land and not that an arbiter is fair under endless traffic.

@@ -307,23 +307,55 @@ switching macro inputs or about 8,200 cells, and the clock tree. The run records
 both separately.
 
 
-Protocol model
---------------
+Protocol models
+---------------
 
 The ordering protocol of invalidations, walks and fills is model-checked in Murphi
-(``make model``, outside CI). The model works at the message level with two devices, two
-events, two in-flight entries, one device-table way and two translation ways, so that
-requests collide on each table. It lets a fill choose any victim, so it assumes no
-replacement policy, and it marks each cached copy as current, replaced in memory, or
-covered by an invalidation. It checks that each cache holds one valid way per entry, that
-the wait mask holds only busy entries, and that no covered copy is filled while a command
-waits. At each acknowledge it checks that no cache way, no translation in flight and no
-read in flight holds a copy that the command covered. As liveness it checks that every
-translation lands or is dropped and every command is acknowledged. Each of the five rules
-of the fixes (stale fills dropped, tag match before victim, acknowledge after the wait
-mask, no wait on a stale walk, replay from the entry) is a constant of the model, so that
-each can be switched off. It leaves out the pending banks, credits, the register crossing
-and cycle timing.
+(``make model``, outside CI). The models, their bounds and their counterexamples are given
+in Ordering protocol models, and their decisions are built into the RTL.
+
+The message model works at the level of unit steps with two devices, two events each, two
+in-flight entries, one device-table way and two translation ways, so that requests collide
+on each table. It lets a fill choose any victim, so it assumes no replacement policy, and
+it has no bound on messages, rewrites or commands. It leaves out cycle timing.
+
+The pipeline model steps edges 2 to 9 of the translation pipeline one clock edge at a time,
+with one device-table set of two ways, two translation sets of one way, two in-flight
+entries, one miss-buffer slot and both cache macro ports. Each set update is a read at one
+edge and a write two edges later. It holds only the stalls and bypasses of this plan, and is
+bounded to three messages, one memory rewrite and one command a run, to keep its liveness
+pass within the 300 s limit of ``make model``.
+
+Both check that a set never holds two valid ways with one tag, that no fill brings back a
+copy that an invalidation has removed, that at each acknowledge no cache way, translation,
+read or fill in flight holds a copy that the command covered, and that every translation
+lands or is dropped and every command is acknowledged once traffic stops. Each rule of the
+design is a model constant, and switching it off must make the model fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Variant
+     - Rule that it removes
+   * - ``ordering_protocol.DROP_STALE_FILLS``
+     - The fill of a stale walk is dropped, checked in the cycle the fill is accepted.
+   * - ``ordering_protocol.MATCH_BEFORE_VICTIM``
+     - A fill overwrites the way with its tag before it chooses a victim (R12).
+   * - ``ordering_protocol.ACK_AFTER_WAIT_MASK``
+     - The acknowledge waits for the wait mask to empty.
+   * - ``ordering_protocol.NO_WAIT_ON_STALE_WALK``
+     - A miss never waits for a stale walk.
+   * - ``ordering_protocol.REPLAY_FROM_TRACKER``
+     - A replay carries its walk's result and never looks up the caches again (R7).
+   * - ``ordering_pipeline.SET_UPDATE_UNSPLIT``
+     - No set update starts between the read and the write of another (R3).
+   * - ``ordering_pipeline.QUEUE_HELD_FOR_COMMAND``
+     - No queue read and no fill from a command's entry until its cache updates are done
+       (R13).
+
+Neither model holds the pending banks, credits, the register crossing, resets,
+``CTRL.enable``, ITT size checks or AXI error responses.
 
 
 Clocks
@@ -469,10 +501,11 @@ Outline
 
 The outline is a rectangle twice as wide as it is tall, with the core inset by 1.08 um on
 every side and the height on the 0.54 um row-pair grid. The core is sized for 52%
-utilization, counting cells, taps and macros. With the estimates of 7,600 um2 of cells and
-9,804 um2 of macros, the core is 33,470 um2, which gives a core of 129 um by 260 um and a die
-of about 131 by 262 um. The floorplan script computes the outline from the synthesized
-netlist, in two passes so that the taps are counted.
+utilization, counting cells, taps and macros. The floorplan script computes the outline
+from the synthesized netlist, with each flop counted at the area of its scan twin, in two
+passes so that the taps are counted. With the estimates of 7,600 um2 of cells and 9,804 um2
+of macros the core would be 33,470 um2, about 129 by 260 um. The trial netlist has
+8,178.5 um2 of cells, so the core is 265.68 by 131.76 um (see `Outline and depth`_).
 
 Placement
 ~~~~~~~~~
@@ -555,41 +588,97 @@ Pins
 
 The order of the pins within each group is given in the Integration notes.
 
-Frozen outline and depth
-~~~~~~~~~~~~~~~~~~~~~~~~
+Outline and depth
+~~~~~~~~~~~~~~~~~
 
-This table is to be set from the first synthesis, when depth and outline are frozen
-together.
+Depth and outline are frozen together at RTL freeze, which waits for the first full pass
+to GDS. The figures below are those of the trial netlist from which the outline was sized.
+The first full synthesis gave 49,473 logic cells at a depth of 32. Depth 33 measured about
+50,600 and depth 35 about 51,900, so 32 is the depth nearest 50,000 cells. An entry costs
+about 800 to 1,100 cells, more than the 750 estimated above.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Frozen value
+     - Trial netlist
    * - ``TRACKER_DEPTH``
-     - to be set from the first synthesis
-   * - Logic cells, cell area (um2)
-     - to be set from the first synthesis
-   * - Tap area, macro area (um2)
-     - to be set from the first synthesis
+     - 32
+   * - Logic cells
+     - 49,473
+   * - Cell area, with scan flops (um2)
+     - 8,178.5
+   * - Tap area (um2)
+     - 169.7
+   * - Macro area (um2)
+     - 9,804.2
    * - Die (um)
-     - to be set from the first synthesis
+     - 267.84 x 133.92
    * - Core (um)
-     - to be set from the first synthesis
-   * - Utilization
-     - to be set from the first synthesis
+     - 265.68 x 131.76
+   * - Utilization at the floorplan
+     - 51.86%
+   * - SLVT share of cells
+     - 13.9%
+
+The die height is rounded to the 0.54 um grid, which leaves the utilization at 51.86%
+rather than exactly 52%.
 
 
 Power grid
 ----------
 
-Signals use M1 to M7. The grid has M1 and M2 rails on each row, M5 and M6 straps at 5.4 um,
-M7 ties at 10.8 um, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The
-M5 pitch is below the width of the narrowest macro (6.08 um), so M5 straps cross every
-macro and land on its M4 supply stripes. The rails stop at the keep-out. The quadrant feeds each M9
-strap at two points, at one quarter and three quarters of the block's height, as given in
-the Integration notes.
+Signals use M1 to M7. Each supply net has the grid shapes below, and its M9 straps are the
+block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 14 32
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+     - Joined to
+   * - M1, M2
+     - Rails on every row
+     - 0.018
+     - row
+     - Each other, and M5 through a via stack
+   * - M5
+     - Straps
+     - 0.12
+     - 5.4
+     - M6, and the macros' M4 supply stripes
+   * - M6
+     - Straps
+     - 0.288
+     - 5.4
+     - M5 and M7
+   * - M7
+     - Straps
+     - 0.544
+     - 10.8
+     - M6 and M8
+   * - M8
+     - Straps
+     - 1.6
+     - 21.6
+     - M7 and M9
+   * - M9
+     - Straps, supply pins
+     - 1.6
+     - 21.6
+     - M8
+
+The M5 pitch is below the width of the narrowest macro (6.08 um), so M5 straps cross every
+macro and land on its M4 supply stripes. The rails stop 2 um short of each macro (the halo
+of the macro grid). The via arrays from M6 to M7 and from M8 to M9 have their cut pitch set
+by hand (0.078 um and 0.114 um), because the grid generator's default arrays break the cut
+spacing of the rule deck. The rows, and so the rails, stop at the keep-out. The quadrant
+feeds each M9 strap at two points, at one quarter and three quarters of the block's height,
+as given in the Integration notes.
 
 The limit is a static drop of 3% of 0.63 V, 18.9 mV, on each rail at SS, from the M9 pins
 down. The drop of the quadrant's own grid above the M9 pins is the quadrant's share and
@@ -650,7 +739,8 @@ resistance of 0.4 ohm a square for M9 and the kit's values below it.
      - 17 mV of 18.9
 
 The M9 term is that of a strap that collects the current of its 21.6 um strip over 33 um
-from a feed point, j P r L^2 / 2 = 3 uA/um2 x 21.6 um x 0.25 ohm/um x (33 um)^2 / 2, with no
-credit for the M8 straps that share the load. It dominates, so the number of feed points
-matters more than strap width. Halving the M9 pitch halves it. The sign-off's IR check on the routed
-database, fed at the points listed in the sign-off configuration, gives the figure.
+from a feed point, j P r L^2 / 2 = 3 uA/um2 x 21.6 um x 0.25 ohm/um x (33 um)^2 / 2, with
+no credit for the M8 straps that share the load. It dominates, so the number of feed points
+matters more than strap width. Halving the M9 pitch halves it. The sign-off's IR check on
+the routed database, fed at the points listed in the sign-off configuration, gives the
+figure.
