@@ -56,6 +56,7 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=csr",
+      "+test=caches",
       "+test=random"
     ]
   },

@@ -924,6 +924,23 @@ module tb_safflower_its;
     check_misses("tracker full", 48, 0);
     if (u_memory.most_outstanding > expected_depth + 1)
       fail($sformatf("%0d reads outstanding, more than TRACKER_DEPTH + 1", u_memory.most_outstanding));
+
+    // every entry busy with walks whose event IDs use the high bits, alternate bits set in
+    // every message of one pass
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [15:0] device;
+      bit [15:0] event_id;
+      for (int d = 0; d < 48; d++) begin
+        device = 16'('h880 + 48 * pass + d);
+        event_id = 16'((d * 16'h2A5B + pass * 16'h1337) & 16'h3FFF) | (pass == 0 ? 16'h2AA0 : 16'h1550);
+        model.set_device(device, 1, 5'd14, itt_base(device), 0);
+        model.set_event(itt_base(device), event_id, 1, 11'(1000 + 48 * pass + d), 6'(d % 32), 0);
+        u_source.send(device, event_id);
+      end
+      drain();
+      check_errors("tracker full, high event IDs");
+      check_misses("tracker full, high event IDs", 48, 0);
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1131,6 +1148,28 @@ module tb_safflower_its;
   endtask
   // ------------------------------------------------------------------------
 
+  // a command covers only the messages that have left the queue, and they leave it in acceptance
+  // order, so a dropped marker is sent and counted before the SYNC that makes every earlier
+  // message pending
+  localparam bit [15:0] MARKER_DEVICE = 16'hFFF0;
+
+  task automatic sync_behind_marker();
+    bit [31:0] initial_count;
+    bit [31:0] count;
+    int polls;
+    reg_read(REG_ERROR_COUNT, initial_count);
+    u_source.send(MARKER_DEVICE, 16'd0);
+    while (u_source.busy())
+      @(posedge clk);
+    polls = 0;
+    do begin
+      reg_read(REG_ERROR_COUNT, count);
+      if (++polls > 400)
+        fail("marker message not dropped");
+    end while (count == initial_count);
+    command(CMD_SYNC);
+  endtask
+
   // credits withheld, interrupts posted, then used lowest number first
   task automatic ascending_case(int core, int count, bit [15:0] device);
     bit [10:0] sent[$];
@@ -1153,9 +1192,7 @@ module tb_safflower_its;
     first = u_sink.received[core].size();
     for (int k = 0; k < count; k++)
       u_source.send(device, 16'($urandom_range(125)), $urandom_range(3));
-    while (u_source.busy())
-      @(posedge clk);
-    command(CMD_SYNC);
+    sync_behind_marker();
     wait_cycles(30);
     if (u_sink.holding(core) != 2)
       fail($sformatf("core %0d received more than its two credits allow", core));
@@ -1320,6 +1357,108 @@ module tb_safflower_its;
 
   // ------------------------------------------------------------------------
 
+  // delivery rule 4 while every pending interrupt of a core is known to the test
+  bit fairness_on = 0;
+  int fairness_pending[32];
+  int fairness_wait[32];
+  int fairness_worst = 0;
+
+  // the credit pulse reaches the counter through the dlv_credit pin register
+  localparam int FAIRNESS_BOUND = 256 + 2;
+
+  always @(posedge clk) begin
+    if (fairness_on) begin
+      for (int c = 0; c < 32; c++) begin
+        if (dlv_valid && dlv_ready && dlv_core == c) begin
+          fairness_pending[c]--;
+          fairness_wait[c] = 0;
+        end else if (fairness_pending[c] > 0 && u_sink.holding(c) < 2 && dlv_ready) begin
+          fairness_wait[c]++;
+          if (fairness_wait[c] > fairness_worst)
+            fairness_worst = fairness_wait[c];
+          if (fairness_wait[c] > FAIRNESS_BOUND)
+            fail($sformatf("core %0d has %0d interrupts pending and a credit but no delivery for %0d cycles",
+                           c, fairness_pending[c], fairness_wait[c]));
+        end else begin
+          fairness_wait[c] = 0;
+        end
+      end
+    end
+  end
+
+  // each listed core holds interrupts in many bitmap words while its receiver is full, then all of
+  // them are released at once
+  task automatic all_cores_case(int count, bit [31:0] cores, int return_min, int return_max);
+    int first[32];
+    int waited;
+    bit [10:0] previous;
+    bit [15:0] device;
+    for (int c = 0; c < 32; c++) begin
+      fairness_pending[c] = 0;
+      if (!cores[c])
+        continue;
+      device = 16'(16'h0F00 + c);
+      model.set_device(device, 1, 5'd7, itt_base(device), 0);
+      for (int e = 0; e < count; e++)
+        model.set_event(itt_base(device), e[15:0], 1, 11'((e % 32) * 64 + (c + 3 * e) % 60), 6'(c), 0);
+      model.set_event(itt_base(device), 16'd126, 1, 11'd2047, 6'(c), 0);
+      model.set_event(itt_base(device), 16'd127, 1, 11'd2046, 6'(c), 0);
+      u_sink.held[c] = 1;
+    end
+
+    // two fillers take each core's credits
+    for (int c = 0; c < 32; c++)
+      if (cores[c]) begin
+        u_source.send(16'(16'h0F00 + c), 16'd126);
+        u_source.send(16'(16'h0F00 + c), 16'd127);
+      end
+    waited = 0;
+    for (int c = 0; c < 32; c++)
+      while (cores[c] && u_sink.holding(c) < 2) begin
+        @(posedge clk);
+        if (++waited > 5000)
+          fail($sformatf("fillers of core %0d not delivered", c));
+      end
+    for (int c = 0; c < 32; c++)
+      first[c] = u_sink.received[c].size();
+    for (int k = 0; k < count; k++)
+      for (int c = 0; c < 32; c++)
+        if (cores[c])
+          u_source.send(16'(16'h0F00 + c), 16'((k * 7 + c) % count));
+    sync_behind_marker();
+    wait_cycles(30);
+    for (int c = 0; c < 32; c++) begin
+      if (u_sink.holding(c) != (cores[c] ? 2 : 0))
+        fail($sformatf("core %0d holds %0d interrupts before its release", c, u_sink.holding(c)));
+      fairness_pending[c] = cores[c] ? count : 0;
+      fairness_wait[c] = 0;
+    end
+
+    // release every receiver with the port ready in every cycle
+    u_sink.ready_percent = 100;
+    u_sink.return_min = return_min;
+    u_sink.return_max = return_max;
+    fairness_worst = 0;
+    fairness_on = 1;
+    for (int c = 0; c < 32; c++)
+      if (cores[c])
+        u_sink.release_core(c, 1 + c % 5);
+    drain();
+    fairness_on = 0;
+    $display("cores 0x%08h released: longest wait with work and a credit %0d cycles", cores, fairness_worst);
+    for (int c = 0; c < 32; c++) begin
+      if (u_sink.received[c].size() - first[c] != (cores[c] ? count : 0))
+        fail($sformatf("core %0d received %0d interrupts after its release, expected %0d", c,
+                       u_sink.received[c].size() - first[c], cores[c] ? count : 0));
+      previous = 0;
+      for (int i = first[c]; i < u_sink.received[c].size(); i++) begin
+        if (i > first[c] && u_sink.received[c][i] <= previous)
+          fail($sformatf("core %0d: interrupt %0d delivered after %0d", c, u_sink.received[c][i], previous));
+        previous = u_sink.received[c][i];
+      end
+    end
+  endtask
+
   task automatic test_credits();
     its_post post;
     int waited;
@@ -1383,6 +1522,10 @@ module tb_safflower_its;
     drain();
     if (scoreboard.delivered_to[5] == 0)
       fail("R4: core 5 not served after the reset");
+
+    // every core at once, and a fixed credit return keeps a pattern of picks that an unfair round robin would repeat
+    all_cores_case(32, 32'hFFFF_FFFF, 4, 4);
+    check_errors("all cores");
 
     // random credit return with some cores starved for a while
     u_sink.return_min = 1;
@@ -1773,6 +1916,146 @@ module tb_safflower_its;
 
   // ------------------------------------------------------------------------
 
+  task automatic expect_intid(its_post post, bit [10:0] intid, string what);
+    if (!post.consumed || post.delivered_as.intid != intid)
+      fail($sformatf("%s: device 0x%04h event 0x%04h delivered interrupt %0d, expected exactly %0d",
+                     what, post.device, post.event_id, post.delivered_as.intid, intid));
+  endtask
+
+  task automatic test_caches();
+    its_post   post;
+    bit [15:0] devices[5];
+    bit [15:0] neighbours[5];
+    bit [15:0] device;
+    bit [15:0] shared;
+    bit [39:0] base;
+    bit [8:0]  set;
+    bit [15:0] events[2][5];
+
+    default_collections();
+    power_on();
+    program_block();
+
+    // lookups of one set sent back to back all come before the first fill of that set
+    u_memory.latency_min = 40;
+    u_memory.latency_max = 40;
+    u_memory.ready_percent = 100;
+    u_sink.ready_percent = 100;
+
+    // devices of device-table sets 37 and 38 filled in turn, each ITE in its own translation set,
+    // so a victim choice shared between sets would overwrite a valid way of a set with room
+    for (int k = 0; k < 5; k++) begin
+      devices[k] = 16'(37 + 64 * (3 * k + 1));
+      neighbours[k] = 16'(38 + 64 * (3 * k + 1));
+      make_device(devices[k], 5'd4, itt_base(devices[k]), 16, 100 + 16 * k, k);
+      make_device(neighbours[k], 5'd4, itt_base(neighbours[k]), 16, 200 + 16 * k, k + 8);
+    end
+    for (int k = 0; k < 4; k++) begin
+      send_one(devices[k], 16'(k), post);
+      wait_delivered(post, "device set fill");
+      send_one(neighbours[k], 16'(k), post);
+      wait_delivered(post, "device set fill");
+    end
+    drain();
+    check_misses("device sets filled", 8, 0);
+    for (int k = 0; k < 4; k++) begin
+      u_source.send(devices[k], 16'(k));
+      u_source.send(devices[k], 16'(8 + k));
+      u_source.send(neighbours[k], 16'(k));
+      u_source.send(neighbours[k], 16'(8 + k));
+    end
+    drain();
+    check_misses("four devices in each of two sets", 0, 8);
+
+    // a fill into the full set takes a way, and exactly one
+    u_source.send(devices[4], 16'd4);
+    drain();
+    check_misses("fifth device", 1, 0);
+    u_source.send(devices[4], 16'd4);
+    drain();
+    check_misses("fifth device again", 0, 0);
+    for (int k = 0; k < 4; k++)
+      u_source.send(devices[k], 16'(k));
+    drain();
+    check_misses("four devices after the fifth", 1, 0);
+
+    // four ITEs in translation set 0x05A and four in 0x1A5, one way of each macro, filled in turn
+    device = 16'h0A11;
+    base = 40'h00_0800_0000;
+    model.set_device(device, 1, 5'd12, base, 0);
+    model.set_event(base, 16'd7, 1, 11'd299, 6'd3, 0);
+    for (int half = 0; half < 2; half++) begin
+      set = half == 0 ? 9'h05A : 9'h1A5;
+      for (int k = 0; k < 5; k++) begin
+        events[half][k] = {k[6:0], set ^ k[8:0]};
+        if (tc_set(ite_address(base, events[half][k])) != set)
+          fail("translation set arithmetic");
+        model.set_event(base, events[half][k], 1, 11'(300 + 8 * half + k), 6'(5 * half + k), 0);
+      end
+    end
+    u_source.send(device, 16'd7);
+    drain();
+    check_misses("translation device", 1, 0);
+    for (int k = 0; k < 4; k++)
+      for (int half = 0; half < 2; half++) begin
+        send_one(device, events[half][k], post);
+        wait_delivered(post, "translation set fill");
+      end
+    drain();
+    check_misses("translation sets filled", 0, 8);
+    for (int half = 0; half < 2; half++)
+      for (int k = 0; k < 4; k++)
+        u_source.send(device, events[half][k]);
+    drain();
+    check_misses("eight ITEs in two full sets", 0, 0);
+    for (int half = 0; half < 2; half++) begin
+      u_source.send(device, events[half][4]);
+      drain();
+      check_misses("fifth ITE", 0, 1);
+      u_source.send(device, events[half][4]);
+      drain();
+      check_misses("fifth ITE again", 0, 0);
+      for (int k = 0; k < 4; k++)
+        u_source.send(device, events[half][k]);
+      drain();
+      check_misses("four ITEs after the fifth", 0, 1);
+    end
+    check_errors("capacity");
+
+    // a walk refills an ITE that another device's walk cached, after the ITE changed without
+    // INV_EVENT, so the refill must replace that way
+    device = 16'h0C31;
+    shared = 16'h0C72;
+    base = itt_base(device);
+    model.set_device(device, 1, 5'd3, base, 0);
+    model.set_device(shared, 1, 5'd3, base, 0);
+    model.set_event(base, 16'd2, 1, 11'd5, 6'd6, 0);
+    send_one(shared, 16'd2, post);
+    drain();
+    expect_intid(post, 11'd5, "ITE cached");
+    check_misses("ITE cached", 1, 0);
+    change_event(base, 16'd2, 1, 11'd10, 6'd6);
+    send_one(device, 16'd2, post);
+    drain();
+    expect_intid(post, 11'd10, "walk after the change");
+    check_misses("walk after the change", 1, 0);
+    send_one(device, 16'd2, post);
+    drain();
+    expect_intid(post, 11'd10, "hit after the refill");
+    send_one(shared, 16'd2, post);
+    drain();
+    expect_intid(post, 11'd10, "hit of the other device after the refill");
+    check_misses("hits after the refill", 0, 0);
+    command(CMD_INV_EVENT, device, 16'd2);
+    send_one(device, 16'd2, post);
+    drain();
+    expect_intid(post, 11'd10, "after INV_EVENT");
+    check_misses("after INV_EVENT", 0, 1);
+    check_errors("refill");
+  endtask
+
+  // ------------------------------------------------------------------------
+
   task automatic test_random();
     default_collections();
     for (int d = 0; d < 16; d++) begin
@@ -1852,6 +2135,7 @@ module tb_safflower_its;
       "reset_cfg",
       "reset_both",
       "csr",
+      "caches",
       "random": ;
       default: fail({"unknown test ", test_name});
     endcase
@@ -1945,6 +2229,14 @@ module tb_safflower_its;
     wait (run_started);
     if (test_name == "csr") begin
       test_csr();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "caches") begin
+      test_caches();
       finish_run();
     end
   end
