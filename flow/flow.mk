@@ -14,7 +14,8 @@ FLOW_KIT      := flow/scripts/kit.tcl
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: FLOW_FORCE flow-synth flow-floorplan flow-tapcell flow-scan-swap flow-pdn flow-global-place \
-        flow-scan-stitch flow-resize flow-detail-place flow-check flow-floorplan-check flow-early flow-ci flow-clean
+        flow-scan-stitch flow-resize flow-detail-place flow-cts flow-global-route flow-detail-route flow-final \
+        flow-check flow-floorplan-check flow-early flow-ci flow-clean
 FLOW_FORCE:
 
 # content stamps: a stage's stamp holds the hashes of its inputs and the stamp of the stage before, and is
@@ -74,6 +75,35 @@ $(eval $(call flow_stage,scan_stitch,scan_stitch,$(FLOW_STAMPS)/global_place.sum
 $(eval $(call flow_stage,resize,resize,$(FLOW_STAMPS)/scan_stitch.sum,$(FLOW_BUILD)/3_2_scan_stitch.odb,3_3_resize,flow/constraints/func.sdc))
 $(eval $(call flow_stage,detail_place,detail_place,$(FLOW_STAMPS)/resize.sum,$(FLOW_BUILD)/3_3_resize.odb,3_place,flow/constraints/func.sdc))
 
+$(eval $(call flow_stage,cts,cts,$(FLOW_STAMPS)/detail_place.sum,$(FLOW_BUILD)/3_place.odb,4_cts,flow/scripts/corners.tcl flow/constraints/func.sdc))
+$(eval $(call flow_stage,global_route,global_route,$(FLOW_STAMPS)/cts.sum,$(FLOW_BUILD)/4_cts.odb,5_1_global_route,flow/scripts/corners.tcl flow/constraints/func.sdc))
+$(eval $(call flow_stage,detail_route,detail_route,$(FLOW_STAMPS)/global_route.sum,$(FLOW_BUILD)/5_1_global_route.odb,5_2_route,))
+
+# final database, DEF and parasitics
+FLOW_FINAL := $(FLOW_BUILD)/final/safflower_its
+
+$(FLOW_STAMPS)/final.sum: FLOW_FORCE | $(FLOW_STAMPS)/detail_route.sum
+	$(call flow_stamp,$(FLOW_STAMPS)/detail_route.sum $(FLOW_KIT) flow/scripts/final.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
+
+$(FLOW_FINAL).odb: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_2_route.odb
+	$(call flow_openroad,flow/scripts/final.tcl,6_final)
+
+# gds: the cells stay instances of the kit's layouts, and the fakerams, which ship no layout, stay empty
+FLOW_GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_LEFS      := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(FLOW_PLATFORM)/lef/$(macro).lef)
+
+# the technology file names its LEFs relative to the DEF, or the stream loses its vias
+$(FLOW_FINAL).gds: $(FLOW_FINAL).odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/final/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)/final
+	@echo "klayout def2stream > $(FLOW_LOGS)/6_gds.log"
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=safflower_its -rd in_def=$(FLOW_FINAL).def \
+	  -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/final/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/6_gds.log; rm -f $@; exit 1; }
+
 flow-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 flow-tapcell: $(FLOW_BUILD)/2_2_tapcell.odb
 flow-scan-swap: $(FLOW_BUILD)/2_3_scan_swap.odb
@@ -82,6 +112,10 @@ flow-global-place: $(FLOW_BUILD)/3_1_global_place.odb
 flow-scan-stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb
 flow-resize: $(FLOW_BUILD)/3_3_resize.odb
 flow-detail-place: $(FLOW_BUILD)/3_place.odb
+flow-cts: $(FLOW_BUILD)/4_cts.odb
+flow-global-route: $(FLOW_BUILD)/5_1_global_route.odb
+flow-detail-route: $(FLOW_BUILD)/5_2_route.odb
+flow-final: $(FLOW_FINAL).gds
 
 # checks on the placed design: constraints, macros and supplies, then the floorplan and scan targets
 flow-check: $(FLOW_BUILD)/3_place.odb

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at the commit named, on 6 threads. Timing is at SS (0.63 V, 100 C) with 5%
+Each row is one run of the flow at the commit named, on 6 threads through placement and 8 threads after it. Timing is at SS (0.63 V, 100 C) with 5%
 derates, 10% on the typical-only SRAM views and 35 ps of setup uncertainty, so every slack that crosses a
 macro is an estimate. Placement figures use ideal clocks and placement parasitics.
 
@@ -38,3 +38,33 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - not routed
      - 8,638 (18,442 with macros)
      - :doc:`002_trial_placement`
+   * - 003
+     - this landing (scripts)
+     - clock tree
+     - +21.7
+     - 0
+     - +7.0 (FF)
+     - not routed
+     - not routed
+     - 19,504 with macros, 8,021 hold buffers
+     - :doc:`003_cts`
+   * - 004
+     - this landing (scripts)
+     - global route
+     - +13.0
+     - 0
+     - -1.0 (FF), TNS -1.0
+     - 0
+     - not routed
+     - 19,525 with macros, 8,279 hold buffers
+     - :doc:`004_global_route`
+   * - 005
+     - this landing (scripts)
+     - detailed route, stopped in its first iteration
+     -
+     -
+     -
+     -
+     - 8,310 at 50% of iteration 0
+     -
+     - :doc:`005_detail_route`

@@ -1,0 +1,35 @@
+source flow/scripts/kit.tcl
+source flow/scripts/corners.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints flow/constraints/func.sdc
+
+# signals on M2 to M7 and clocks on M4 to M7; the floorplan's obstructions keep M1 to M4 out of the keep-out
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M7 0.25
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/logs/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners
+
+# repair against the routed parasitics, then route only what the repair and legalization moved
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/logs/5_1_congestion_repair.rpt
+check_placement -verbose
+
+# the kit's technology LEF has no antenna rules and no diode cell, so this reports and cannot repair
+check_antennas
+
+estimate_parasitics -global_routing
+report_clock_skew -setup
+report_clock_skew -hold
+report_corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_stage 5_1_global_route

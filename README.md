@@ -21,7 +21,8 @@ beside the south-west keep-out, with the M5 to M9 power grid over everything.
 |---|---|---|---|
 | clk | 850 MHz (1176 ps) at SS with OCV, 35 ps setup uncertainty | placed, ideal clocks: WNS +53.9 ps, TNS 0 (estimate) | 002, bc00bdc |
 | Translation-cache compare stage margin | 150 ps kept for the parity ECO | +202.4 ps placed (estimate) | 002, bc00bdc |
-| Hold (8 ps uncertainty, FF) | no violation | not run yet (no clock tree) | |
+| Hold (8 ps uncertainty, FF) | no violation | after global route: WNS -1.0 ps, TNS -1.0 ps (one AXI data input), 8,279 hold buffers | 004 |
+| clk after clock tree and global route | as above | WNS +13.0 ps, TNS 0 at SS, overflow 0 (estimate, global-route parasitics) | 004 |
 | Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, 51.86% | 002, bc00bdc |
 | Size | about 50,000 logic cells | 49,473 logic cells, 10,472 flip-flops, `TRACKER_DEPTH` 32 | 001, bc00bdc |
 | SLVT share | at most 25% | 13.9% of cells at synthesis | 001, bc00bdc |
@@ -41,7 +42,10 @@ runs pass in sign-off's bench check, with coverage above 90%), the Murphi models
 (`make model`), constraints for the `func` and `shift` modes, synthesis, and the scripted stages from floorplan
 through detailed placement with scan flops swapped and chains stitched by placement.
 
-Open: clock trees, routing, GDS and the full sign-off run; static IR drop; the project's own scan-shift and
+Clock trees (run 003) and global routing (run 004) are scripted and have run outside CI. Detailed routing
+(run 005) was stopped in its first iteration with 8,310 violations open, so there is no routed database yet.
+
+Open: detailed routing, GDS and the full sign-off run; static IR drop; the project's own scan-shift and
 four-state simulations; the items in signoff/pending. The design is not signed off.
 
 ## Using the repository
@@ -58,7 +62,7 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 | Target | What it builds |
 |---|---|
 | `make check` | sign-off's checks that need only the sources |
-| `make flow-synth` to `make flow-detail-place` | one database per stage under `build/flow/` |
+| `make flow-synth` to `make flow-final` | one database per stage under `build/flow/`, then the final database, DEF, SPEF and GDS |
 | `make model` | the Murphi models and their variants, outside CI |
 | `make picture` | doc/images/placed.png from a database (`PICTURE_DB`) |
 | `make signoff` | every scripted stage, then the whole sign-off run |
