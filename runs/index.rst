@@ -39,7 +39,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 8,638 (18,442 with macros)
      - :doc:`002_trial_placement`
    * - 003
-     - this landing (scripts)
+     - 8d3b81b
      - clock tree
      - +21.7
      - 0
@@ -49,7 +49,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 19,504 with macros, 8,021 hold buffers
      - :doc:`003_cts`
    * - 004
-     - this landing (scripts)
+     - 8d3b81b
      - global route
      - +13.0
      - 0
@@ -59,7 +59,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 19,525 with macros, 8,279 hold buffers
      - :doc:`004_global_route`
    * - 005
-     - this landing (scripts)
+     - 8d3b81b
      - detailed route, stopped in its first iteration
      -
      -

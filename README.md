@@ -21,8 +21,8 @@ beside the south-west keep-out, with the M5 to M9 power grid over everything.
 |---|---|---|---|
 | clk | 850 MHz (1176 ps) at SS with OCV, 35 ps setup uncertainty | placed, ideal clocks: WNS +53.9 ps, TNS 0 (estimate) | 002, bc00bdc |
 | Translation-cache compare stage margin | 150 ps kept for the parity ECO | +202.4 ps placed (estimate) | 002, bc00bdc |
-| Hold (8 ps uncertainty, FF) | no violation | after global route: WNS -1.0 ps, TNS -1.0 ps (one AXI data input), 8,279 hold buffers | 004 |
-| clk after clock tree and global route | as above | WNS +13.0 ps, TNS 0 at SS, overflow 0 (estimate, global-route parasitics) | 004 |
+| Hold (8 ps uncertainty, FF) | no violation | after global route: WNS -1.0 ps, TNS -1.0 ps (one AXI data input), 8,279 hold buffers | 004, 8d3b81b |
+| clk after clock tree and global route | as above | WNS +13.0 ps, TNS 0 at SS, overflow 0 (estimate, global-route parasitics) | 004, 8d3b81b |
 | Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, 51.86% | 002, bc00bdc |
 | Size | about 50,000 logic cells | 49,473 logic cells, 10,472 flip-flops, `TRACKER_DEPTH` 32 | 001, bc00bdc |
 | SLVT share | at most 25% | 13.9% of cells at synthesis | 001, bc00bdc |
@@ -37,8 +37,8 @@ Figures that cross an SRAM rest on the kit's typical-only SRAM views (with a 10%
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the full-size RTL with all 19 macros, the self-checking testbench (all eleven
-runs pass in sign-off's bench check, with coverage above 90%), the Murphi models of the ordering protocol
+Closed: the specification (doc/), the full-size RTL with all 19 macros, the self-checking testbench (all twelve
+runs pass in sign-off's bench check, with 99.8% line and branch coverage and 29 of 30 mutants caught), the Murphi models of the ordering protocol
 (`make model`), constraints for the `func` and `shift` modes, synthesis, and the scripted stages from floorplan
 through detailed placement with scan flops swapped and chains stitched by placement.
 
