@@ -148,7 +148,9 @@ protocol models). ``make flow-floorplan-check`` is the floorplan and scan check 
        matching way.
      - ``ordering_protocol.MATCH_BEFORE_VICTIM``, and ``test=ordering``, in which two
        messages for one ITE sent back to back make at most two ITE reads and, after
-       ``INV_EVENT``, the next message reads the ITE again. Offsets of the second message
+       ``INV_EVENT``, the next message reads the ITE again. ``test=caches`` caches an
+       ITE, changes it in memory, walks it again through a second device and checks that
+       every later message gives exactly the new number. Offsets of the second message
        against the first fill are not covered yet.
    * - R13
      - ``INV_ALL`` sweeps the translation cache for 256 cycles. A message read from the
