@@ -473,7 +473,7 @@ module tb_safflower_its;
     rst_n = 1;
   endtask
 
-  // address helpers for the standard tables
+  // addresses of the standard tables
   function automatic bit [39:0] itt_base(bit [15:0] device);
     return 40'h01_0000 + ({24'd0, device} << 9);
   endfunction
@@ -743,7 +743,7 @@ module tb_safflower_its;
   endtask
 
   // ------------------------------------------------------------------------
-  // directed helpers
+  // directed sequences
 
   function automatic bit [47:0] dt_line(bit [15:0] device);
     return {model.dt_address(model.dt_base, device), 3'd0};
