@@ -68,3 +68,23 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 8,310 at 50% of iteration 0
      -
      - :doc:`005_detail_route`
+   * - 006
+     - 1a758d3 and the delay-cell change
+     - clock tree
+     - +21.6
+     - 0
+     - +7.0 (FF)
+     - not routed
+     - not routed
+     - 19,395 with macros, 4,663 hold cells
+     - :doc:`006_hold_delay_cells`
+   * - 007
+     - as 006
+     - global route
+     - -1.75
+     - -1.75
+     - +3.4 (FF)
+     - 0
+     - not routed
+     - 19,415 with macros, 4,829 hold cells
+     - :doc:`007_global_route`

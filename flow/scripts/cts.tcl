@@ -109,7 +109,11 @@ report_corners
 
 # setup at ss, hold at ff; the margin covers the hold that flat timing loses against a block timed alone
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# hold repair may also use the kit's RVT delay cells, which the platform bars with every other xp cell; one of them
+# stands for two to four buffers in front of the macros' data and address pins
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
 detailed_placement
 optimize_mirroring

@@ -16,7 +16,11 @@ report_corners
 # repair against the routed parasitics, then route only what the repair and legalization moved
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# hold repair may also use the kit's RVT delay cells, which the platform bars with every other xp cell; one of them
+# stands for two to four buffers in front of the macros' data and address pins
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/5_1_congestion_repair.rpt
