@@ -33,12 +33,13 @@ if {abs($die_width - 2.0 * $die_height) > 0.001} {
   fail outline "die is $die_width x $die_height um, not 2:1"
 }
 
-# utilization: cells, taps and macros over the core, 52% at the floorplan
+# utilization: cells, taps and macros over the core, fill aside, 52% at the floorplan
 set used 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {![$inst isPlaced]} {
     incr unplaced
@@ -249,6 +250,27 @@ foreach inst $macros {
   }
   if {$facing ne "NULL" && [[$facing getMaster] getName] eq [[$inst getMaster] getName] && [pin_edge $facing] eq $edge} {
     fail orientation "$name and [$facing getName] are not mirrored about their channel"
+  }
+}
+
+# threshold voltage mix: SLVT at most 25% of the standard cells, fill, decaps and taps aside
+set standard_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+  incr standard_cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt_cells
+  }
+}
+if {$standard_cells == 0} {
+  fail vt_mix "no standard cells in the database"
+} else {
+  set slvt_share [expr {100.0 * $slvt_cells / $standard_cells}]
+  puts [format "vt mix: %d of %d standard cells SLVT, %.1f%%" $slvt_cells $standard_cells $slvt_share]
+  if {$slvt_share > 25.0} {
+    fail vt_mix [format "SLVT share %.1f%% is over 25%%" $slvt_share]
   }
 }
 

@@ -1,5 +1,5 @@
 # planted faults for the floorplan check, applied to the placed database in memory
-set expected_failures {keepout_cells orientation pin_side keepout_wires scan_clock}
+set expected_failures {keepout_cells orientation pin_side keepout_wires scan_clock vt_mix}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -57,3 +57,15 @@ for {set step 0} {$step < 10 && $flop eq "NULL"} {incr step} {
   }
 }
 [$flop findITerm CLK] connect $cfg_net
+
+# every third standard cell swapped to its SLVT twin
+set count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} continue
+  if {[incr count] % 3} continue
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin ne "NULL"} {
+    $inst swapMaster $twin
+  }
+}
