@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at the commit named, on 6 threads through placement and 8 threads after it. Timing is at SS (0.63 V, 100 C) with 5%
+Each row is one run of the flow at the commit named, on 6 threads through global route and 8 threads in detailed routing (runs 001 to 005: 8 threads after placement). Timing is at SS (0.63 V, 100 C) with 5%
 derates, 10% on the typical-only SRAM views and 35 ps of setup uncertainty, so every slack that crosses a
 macro is an estimate. Placement figures use ideal clocks and placement parasitics.
 
