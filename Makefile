@@ -1,12 +1,15 @@
 SIGNOFF_CONFIG := signoff/safflower_its.toml
 BUILD          := build
 CHECK_THREADS  ?= 8
+SIGNOFF_ARGS   ?=
 
-.PHONY: all ci check model picture signoff clean
+.PHONY: all ci check model picture targets signoff clean
 
 all: ci
 
 -include flow/flow.mk
+-include flow/handoff.mk
+-include tests/netlist.mk
 
 # sign-off groups that need only the sources
 check:
@@ -20,17 +23,26 @@ model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model/murphi
 
-# layout picture for the README, from the placed database unless PICTURE_DB names another
-PICTURE_DB ?= $(BUILD)/flow/3_place.odb
+# layout picture for the README, from the final database unless PICTURE_DB names another
+PICTURE_DB ?= $(BUILD)/flow/final/safflower_its.odb
+PICTURE_PNG ?= doc/images/routed.png
 picture: $(PICTURE_DB)
 	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_DEF=$(abspath $(BUILD))/picture.def \
 	  openroad -no_init -exit flow/scripts/write_def.tcl > $(BUILD)/picture.log 2>&1
 	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 $(or $(PYTHON_EXE),python3) flow/scripts/picture.py \
-	  $(BUILD)/picture.def doc/images/placed.png >> $(BUILD)/picture.log 2>&1
+	  $(BUILD)/picture.def $(PICTURE_PNG) >> $(BUILD)/picture.log 2>&1
 
-# every stage that is scripted so far, then the whole sign-off
-signoff: flow-detail-place
-	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS)
+# the floorplan, scan and layout targets that sign-off does not measure, on the final database
+targets: $(FLOW_FINAL).odb
+	$(FLOW_ENV) FLOORPLAN_DB=$(abspath $(FLOW_FINAL).odb) openroad -no_init -exit tests/check_floorplan.tcl
+
+# every stage from a clean checkout to gds, the whole sign-off run and the project's own scripts; each part runs
+# even when an earlier one fails, and the target fails if any did
+signoff: flow-final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory targets scan-shift four-state || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/murphi

@@ -1,12 +1,13 @@
 FLOW_BUILD    ?= build/flow
 FLOW_THREADS  ?= 6
+FLOW_ROUTE_THREADS ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_STAMPS   := $(FLOW_BUILD)/stamps
 FLOW_LOGS     := $(FLOW_BUILD)/logs
 FLOW_ORFS     := $(FLOW_BUILD)/orfs
 FLOW_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FLOW_ENV      := PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_BUILD=$(abspath $(FLOW_BUILD)) NUM_CORES=$(FLOW_THREADS)
+FLOW_ENV       = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_BUILD=$(abspath $(FLOW_BUILD)) NUM_CORES=$(FLOW_THREADS)
 FLOW_KIT      := flow/scripts/kit.tcl
 
 # the platform overwrites DONT_USE_CELLS from the design's config, so it is given on the command line;
@@ -78,6 +79,9 @@ $(eval $(call flow_stage,detail_place,detail_place,$(FLOW_STAMPS)/resize.sum,$(F
 $(eval $(call flow_stage,cts,cts,$(FLOW_STAMPS)/detail_place.sum,$(FLOW_BUILD)/3_place.odb,4_cts,flow/scripts/corners.tcl flow/constraints/func.sdc))
 $(eval $(call flow_stage,global_route,global_route,$(FLOW_STAMPS)/cts.sum,$(FLOW_BUILD)/4_cts.odb,5_1_global_route,flow/scripts/corners.tcl flow/constraints/func.sdc))
 $(eval $(call flow_stage,detail_route,detail_route,$(FLOW_STAMPS)/global_route.sum,$(FLOW_BUILD)/5_1_global_route.odb,5_2_route,))
+
+# detailed routing is most of the run time, so it gets more threads; each stage repeats exactly at its own count
+$(FLOW_BUILD)/5_2_route.odb: private FLOW_THREADS := $(FLOW_ROUTE_THREADS)
 
 # final database, DEF and parasitics
 FLOW_FINAL := $(FLOW_BUILD)/final/safflower_its
