@@ -1,0 +1,102 @@
+HANDOFF_BUILD   ?= build/handoff
+HANDOFF_DB      ?= build/flow/final/safflower_its.odb
+HANDOFF_FINAL    = $(if $(filter build/flow/final/safflower_its.odb,$(HANDOFF_DB)),build/flow/final/safflower_its)
+HANDOFF_SPEF    ?= $(if $(HANDOFF_FINAL),$(HANDOFF_FINAL).spef)
+HANDOFF_GDS     ?= $(if $(HANDOFF_FINAL),$(HANDOFF_FINAL).gds)
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LOGS    := $(HANDOFF_BUILD)/logs
+HANDOFF_ENV      = PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(HANDOFF_THREADS) \
+                   HANDOFF_BUILD=$(abspath $(HANDOFF_BUILD)) HANDOFF_DB=$(abspath $(HANDOFF_DB)) \
+                   HANDOFF_SPEF=$(if $(HANDOFF_SPEF),$(abspath $(HANDOFF_SPEF))) HANDOFF_GDS=$(if $(HANDOFF_GDS),$(abspath $(HANDOFF_GDS)))
+
+.PHONY: handoff handoff-copies handoff-check handoff-faults handoff-clean HANDOFF_FORCE
+HANDOFF_FORCE:
+
+# $(call handoff_openroad,SCRIPT,LOG[,ENVIRONMENT])
+define handoff_openroad
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "openroad $(1) > $(HANDOFF_LOGS)/$(2).log"
+	@start=$$(date +%s); \
+	$(HANDOFF_ENV) $(3) openroad -no_init -threads $(HANDOFF_THREADS) -exit $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 \
+	  || { tail -30 $(HANDOFF_LOGS)/$(2).log; echo "$(2) failed, see $(HANDOFF_LOGS)/$(2).log"; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s"
+endef
+
+# inputs by content, so that a view is written again only when its database, parasitics or script change.
+# The flow's outputs are never prerequisites here, because make would then start the flow.
+$(HANDOFF_BUILD)/stamps/inputs.sum: HANDOFF_FORCE
+	@test -f $(HANDOFF_DB) || { echo "no database $(HANDOFF_DB)"; exit 1; }
+	@test -z "$(HANDOFF_SPEF)" || test -f $(HANDOFF_SPEF) || { echo "no parasitics $(HANDOFF_SPEF)"; exit 1; }
+	@mkdir -p $(@D)
+	@{ sha256sum $(HANDOFF_DB) $(HANDOFF_SPEF) flow/scripts/handoff.tcl flow/constraints/func.sdc; echo '$(FLOW_PLATFORM)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# timing models from the functional constraints without set_driving_cell, which the model would add to every arc
+$(HANDOFF_BUILD)/timing_model.sdc: flow/constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	@if grep -q set_driving_cell $@; then echo "$@: set_driving_cell left in"; rm $@; exit 1; fi
+
+$(HANDOFF_BUILD)/safflower_its_%.lib: $(HANDOFF_BUILD)/stamps/inputs.sum $(HANDOFF_BUILD)/timing_model.sdc
+	$(call handoff_openroad,flow/scripts/handoff.tcl,liberty_$*,HANDOFF_VIEW=$*)
+
+# abstract, netlists, pin list and keep-out
+$(HANDOFF_BUILD)/safflower_its.lef $(HANDOFF_BUILD)/safflower_its.v $(HANDOFF_BUILD)/safflower_its_power.v \
+$(HANDOFF_BUILD)/safflower_its_pins.csv $(HANDOFF_BUILD)/safflower_its_keepout.txt &: $(HANDOFF_BUILD)/stamps/inputs.sum
+	$(call handoff_openroad,flow/scripts/handoff.tcl,abstract,HANDOFF_VIEW=abstract)
+
+# constraints by mode, and the final layout and parasitics copied as they are. Another database has neither
+# unless HANDOFF_GDS and HANDOFF_SPEF name them, and the check then reports them missing.
+$(HANDOFF_BUILD)/func.sdc $(HANDOFF_BUILD)/shift.sdc: $(HANDOFF_BUILD)/%.sdc: flow/constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/safflower_its_$(corner).lib) \
+                 $(foreach view,.lef .v _power.v _pins.csv _keepout.txt,$(HANDOFF_BUILD)/safflower_its$(view)) \
+                 $(HANDOFF_BUILD)/func.sdc $(HANDOFF_BUILD)/shift.sdc
+
+handoff-copies: $(HANDOFF_BUILD)/stamps/inputs.sum
+	@rm -f $(HANDOFF_BUILD)/safflower_its.gds $(HANDOFF_BUILD)/safflower_its.spef
+	@if [ -n "$(HANDOFF_GDS)" ] && [ -f $(HANDOFF_GDS) ]; then cp $(HANDOFF_GDS) $(HANDOFF_BUILD)/safflower_its.gds; \
+	  echo "copied $(HANDOFF_GDS)"; else echo "no GDS for $(HANDOFF_DB): HANDOFF_GDS is '$(HANDOFF_GDS)'"; fi
+	@if [ -n "$(HANDOFF_SPEF)" ]; then cp $(HANDOFF_SPEF) $(HANDOFF_BUILD)/safflower_its.spef; \
+	  echo "copied $(HANDOFF_SPEF)"; else echo "no SPEF for $(HANDOFF_DB): HANDOFF_SPEF is empty"; fi
+
+# read back, the power-free netlist with the func constraints and the parasitics, then the power netlist with
+# the shift constraints, each time with the LEF, the pin list, the keep-out and every Liberty view
+# $(call handoff_check_run,LOG,ENVIRONMENT)
+define handoff_check_run
+echo "openroad flow/scripts/handoff_check.tcl > $(HANDOFF_LOGS)/$(1).log"; \
+start=$$(date +%s); $(HANDOFF_ENV) $(2) openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_check.tcl \
+  > $(HANDOFF_LOGS)/$(1).log 2>&1 || status=1; \
+grep -E '^(FAIL|SKIP)|^handoff_check' $(HANDOFF_LOGS)/$(1).log || { echo "$(1): no result, see $(HANDOFF_LOGS)/$(1).log"; status=1; }; \
+echo "$(1): $$(( $$(date +%s) - start )) s"
+endef
+
+handoff-check: $(HANDOFF_VIEWS) handoff-copies
+	@mkdir -p $(HANDOFF_LOGS)
+	@status=0; \
+	$(call handoff_check_run,check,HANDOFF_NETLIST=safflower_its.v HANDOFF_MODE=func); \
+	$(call handoff_check_run,check_power,HANDOFF_NETLIST=safflower_its_power.v HANDOFF_MODE=shift); \
+	exit $$status
+
+# planted faults must each be reported, and must fail the check
+handoff-faults: $(HANDOFF_VIEWS) handoff-copies
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "openroad flow/scripts/handoff_check.tcl with tests/cases/handoff_faults.tcl > $(HANDOFF_LOGS)/check_faults.log"
+	@if $(HANDOFF_ENV) HANDOFF_NETLIST=safflower_its.v HANDOFF_MODE=func HANDOFF_CASE=$(abspath tests/cases/handoff_faults.tcl) \
+	    openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_check.tcl > $(HANDOFF_LOGS)/check_faults.log 2>&1; then \
+	  echo "FAIL: the check passed with the planted faults"; exit 1; fi
+	@status=0; \
+	for item in $$(sed -n 's/^set expected_failures {\(.*\)}$$/\1/p' tests/cases/handoff_faults.tcl); do \
+	  if grep -q "^FAIL $$item:" $(HANDOFF_LOGS)/check_faults.log; then echo "planted fault found: $$item"; \
+	  else echo "FAIL: the planted $$item fault was not reported"; status=1; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "handoff-faults: every planted fault reported"; exit $$status
+
+handoff: handoff-check handoff-faults
+	@ls -l $(HANDOFF_BUILD) | grep -v '^total\|^d'
+
+handoff-clean:
+	rm -rf $(HANDOFF_BUILD)
