@@ -36,12 +36,12 @@ picture: $(PICTURE_DB)
 targets: $(FLOW_FINAL).odb
 	$(FLOW_ENV) FLOORPLAN_DB=$(abspath $(FLOW_FINAL).odb) openroad -no_init -exit tests/check_floorplan.tcl
 
-# every stage from a clean checkout to gds, the whole sign-off run and the project's own scripts; each part runs
-# even when an earlier one fails, and the target fails if any did
+# every stage from a clean checkout to gds, the whole sign-off run, the project's own scripts and the hand-off
+# views; each part runs even when an earlier one fails, and the target fails if any did
 signoff: flow-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory targets scan-shift four-state || status=1; \
+	$(MAKE) --no-print-directory -k targets scan-shift four-state netlist-faults handoff || status=1; \
 	exit $$status
 
 clean:
