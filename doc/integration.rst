@@ -6,45 +6,46 @@ copies. The block is a rectangle twice as wide as it is tall, with its signal pi
 four edges, a 25 x 25 um keep-out at its south-west corner for the quadrant's process
 monitor and thermal diode, and its supply pins on M9. Signals and their protocols are
 specified in the Interface specification, and the floorplan is derived in the
-Implementation plan. Coordinates below are in um from the die's south-west corner. They
-were estimated for an outline of about 262 x 131 um, while the outline sized from the trial
-netlist is 267.84 x 133.92 um. The hand-off LEF gives the final values.
+Implementation plan. Coordinates below are in um from the die's south-west corner of the
+frozen outline, 267.84 x 133.92 um. The hand-off LEF and pin list give each pin's place.
 
 
 Pins
 ----
 
 Pins on the west and east edges are on M4 and pins on the north and south edges on M5.
-Each interface occupies one range of its edge, and its pins follow the order below, with
-bit 0 of a bus first.
+Each interface occupies one range of its edge, and its pins are spread evenly over it in
+the order below, with bit 0 of a bus first. Each pin is 24 nm wide, 84 nm deep and on a
+routing track.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 22 64
 
    * - Edge
-     - Range (estimate)
+     - Range (pin centres)
      - Pins in order
    * - West
-     - y 27 to 81, south to north
+     - y 27.85 to 83.20, south to north
      - ``msg_valid``, ``msg_ready``, ``msg_device_id[15:0]``, ``msg_event_id[15:0]``
    * - North
-     - x 34 to 83, west to east
+     - x 34.48 to 88.24, west to east
      - ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_arid[5:0]``, ``m_axi_araddr[47:0]``,
        ``m_axi_arlen[7:0]``, ``m_axi_arsize[2:0]``, ``m_axi_arburst[1:0]``,
        ``m_axi_arcache[3:0]``, ``m_axi_arprot[2:0]``, ``m_axi_rvalid``, ``m_axi_rready``,
        ``m_axi_rid[5:0]``, ``m_axi_rresp[1:0]``, ``m_axi_rlast``, ``m_axi_rdata[127:0]``
    * - East
-     - y 120 to 11, north to south
-     - ``dlv_valid``, ``dlv_ready``, ``dlv_core[4:0]``, ``dlv_intid[10:0]``,
-       ``dlv_credit[31:0]``. Credits of cores 0 to 15 lie in the north half, beside
-       banks 0 and 1.
+     - y 121.74 to 12.20, north to south
+     - ``dlv_credit[0]`` to ``dlv_credit[15]``, ``dlv_valid``, ``dlv_ready``,
+       ``dlv_core[4:0]``, ``dlv_intid[10:0]``, ``dlv_credit[16]`` to ``dlv_credit[31]``.
+       The credits of cores 0 to 15 lie in the north half, beside banks 0 and 1, and those
+       of cores 16 to 31 in the south half.
    * - South
-     - x 37 to 73, west to east
+     - x 37.60 to 76.52, west to east
      - ``cfg_clk``, ``cfg_rst_n``, ``csr_req``, ``csr_write``, ``csr_addr[7:0]``,
        ``csr_wdata[31:0]``, ``csr_ack``, ``csr_rdata[31:0]``
    * - South
-     - x 74 to 90, west to east
+     - x 78.06 to 95.20, west to east
      - ``scan_en``, ``scan_in[15:0]``, ``clk``, ``rst_n``, ``scan_out[15:0]``
 
 The edges carry 34 (west), 215 (north), 50 (east) and 112 (south) pins. No pin lies along
@@ -123,35 +124,140 @@ The block's estimated power is about 47 mW at SS.
 Hand-off views
 --------------
 
-``make views`` writes every view from the routed database, each from one corner in its own
-session, with no driving cell on the clock ports.
+``make handoff`` writes the views for chip integration from the final database
+(``build/flow/final/safflower_its.odb``) into ``build/handoff/``, reads each of them back,
+and fails on any error. The views are not committed. ``HANDOFF_DB`` names another
+database for a trial hand-off, and ``HANDOFF_SPEF`` and ``HANDOFF_GDS`` then name its
+parasitics and layout. Without them those two views are missing and the target fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 13 24 31 32
 
    * - View
      - File
-     - Contents
+     - How it is made
+     - Read back against
    * - GDS
      - ``safflower_its.gds``
-     - Layout of the block, with the macro layouts merged.
+     - Copy of the final stream. The fakeram macros have no layout in the kit, so their
+       cells in it are empty.
+     - Header and end-of-library records, size of the source.
    * - LEF
      - ``safflower_its.lef``
-     - Abstract: outline, pins, M9 supply pins, obstructions, and the keep-out free on M1
-       to M4.
+     - ``write_abstract_lef -bloat_occupied_layers``, with the keep-out cut out of every
+       layer below M5.
+     - ``read_lef`` in a fresh session, class BLOCK, pins, keep-out file.
    * - Liberty
-     - ``safflower_its_SS.lib``, ``safflower_its_FF.lib``, ``safflower_its_TT.lib``
-     - Timing model of each corner.
+     - ``safflower_its_SS.lib``, ``safflower_its_TT.lib``, ``safflower_its_FF.lib``
+     - ``write_timing_model``, one session per corner.
+     - ``read_liberty``, signal pins equal to the LEF's, supply pins, timing arcs, clock
+       insertion delay below the clock's period in the SDC.
    * - Netlist
      - ``safflower_its.v``
-     - Final netlist, with scan chains stitched and macros as instances.
+     - ``write_verilog`` without taps and fillers.
+     - Linked against the SS cell and macro Liberty views, ports equal to the LEF's.
+   * - Netlist with supplies
+     - ``safflower_its_power.v``
+     - ``write_verilog -include_pwr_gnd``, every cell.
+     - Linked as above, taps and fillers against their LEF views.
    * - SPEF
-     - ``safflower_its_SS.spef``, ``safflower_its_FF.spef``
-     - Extracted parasitics of the slow and fast corners.
+     - ``safflower_its.spef``
+     - Copy of the final extraction.
+     - ``read_spef`` on the linked power-free netlist.
    * - SDC
      - ``func.sdc``, ``shift.sdc``
-     - Constraints of the functional and scan shift modes.
+     - Copies of the constraints of each mode.
+     - ``read_sdc`` on the linked netlists, ``func`` on the first and ``shift`` on the
+       one with supplies.
+   * - Pin list
+     - ``safflower_its_pins.csv``
+     - From the block's terminals in the database.
+     - Pin shapes of the LEF, edge and order.
+   * - Keep-out
+     - ``safflower_its_keepout.txt``
+     - From the hard placement blockage and the routing blockages at the south-west
+       corner, with what the block has inside it.
+     - Obstructions and pins of the LEF.
 
-The views are written under ``build/views/`` and are not committed. The figures measured
-on the routed database, and whether it has passed sign-off, are in the README.
+A warning counts as an error in every read, apart from two that the kit causes. The taps and
+fillers have no Liberty view, and the fakeram Liberty views have no supply pins.
+
+Each timing model is written in its own session with only that corner's Liberty views loaded,
+because a session with several corners puts the slow corner's clock-to-output into the fast
+model, where it hides hold misses. The macros have a typical view only, so every corner uses
+the same macro file, and arcs through a macro are estimates at SS and FF. The models are
+written with the ``func`` constraints, from a copy made at run time without
+``set_driving_cell``, since the model would otherwise add the driving cell's delay from the
+clock pin into every arc. In ``func`` the scan ports are false paths and ``scan_en`` is held
+low, so the scan ports carry no arcs. Clocks are propagated once the database has a clock
+tree, and the clock pins then carry the insertion delay. Parasitics come from the final SPEF,
+or from placement estimates in a trial hand-off without one. The kit's extraction rules have
+one corner, so one SPEF serves all three models. The model
+writes VDD and VSS as signal inputs, and they are changed into supply pins at the corner's
+voltage.
+
+The LEF obstructs every layer that the block uses over its whole outline. Below M5 the
+keep-out is left free on every layer, implants and cuts included, so the quadrant can place
+and wire the monitor and the diode there. The two SDC files source the sign-off command's
+port-budget procedures, so they are read where that command is installed.
+
+The pin list has one row per signal pin, in order along each edge. Coordinates are the
+center of the pin shape in um from the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Column
+     - Contents
+   * - ``edge``
+     - ``west``, ``north``, ``east`` or ``south``
+   * - ``order``
+     - Position along the edge from 1, south to north on the west edge, north to south on
+       the east edge and west to east on the north and south edges
+   * - ``pin``
+     - Port name, with the bit of a bus in brackets
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``layer``
+     - Layer of the pin shape
+   * - ``x``, ``y``
+     - Center of the pin shape
+
+The keep-out file holds one line per keyword, with coordinates in um, after two comment
+lines that name the database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Keyword
+     - Contents
+   * - ``block``
+     - Outline of the block
+   * - ``keepout``
+     - The keep-out rectangle
+   * - ``placement_blockage``
+     - Always ``hard``, so no cell or macro is placed inside
+   * - ``routing_blockage``
+     - Layers blocked for the block's router over the keep-out
+   * - ``free_layers``
+     - Layers that the LEF leaves free over the keep-out
+   * - ``block_cells``, ``block_pins``
+     - Cells and pins of the block inside the keep-out
+   * - ``block_supply_shapes_below_M5``, ``block_signal_nets_below_M5``
+     - Supply shapes and signal nets of the block below M5 inside the keep-out
+
+The last four counts are found in the database. Each must be zero, or the LEF is not
+written and the target fails.
+
+``make handoff`` also runs the check once on the planted faults of
+``tests/cases/handoff_faults.tcl``, which are a Liberty view cut off halfway, a 5 ns clock
+tree in another, an M3 obstruction in the keep-out, a cell that no library has and two pins
+swapped in the list. The target fails unless every one is reported.
+
+The check doesn't open the GDS in a layout tool or compare the timing models with a flat
+timing run of the block. Apart from the clock insertion delay, the values in the models are
+not checked, and no model is written for the ``shift`` mode. The figures measured on the
+routed database, and whether it has passed sign-off, are in the README.

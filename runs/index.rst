@@ -88,3 +88,23 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - not routed
      - 19,415 with macros, 4,829 hold cells
      - :doc:`007_global_route`
+   * - 008
+     - as 006
+     - detailed route, stopped in its second iteration
+     -
+     -
+     -
+     -
+     - 30,556 after iteration 0
+     -
+     - :doc:`008_detail_route_m2`
+   * - 009
+     - ordered pins, M2 and M3 adjustments
+     - global route
+     - +9.95
+     - 0
+     - +1.3 (FF)
+     - 0
+     - not routed
+     - 19,464 with macros, 5,176 hold cells
+     - :doc:`009_ordered_pins`

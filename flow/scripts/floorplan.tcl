@@ -202,30 +202,93 @@ foreach pair {0 1} {
 }
 
 # pins by interface
-proc ports_like {pattern} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return $names
-}
 set die [$block getDieArea]
 set die_height [microns [$die yMax]]
 set die_width [microns [$die xMax]]
 set south_x [expr {$keepout + 2.0 + [width_of $queue] + 2.0}]
 set south_end [expr {$tc_x - 2.0}]
-set csr_pins [concat [ports_like csr_*] cfg_clk cfg_rst_n]
-set test_pins [concat clk rst_n [ports_like scan_*]]
+
+# pin names in the order of the Integration notes, bit 0 of a bus first
+proc bus {name} {
+  set bits {}
+  foreach bterm [$::block getBTerms] {
+    if {[regexp "^${name}\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+      lappend bits $bit
+    }
+  }
+  set names {}
+  foreach bit [lsort -integer $bits] {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+proc pins {args} {
+  set names {}
+  foreach item $args {
+    if {[$::block findBTerm $item] ne "NULL"} {
+      lappend names $item
+    } elseif {[regexp {^(\w+)\[(\d+):(\d+)\]$} $item -> name first last]} {
+      for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend names "$name\[$bit\]"
+      }
+    } else {
+      lappend names {*}[bus $item]
+    }
+  }
+  return $names
+}
+
+# pins spread evenly over a range of one edge, each on the nearest track of its layer, 24 nm wide and 84 nm deep
+proc place_row {names edge from to} {
+  set layer [[ord::get_db_tech] findLayer [expr {$edge in {west east} ? "M4" : "M5"}]]
+  set grid [$::block findTrackGrid $layer]
+  set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+  set die [$::block getDieArea]
+  set step [expr {($to - $from) / double([llength $names])}]
+  set index 0
+  foreach name $names {
+    set target [dbu [expr {$from + ($index + 0.5) * $step}]]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+      if {abs($track - $target) < abs($best - $target)} {
+        set best $track
+      }
+    }
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]]} {
+      error "$name is not a port, or is placed twice"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    switch $edge {
+      west  { odb::dbBox_create $bpin $layer 0 [expr {$best - 12}] 84 [expr {$best + 12}] }
+      east  { odb::dbBox_create $bpin $layer [expr {[$die xMax] - 84}] [expr {$best - 12}] [$die xMax] [expr {$best + 12}] }
+      south { odb::dbBox_create $bpin $layer [expr {$best - 12}] 0 [expr {$best + 12}] 84 }
+      north { odb::dbBox_create $bpin $layer [expr {$best - 12}] [expr {[$die yMax] - 84}] [expr {$best + 12}] [$die yMax] }
+    }
+    $bpin setPlacementStatus PLACED
+    incr index
+  }
+}
+
+set msg_pins [pins msg_valid msg_ready msg_device_id msg_event_id]
+set axi_pins [pins m_axi_arvalid m_axi_arready m_axi_arid m_axi_araddr m_axi_arlen m_axi_arsize m_axi_arburst \
+  m_axi_arcache m_axi_arprot m_axi_rvalid m_axi_rready m_axi_rid m_axi_rresp m_axi_rlast m_axi_rdata]
+set dlv_pins [pins dlv_credit\[0:15\] dlv_valid dlv_ready dlv_core dlv_intid dlv_credit\[16:31\]]
+set csr_pins [pins cfg_clk cfg_rst_n csr_req csr_write csr_addr csr_wdata csr_ack csr_rdata]
+set test_pins [pins scan_en scan_in clk rst_n scan_out]
 set split_x [expr {$south_x + ($south_end - $south_x) * [llength $csr_pins] / double([llength $csr_pins] + [llength $test_pins])}]
 
-set_io_pin_constraint -pin_names [ports_like msg_*] -region left:[expr {$keepout + 2.0}]-[expr {$dt_y - 2.0}]
-set_io_pin_constraint -pin_names [ports_like m_axi_*] -region top:$strip_x-[expr {$mb_x - 1.0}]
-set_io_pin_constraint -pin_names [ports_like dlv_*] -region right:[expr {$y0 + 10.0}]-[expr {$y1 - 10.0}]
-set_io_pin_constraint -pin_names $csr_pins -region bottom:$south_x-[expr {$split_x - 0.5}]
-set_io_pin_constraint -pin_names $test_pins -region bottom:[expr {$split_x + 0.5}]-$south_end
-place_pins -hor_layers M4 -ver_layers M5
+# west and south run from the south-west corner outward, north runs west to east, east runs north to south
+place_row $msg_pins west [expr {$keepout + 2.0}] [expr {$dt_y - 2.0}]
+place_row $axi_pins north $strip_x [expr {$mb_x - 1.0}]
+place_row [lreverse $dlv_pins] east [expr {$y0 + 10.0}] [expr {$y1 - 10.0}]
+place_row $csr_pins south $south_x [expr {$split_x - 0.5}]
+place_row $test_pins south [expr {$split_x + 0.5}] $south_end
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "[$bterm getName] has no pin"
+  }
+}
 
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 puts [format "cells %.1f um2, taps %.1f um2, macros %.1f um2, utilization %.2f%%" $cell_area $tap_area $macro_area \

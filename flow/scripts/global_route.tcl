@@ -6,7 +6,11 @@ read_constraints flow/constraints/func.sdc
 
 # signals on M2 to M7 and clocks on M4 to M7; the floorplan's obstructions keep M1 to M4 out of the keep-out
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2-M7 0.25
+# detailed routing found most of its first-pass violations on M2 and M3, where the cells' pins are reached, so the
+# global router leaves more of those two layers free
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.25
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/logs/5_1_congestion.rpt -verbose
