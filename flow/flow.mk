@@ -1,6 +1,6 @@
 FLOW_BUILD    ?= build/flow
 FLOW_THREADS  ?= 6
-FLOW_ROUTE_THREADS ?= 8
+FLOW_ROUTE_THREADS ?= 10
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_STAMPS   := $(FLOW_BUILD)/stamps
@@ -15,7 +15,7 @@ FLOW_KIT      := flow/scripts/kit.tcl
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: FLOW_FORCE flow-synth flow-floorplan flow-tapcell flow-scan-swap flow-pdn flow-global-place \
-        flow-scan-stitch flow-resize flow-detail-place flow-cts flow-global-route flow-detail-route flow-final \
+        flow-scan-stitch flow-resize flow-detail-place flow-cts flow-global-route flow-detail-route flow-eco flow-final \
         flow-check flow-floorplan-check flow-early flow-ci flow-clean
 FLOW_FORCE:
 
@@ -83,13 +83,23 @@ $(eval $(call flow_stage,detail_route,detail_route,$(FLOW_STAMPS)/global_route.s
 # detailed routing is most of the run time, so it gets more threads; each stage repeats exactly at its own count
 $(FLOW_BUILD)/5_2_route.odb: private FLOW_THREADS := $(FLOW_ROUTE_THREADS)
 
+# repair on the routed database against its extracted parasitics, then a route of the nets that it touched
+$(FLOW_STAMPS)/eco.sum: FLOW_FORCE | $(FLOW_STAMPS)/detail_route.sum
+	$(call flow_stamp,$(FLOW_STAMPS)/detail_route.sum $(FLOW_KIT) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_BUILD)/5_2_route.odb
+	$(call flow_openroad,flow/scripts/extract.tcl,5_2_extract,EXTRACT_DB=$(abspath $(FLOW_BUILD)/5_2_route.odb) EXTRACT_SPEF=$(abspath $(FLOW_BUILD)/5_2_route.spef))
+	$(call flow_openroad,flow/scripts/eco.tcl,5_3_eco)
+
+$(FLOW_BUILD)/5_3_eco.odb: private FLOW_THREADS := $(FLOW_ROUTE_THREADS)
+
 # final database, DEF and parasitics
 FLOW_FINAL := $(FLOW_BUILD)/final/safflower_its
 
-$(FLOW_STAMPS)/final.sum: FLOW_FORCE | $(FLOW_STAMPS)/detail_route.sum
-	$(call flow_stamp,$(FLOW_STAMPS)/detail_route.sum $(FLOW_KIT) flow/scripts/final.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
+$(FLOW_STAMPS)/final.sum: FLOW_FORCE | $(FLOW_STAMPS)/eco.sum
+	$(call flow_stamp,$(FLOW_STAMPS)/eco.sum $(FLOW_KIT) flow/scripts/final.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
 
-$(FLOW_FINAL).odb: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_2_route.odb
+$(FLOW_FINAL).odb: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_3_eco.odb
 	$(call flow_openroad,flow/scripts/final.tcl,6_final)
 
 # gds: the cells stay instances of the kit's layouts, and the fakerams, which ship no layout, stay empty
@@ -119,6 +129,7 @@ flow-detail-place: $(FLOW_BUILD)/3_place.odb
 flow-cts: $(FLOW_BUILD)/4_cts.odb
 flow-global-route: $(FLOW_BUILD)/5_1_global_route.odb
 flow-detail-route: $(FLOW_BUILD)/5_2_route.odb
+flow-eco: $(FLOW_BUILD)/5_3_eco.odb
 flow-final: $(FLOW_FINAL).gds
 
 # checks on the placed design: constraints, macros and supplies, then the floorplan and scan targets

@@ -1,6 +1,6 @@
 source flow/scripts/kit.tcl
 source flow/scripts/corners.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/func.sdc
 global_connect
@@ -18,7 +18,8 @@ puts "wrote $build/final/safflower_its.odb"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/safflower_its.spef
-read_spef $build/final/safflower_its.spef
+read_spef -corner ss $build/final/safflower_its.spef
+read_spef -corner ff $build/final/safflower_its.spef
 
 report_clock_skew -setup
 report_clock_skew -hold

@@ -1,0 +1,79 @@
+source flow/scripts/kit.tcl
+source flow/scripts/corners.tcl
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints flow/constraints/func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# parasitics of the routed wires, extracted in a session of its own because extraction drops the router's patches
+read_spef -corner ss $build/5_2_route.spef
+read_spef -corner ff $build/5_2_route.spef
+report_corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# cells as routed, so that only new and resized cells move and only their nets are routed again
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# every net on a changed cell loses its wires and is routed again
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+      dict set rerouted [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+puts "eco: [dict size $rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $build/logs/5_3_congestion.rpt
+
+detailed_route -output_drc $build/logs/5_3_eco_drc.rpt -verbose 1
+
+# fill as in detailed routing
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_stage 5_3_eco
