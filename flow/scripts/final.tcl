@@ -1,6 +1,6 @@
 source flow/scripts/kit.tcl
 source flow/scripts/corners.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/func.sdc
 global_connect
