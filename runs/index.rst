@@ -108,3 +108,33 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - not routed
      - 19,464 with macros, 5,176 hold cells
      - :doc:`009_ordered_pins`
+   * - 010
+     - as 009
+     - detailed route
+     - +8.8 (extracted)
+     - 0
+     - -4.1 (FF), TNS -7.5
+     - 0
+     - 0 router violations
+     - 19,464 with macros
+     - :doc:`010_detail_route`
+   * - 011
+     - repair stage added
+     - repair on the routed database, stopped in its detailed route
+     -
+     -
+     -
+     -
+     - 2,894 after iteration 0
+     -
+     - :doc:`011_routed_repair`
+   * - 012
+     - as 010
+     - sign-off
+     - +18.9
+     - 0
+     - -4.1 func (FF), -51.4 shift (SS)
+     - 0
+     - 0 (drc), 0 (router)
+     - 19,464 with macros, 55.6%
+     - :doc:`012_signoff`

@@ -1,6 +1,9 @@
 include = "signoff/safflower_its.limits.toml"
 design = "design.json"
 
+# about 60,000 cells flat, so every tool gets twice its time
+patience = 2
+
 [files]
 synth = "build/flow/synth/safflower_its.v"
 odb = "build/flow/final/safflower_its.odb"
