@@ -119,16 +119,18 @@ protocol models). ``make flow-floorplan-check`` is the floorplan and scan check 
      - The macro is placed mirrored at the north-west, with its pins facing a 20 um strip
        of partial placement blockage for its hold buffers, fill register and compare.
      - ``make flow-floorplan-check`` requires the macro in MY at the north-west with
-       20 um free in front of its pins. The routing reports are not covered yet, because
-       the flow ends at detailed placement.
+       20 um free in front of its pins. Runs 008 and 009 record the routing: the first
+       detailed-routing pass found its violations on M2 and M3 all over the block, not at
+       this macro, and the global router now keeps more of those layers free.
    * - R10
      - About 1,600 macro input pins need about five hold buffers each, 8,000 cells or 16%
        of the intended size, which the size table left out.
      - medium
      - The size target counts the synthesized logic cells. Hold buffers and the clock
        tree are reported separately.
-     - Not covered yet, because no run has reached hold repair. The trial synthesis
-       counts 49,473 logic cells at depth 32, without hold buffers.
+     - Run 006: hold repair placed 8,021 ``BUFx2`` cells, or 4,663 ``HB4xp67`` delay
+       cells once those were freed for hold repair. Run 009 ends global routing with 5,176
+       hold cells beside the 49,473 synthesized logic cells.
    * - R11
      - One in-flight entry is about 750 cells. Sizing the outline at 52% from the first
        synthesis and then raising the depth by 8 starts the floorplan at about 55%.
@@ -137,7 +139,8 @@ protocol models). ``make flow-floorplan-check`` is the floorplan and scan check 
        that netlist. Depth and outline are frozen together.
      - ``make flow-floorplan-check`` fails unless the utilization at the floorplan is
        within 0.5 points of 52% for the netlist built at the set depth (51.86% for the
-       trial netlist at depth 32). The depth and outline are not frozen yet.
+       trial netlist at depth 32). Depth and outline are frozen at 32 and
+       267.84 x 133.92 um, and the sign-off configuration holds the outline as goals.
    * - R12
      - A lookup misses ITE address A in the cycle after a fill of A was written past it.
        Its new walk fills A into a second way. After the ITE changes, ``INV_EVENT``

@@ -591,18 +591,19 @@ The order of the pins within each group is given in the Integration notes.
 Outline and depth
 ~~~~~~~~~~~~~~~~~
 
-Depth and outline are frozen together at RTL freeze, which waits for the first full pass
-to GDS. The figures below are those of the trial netlist from which the outline was sized.
-The first full synthesis gave 49,473 logic cells at a depth of 32. Depth 33 measured about
-50,600 and depth 35 about 51,900, so 32 is the depth nearest 50,000 cells. An entry costs
-about 800 to 1,100 cells, more than the 750 estimated above.
+The RTL is frozen at ``TRACKER_DEPTH`` 32 with the outline below, after the first full pass
+to GDS. The first full synthesis gave 49,473 logic cells at a depth of 32. Depth 33 measured
+about 50,600 and depth 35 about 51,900, so 32 is the depth nearest 50,000 cells. An entry
+costs about 800 to 1,100 cells, more than the 750 estimated above. After freeze an RTL
+change needs a reason from a report, a review or a failing test, and its commit names it.
+The sign-off configuration holds the die width and height as goals.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Trial netlist
+     - Frozen
    * - ``TRACKER_DEPTH``
      - 32
    * - Logic cells
@@ -744,3 +745,50 @@ no credit for the M8 straps that share the load. It dominates, so the number of 
 matters more than strap width. Halving the M9 pitch halves it. The sign-off's IR check on
 the routed database, fed at the points listed in the sign-off configuration, gives the
 figure.
+
+
+Implementation flow
+-------------------
+
+Synthesis is the flow's Yosys script with the settings of ``flow/config.mk``. Every later
+stage is a Tcl script of its own that reads the database of the stage before and writes its
+own, and ``flow/flow.mk`` reruns a stage when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Stage
+     - Database
+     - Work
+   * - Floorplan
+     - ``2_1_floorplan``
+     - Outline, macros, keep-out, channel blockages and every pin in its documented place.
+   * - Taps, scan swap, grid
+     - ``2_floorplan``
+     - Taps, plain flops swapped for scan flops, the M1 to M9 grid.
+   * - Placement
+     - ``3_place``
+     - Global placement, chains stitched by placement, repair with ideal clocks, legal
+       placement.
+   * - Clock tree
+     - ``4_cts``
+     - One tree for each clock, SRAM clock pins joined to the register tree, constraints
+       read again for the port budgets, setup and hold repair.
+   * - Global route
+     - ``5_1_global_route``
+     - Route with M2 and M3 kept half free, repair against the routed parasitics.
+   * - Detailed route
+     - ``5_2_route``
+     - Fill, then the detailed router.
+   * - Repair
+     - ``5_3_eco``
+     - Slew, setup and hold repaired against the extracted parasitics of the routed
+       wires. Only new and resized cells move, and only their nets are routed again.
+   * - Final
+     - ``final/safflower_its``
+     - Database and DEF, extraction, reports, and the GDS streamed by KLayout.
+
+Hold repair may use the kit's RVT delay cells (``HB1xp67`` to ``HB4xp67``), which the
+platform otherwise bars with every other ``xp`` cell. One of them replaces two to four
+buffers in front of the macros' inputs. Setup repair never uses them.

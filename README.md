@@ -9,44 +9,70 @@ Software reaches the table base, the invalidation and sync commands and the coll
 register port on its own clock. The block is implemented flat in ASAP7 at 850 MHz, with about 50,000 logic
 cells and 19 SRAM macros.
 
-![Placed block, 267.84 x 133.92 um](doc/images/placed.png)
+![Routed block, 267.84 x 133.92 um](doc/images/routed.png)
 
-The picture is the placed database of run 002 (commit bc00bdc): the device-table macro at the north-west, the
-eight translation-cache macros in two rows, the eight pending-bank macros toward the east, the message queue
-beside the south-west keep-out, with the M5 to M9 power grid over everything.
+The picture is the final database of run 010 (commit given in runs/index.rst): the device-table macro at the
+north-west, the eight translation-cache macros in two rows, the eight pending-bank macros toward the east, the
+message queue beside the south-west keep-out, under the M5 to M9 power grid.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| clk | 850 MHz (1176 ps) at SS with OCV, 35 ps setup uncertainty | placed, ideal clocks: WNS +53.9 ps, TNS 0 (estimate) | 002, bc00bdc |
-| Translation-cache compare stage margin | 150 ps kept for the parity ECO | +202.4 ps placed (estimate) | 002, bc00bdc |
-| Hold (8 ps uncertainty, FF) | no violation | after global route: WNS -1.0 ps, TNS -1.0 ps (one AXI data input), 8,279 hold buffers | 004, 8d3b81b |
-| clk after clock tree and global route | as above | WNS +13.0 ps, TNS 0 at SS, overflow 0 (estimate, global-route parasitics) | 004, 8d3b81b |
-| Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, 51.86% | 002, bc00bdc |
-| Size | about 50,000 logic cells | 49,473 logic cells, 10,472 flip-flops, `TRACKER_DEPTH` 32 | 001, bc00bdc |
-| SLVT share | at most 25% | 13.9% of cells at synthesis | 001, bc00bdc |
-| Message rate (hits spread over banks) | at least 99% | 100% (`FIGURE msg_rate_pct`) | bench `test=workload`, 80dfc3b |
-| Delivery rate | at least 99% | 100% (`FIGURE delivery_rate_pct`) | bench `test=workload`, 80dfc3b |
-| Hit latency | pending bit within 10 cycles | 9 cycles (`FIGURE hit_latency_cycles`) | bench `test=workload`, 80dfc3b |
-| Static IR drop | at most 3% per rail | not run yet | |
-| Keep-out, pin edges, layers | as specified | held by the CI floorplan check on the placed database | 002, bc00bdc |
-| Sign-off | SIGNOFF PASS | not signed off: no routed database or GDS yet | |
+The RTL is frozen at `TRACKER_DEPTH` 32 with the outline below. The design is not signed off: the whole
+sign-off run (run 012) passes 25 checks and fails three, which signoff/pending lists with their figures.
 
-Figures that cross an SRAM rest on the kit's typical-only SRAM views (with a 10% derate) and are estimates.
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| clk setup | 850 MHz (1.176 ns) at SS with OCV, 35 ps uncertainty | +18.9 ps WNS at SS, +182 ps at TT, +275 ps at FF, extracted (estimate: typical-only SRAM views) | 012 |
+| Hold | 8 ps uncertainty, every mode and corner | func: -4.1 ps at FF on 3 scan inputs, met at SS and TT; shift: -51 ps at SS on 8 to 12 endpoints behind `scan_in` | 012 |
+| Slew | 320 ps | 163 pins over at SS, worst 472 ps; 1 at TT | 012 |
+| cfg_clk, scan shift | 100 MHz each | met in both modes (shift setup +640 ps at SS) | 012 |
+| Port budgets and port-register skew | 640, 530, 590 ps and 4 ns | met (sign-off's `sdc` and `clocks`; port skew 46 ps) | 012 |
+| Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, 51.86% at the floorplan, 55.6% routed | 009, 012 |
+| Keep-out | 25 x 25 um south-west, no cells or macros, no signal below M5 | held (own floorplan check on the final database) | 012 |
+| Pin edges | messages west, AXI north, delivery east, register port south | held, in the order of doc/integration.rst | 009, 012 |
+| Layers | signals on M1 to M7 | held; sign-off's `routing` passes with 0 router violations | 010, 012 |
+| Static IR drop | at most 3% per rail | 10.9% VDD, 9.4% VSS (open, see signoff/pending) | 012 |
+| SLVT share | at most 25% | 12.4% of 63,937 standard cells | 012 |
+| Size | about 50,000 logic cells | 49,473 logic cells, 10,472 flip-flops, 5,176 hold cells, 2,618 clock cells | 009, 012 |
+| Hit latency | pending bit within 10 cycles | 9 cycles (`FIGURE hit_latency_cycles`) | 012 |
+| Message and delivery rate | one a cycle each | 100% and 100% | 012 |
+| DRC, LVS | no class of error beyond a stock block's | pass (76 of 378 windows, 0 violations); LVS pass, fakerams as black boxes | 012 |
+| Equivalence, RTL match, gate simulation | pass | pass (final netlist, functional mode) | 012 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.8%; 29 of 30 and 19 of 20 | 012 |
+| Power | reported | 101.8 mW at SS, of which 91.0 mW in the macros (estimate, see below) | 012 |
+
+Run 012 is `make signoff SIGNOFF_ARGS=--record CHECK_THREADS=10` on the database of run 010; runs/index.rst
+gives each run's commit. Every figure that crosses an SRAM rests on the kit's typical-only SRAM views and is an
+estimate. The project's own scripts (floorplan and target check, scan shift through all 16 chains, four-state
+simulation at three `cfg_clk` phases, planted netlist faults, hand-off views) ran after sign-off in the same
+command.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the full-size RTL with all 19 macros, the self-checking testbench (all twelve
-runs pass in sign-off's bench check, with 99.8% line and branch coverage and 29 of 30 mutants caught), the Murphi models of the ordering protocol
-(`make model`), constraints for the `func` and `shift` modes, synthesis, and the scripted stages from floorplan
-through detailed placement with scan flops swapped and chains stitched by placement.
+Closed: the specification (doc/), the full-size RTL with all 19 macros, the self-checking testbench, the Murphi
+models of the ordering protocol (`make model`), constraints for the `func` and `shift` modes, and the scripted
+flow from synthesis to GDS: floorplan with ordered pins, scan swap and placement-based stitching, power grid,
+placement, clock trees with the SRAM clock pins on the register tree, global and detailed routing (0 router
+violations), extraction and GDS. Of sign-off's checks, 25 pass, among them setup in both modes at every corner,
+DRC, LVS, equivalence, crossings, gate simulation and coverage.
 
-Clock trees (run 003) and global routing (run 004) are scripted and have run outside CI. Detailed routing
-(run 005) was stopped in its first iteration with 8,310 violations open, so there is no routed database yet.
+Open, each in signoff/pending with its figure:
 
-Open: detailed routing, GDS and the full sign-off run; static IR drop; the project's own scan-shift and
-four-state simulations; the items in signoff/pending. The design is not signed off.
+- Static IR drop, 10.9% on VDD and 9.4% on VSS against 3%, worst at the south-east pending banks. The workload's
+  power is 101.8 mW at SS, twice the plan's estimate, because the fakeram Liberty views carry 68.8 mW of their
+  own internal power on top of the 22.2 mW that the specification assumes for the 19 macros. The grid needs
+  rework in any case (see runs/012).
+- Hold: three functional endpoints at FF (worst -4.1 ps) and the `scan_in` inputs in shift mode (worst -51 ps).
+  The flow repairs hold in the functional constraints only.
+- Slew: 163 pins over 320 ps at SS on long nets. The repair stage on the routed database (run 011) fixes them
+  in principle but its detailed route passed over the whole block and was stopped, so the final stage does not
+  use it yet.
+- The whole `make signoff` has not been run from a clean checkout in one go: run 012 reused the stage databases
+  that the same commit's scripts had built (content stamps unchanged).
+
+Known weaknesses, listed in doc/interface.rst and doc/design_review.rst: STATUS reads 0 at the port, software
+must invalidate every device that reaches a rewritten shared ITE, two mutant survivors that no port can observe,
+and the locked planned size of 100,000 cells against the specification's 50,000.
 
 ## Using the repository
 
@@ -63,9 +89,11 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 |---|---|
 | `make check` | sign-off's checks that need only the sources |
 | `make flow-synth` to `make flow-final` | one database per stage under `build/flow/`, then the final database, DEF, SPEF and GDS |
+| `make flow-eco` | the repair stage on the routed database, which the final stage does not take yet |
 | `make model` | the Murphi models and their variants, outside CI |
-| `make picture` | doc/images/placed.png from a database (`PICTURE_DB`) |
-| `make signoff` | every scripted stage, then the whole sign-off run |
+| `make picture` | doc/images/routed.png from the final database (`PICTURE_DB`, `PICTURE_PNG`) |
+| `make signoff` | every stage to GDS, the whole sign-off run, the own target, scan-shift, four-state and planted-fault checks, and the hand-off views |
+| `make handoff` | LEF, Liberty for SS, TT and FF, netlists, SPEF, SDC, pin list and keep-out view under `build/handoff/` |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs changes.
 
@@ -80,4 +108,4 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 | signoff/ | the sign-off configuration, its locked limits and the list of open items |
 | doc/ | the specification, the plan, integration notes, the review table and the protocol models |
 | runs/ | the table of runs and a record of each run that decided something |
-| tests/ | the floorplan and scan check and its failing case |
+| tests/ | the floorplan, scan and target check, the netlist scan-shift and four-state simulations, and their planted faults in tests/cases/ |
