@@ -69,7 +69,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      -
      - :doc:`005_detail_route`
    * - 006
-     - 1a758d3 and the delay-cell change
+     - 61d4ac8
      - clock tree
      - +21.6
      - 0
@@ -79,7 +79,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 19,395 with macros, 4,663 hold cells
      - :doc:`006_hold_delay_cells`
    * - 007
-     - as 006
+     - 61d4ac8
      - global route
      - -1.75
      - -1.75
@@ -89,7 +89,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 19,415 with macros, 4,829 hold cells
      - :doc:`007_global_route`
    * - 008
-     - as 006
+     - 61d4ac8
      - detailed route, stopped in its second iteration
      -
      -
@@ -99,7 +99,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      -
      - :doc:`008_detail_route_m2`
    * - 009
-     - ordered pins, M2 and M3 adjustments
+     - f4ea895
      - global route
      - +9.95
      - 0
@@ -109,7 +109,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 19,464 with macros, 5,176 hold cells
      - :doc:`009_ordered_pins`
    * - 010
-     - as 009
+     - f4ea895
      - detailed route
      - +8.8 (extracted)
      - 0
@@ -119,7 +119,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 19,464 with macros
      - :doc:`010_detail_route`
    * - 011
-     - repair stage added
+     - bdba3af
      - repair on the routed database, stopped in its detailed route
      -
      -
@@ -129,7 +129,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      -
      - :doc:`011_routed_repair`
    * - 012
-     - as 010
+     - 2f36532 (database of 183a8a6)
      - sign-off
      - +18.9
      - 0
