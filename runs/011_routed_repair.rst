@@ -29,5 +29,12 @@ Its second iteration would have taken about as long as those of run 010, so the 
 minutes. The final stage takes the database of run 010 unchanged, and the slew and hold misses above stand as
 open items of the sign-off run (run 012).
 
-Next: keep the fillers in place and remove only those that the new cells need, and let the router work from the
-guides of the touched nets alone, so that a repair costs minutes.
+A second attempt, outside the flow, placed the fill again before the detailed route instead of after it. Its
+first iteration took 23.9 minutes on 8 threads and ended with exactly the same 2,894 violations in the same
+classes, so the missing fill is not the cause. The likely cause is ``global_route -end_incremental``, which writes
+new guides for every net, after which the router takes every net as its own to route again. That attempt was
+stopped after its first iteration as well.
+
+Next: route the touched nets without writing new guides for the others (skip the incremental global route and
+give the router guides for those nets alone, or destroy and reroute only them), then judge the cost at one
+iteration before the stage goes back into the final chain.
