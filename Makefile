@@ -3,7 +3,7 @@ BUILD          := build
 CHECK_THREADS  ?= 8
 SIGNOFF_ARGS   ?=
 
-.PHONY: all ci check model picture targets signoff clean
+.PHONY: all ci check model picture targets ir-assumed signoff clean
 
 all: ci
 
@@ -36,12 +36,21 @@ picture: $(PICTURE_DB)
 targets: $(FLOW_FINAL).odb
 	$(FLOW_ENV) FLOORPLAN_DB=$(abspath $(FLOW_FINAL).odb) openroad -no_init -exit tests/check_floorplan.tcl
 
+# static drop with the macros at the specification's assumed power alone, which stands in for the ir rows of
+# signoff/pending: sign-off adds power.macro_mw to the power that the fakeram views state themselves.
+# IR_ASSUMED_ARGS=--keep-power gives it the kit's views unchanged, on which it must fail
+IR_ASSUMED ?= $(BUILD)/assumed_power
+ir-assumed: $(FLOW_FINAL).odb
+	rm -rf $(IR_ASSUMED)
+	python3 tests/assumed_power.py --platform $(FLOW_HOME)/platforms/asap7 --out $(IR_ASSUMED) $(IR_ASSUMED_ARGS)
+	signoff run $(IR_ASSUMED)/safflower_its.toml -j $(CHECK_THREADS) --only power,ir --out $(IR_ASSUMED)/signoff
+
 # every stage from a clean checkout to gds, the whole sign-off run, the project's own scripts and the hand-off
 # views; each part runs even when an earlier one fails, and the target fails if any did
 signoff: flow-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k targets scan-shift four-state netlist-faults handoff || status=1; \
+	$(MAKE) --no-print-directory -k targets scan-shift four-state netlist-faults ir-assumed handoff || status=1; \
 	exit $$status
 
 clean:

@@ -777,7 +777,8 @@ own, and ``flow/flow.mk`` reruns a stage when the content of its inputs changes.
        read again for the port budgets, setup and hold repair.
    * - Global route
      - ``5_1_global_route``
-     - Route with M2 and M3 kept half free, repair against the routed parasitics.
+     - Route with M2 and M3 kept half free, repair against the routed parasitics, with
+       slew held to 80% of its limit and hold repaired again after legalization.
    * - Detailed route
      - ``5_2_route``
      - Fill, then the detailed router.
@@ -792,3 +793,9 @@ own, and ``flow/flow.mk`` reruns a stage when the content of its inputs changes.
 Hold repair may use the kit's RVT delay cells (``HB1xp67`` to ``HB4xp67``), which the
 platform otherwise bars with every other ``xp`` cell. One of them replaces two to four
 buffers in front of the macros' inputs. Setup repair never uses them.
+
+From the clock tree on, the flow's sessions also time ``scan_in`` and ``scan_out``, which the
+functional constraints exclude. Their hold is the same check as in shift mode, with the same
+trees and the same port delays at the mean clock arrival, so hold repair reaches the first
+flop of each chain. Slew is repaired with a margin because routed nets from weak drivers
+read up to 47% more slew than the global-route estimate.

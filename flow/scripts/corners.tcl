@@ -31,3 +31,12 @@ proc report_corners {} {
   report_worst_slack -min
   report_tns -min
 }
+
+# The func constraints make scan_in and scan_out false paths, since they carry no functional data. In shift mode
+# their hold is the same check as here: the same trees and the same delays at the mean clock arrival
+# (flow/constraints/shift.sdc). The flow's sessions therefore time them once the trees are built, so that hold
+# repair reaches the first flop of each chain; sign-off reads both constraint files unchanged.
+proc time_scan_ports {} {
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -to [get_ports {scan_out[*]}]
+}

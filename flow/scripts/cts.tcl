@@ -103,6 +103,7 @@ report_corners
 # port budgets now count from the built tree, so the constraints are read again before any repair
 set ::clock_tree_built 1
 read_constraints flow/constraints/func.sdc
+time_scan_ports
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corners

@@ -3,6 +3,7 @@ source flow/scripts/corners.tcl
 read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/func.sdc
+time_scan_ports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 

@@ -3,6 +3,7 @@ source flow/scripts/corners.tcl
 read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/func.sdc
+time_scan_ports
 global_connect
 
 # the platform gives the M8 and M9 mesh no resistance, which stops any drop or extraction report

@@ -3,6 +3,7 @@ source flow/scripts/corners.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/func.sdc
+time_scan_ports
 
 # signals on M2 to M7 and clocks on M4 to M7; the floorplan's obstructions keep M1 to M4 out of the keep-out
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,17 +18,34 @@ global_route -congestion_iterations 50 -congestion_report_file $build/logs/5_1_c
 estimate_parasitics -global_routing
 report_corners
 
-# repair against the routed parasitics, then route only what the repair and legalization moved
-repair_design
+# repair against the routed parasitics, then route only what the repair and legalization moved. Slew is repaired
+# to 80% of its limit: routed, the block of run 012 read up to 47% more slew than this estimate on long nets from
+# weak drivers (an SDFHx1 output to a port buffer 113 um away: 317 ps here, 472 ps routed, limit 320 ps)
+repair_design -slew_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/logs/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 # hold repair may also use the kit's RVT delay cells, which the platform bars with every other xp cell; one of them
 # stands for two to four buffers in front of the macros' data and address pins
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+# hold cells load the nets that they join
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# legalizing the hold cells took up to 9 ps back from short scan paths in run 009, and detailed routing another
+# 5 ps, so hold is repaired once more where legalization left it under the margin
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/logs/5_1_congestion_hold.rpt
 check_placement -verbose
 
 # the kit's technology LEF has no antenna rules and no diode cell, so this reports and cannot repair
@@ -37,6 +55,8 @@ estimate_parasitics -global_routing
 report_clock_skew -setup
 report_clock_skew -hold
 report_corners
+report_checks -path_delay min -from [get_ports {scan_in[*]}] -scenes ss -format end -group_path_count 3
+report_checks -path_delay min -from [get_ports {scan_in[*]}] -scenes ff -format end -group_path_count 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
