@@ -785,7 +785,9 @@ own, and ``flow/flow.mk`` reruns a stage when the content of its inputs changes.
    * - Repair
      - ``5_3_eco``
      - Slew, setup and hold repaired against the extracted parasitics of the routed
-       wires. Only new and resized cells move, and only their nets are routed again.
+       wires. Only new and resized cells move and only their nets lose their wires, but
+       the detailed router's first pass covers the whole block again. A routed block that
+       needs no repair is passed on unchanged.
    * - Final
      - ``final/safflower_its``
      - Database and DEF, extraction, reports, and the GDS streamed by KLayout.

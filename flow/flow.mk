@@ -83,8 +83,7 @@ $(eval $(call flow_stage,detail_route,detail_route,$(FLOW_STAMPS)/global_route.s
 # detailed routing is most of the run time, so it gets more threads; each stage repeats exactly at its own count
 $(FLOW_BUILD)/5_2_route.odb: private FLOW_THREADS := $(FLOW_ROUTE_THREADS)
 
-# repair on the routed database against its extracted parasitics, then a route of the nets that it touched; the final
-# stage does not take it yet, because its detailed route still passes over the whole block (run 011)
+# repair on the routed database against its extracted parasitics, then a route of the nets that it touched
 $(FLOW_STAMPS)/eco.sum: FLOW_FORCE | $(FLOW_STAMPS)/detail_route.sum
 	$(call flow_stamp,$(FLOW_STAMPS)/detail_route.sum $(FLOW_KIT) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
 
@@ -97,10 +96,10 @@ $(FLOW_BUILD)/5_3_eco.odb: private FLOW_THREADS := $(FLOW_ROUTE_THREADS)
 # final database, DEF and parasitics
 FLOW_FINAL := $(FLOW_BUILD)/final/safflower_its
 
-$(FLOW_STAMPS)/final.sum: FLOW_FORCE | $(FLOW_STAMPS)/detail_route.sum
-	$(call flow_stamp,$(FLOW_STAMPS)/detail_route.sum $(FLOW_KIT) flow/scripts/final.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
+$(FLOW_STAMPS)/final.sum: FLOW_FORCE | $(FLOW_STAMPS)/eco.sum
+	$(call flow_stamp,$(FLOW_STAMPS)/eco.sum $(FLOW_KIT) flow/scripts/final.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
 
-$(FLOW_FINAL).odb: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_2_route.odb
+$(FLOW_FINAL).odb: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_3_eco.odb
 	$(call flow_openroad,flow/scripts/final.tcl,6_final)
 
 # gds: the cells stay instances of the kit's layouts, and the fakerams, which ship no layout, stay empty

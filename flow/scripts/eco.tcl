@@ -47,6 +47,14 @@ foreach inst $locked {
 }
 puts "eco: [llength $changed] new or resized cells"
 
+# a routed block that needs no repair is passed on as it is, since any detailed route reruns the router's first
+# pass over the whole block
+if {[llength $changed] == 0} {
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+  puts "eco: nothing to repair, wrote $build/5_3_eco.odb as a copy of the routed database"
+  exit
+}
+
 # every net on a changed cell loses its wires and is routed again
 set rerouted [dict create]
 foreach inst $changed {

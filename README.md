@@ -89,7 +89,7 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 |---|---|
 | `make check` | sign-off's checks that need only the sources |
 | `make flow-synth` to `make flow-final` | one database per stage under `build/flow/`, then the final database, DEF, SPEF and GDS |
-| `make flow-eco` | the repair stage on the routed database, which the final stage does not take yet |
+| `make flow-eco` | the repair stage on the routed database, which passes a block that needs no repair on unchanged |
 | `make model` | the Murphi models and their variants, outside CI |
 | `make picture` | doc/images/routed.png from the final database (`PICTURE_DB`, `PICTURE_PNG`) |
 | `make signoff` | every stage to GDS, the whole sign-off run, the own target, scan-shift, four-state and planted-fault checks, and the hand-off views |
