@@ -43,7 +43,8 @@ IR_ASSUMED ?= $(BUILD)/assumed_power
 ir-assumed: $(FLOW_FINAL).odb
 	rm -rf $(IR_ASSUMED)
 	python3 tests/assumed_power.py --platform $(FLOW_HOME)/platforms/asap7 --out $(IR_ASSUMED) $(IR_ASSUMED_ARGS)
-	signoff run $(IR_ASSUMED)/safflower_its.toml -j $(CHECK_THREADS) --only power,ir --out $(IR_ASSUMED)/signoff
+	signoff run $(IR_ASSUMED)/safflower_its.toml -j $(CHECK_THREADS) --only power,ir --out $(IR_ASSUMED)/signoff || true
+	python3 tests/assumed_power.py --judge $(IR_ASSUMED)/signoff/report.json
 
 # every stage from a clean checkout to gds, the whole sign-off run, the project's own scripts and the hand-off
 # views; each part runs even when an earlier one fails, and the target fails if any did

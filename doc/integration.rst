@@ -167,7 +167,8 @@ parasitics and layout. Without them those two views are missing and the target f
      - ``read_spef`` on the linked power-free netlist.
    * - SDC
      - ``func.sdc``, ``shift.sdc``
-     - Copies of the constraints of each mode.
+     - ``write_sdc`` after each mode's constraints are read on the final database with
+       its SPEF at TT.
      - ``read_sdc`` on the linked netlists, ``func`` on the first and ``shift`` on the
        one with supplies.
    * - Pin list
@@ -199,8 +200,13 @@ voltage.
 
 The LEF obstructs every layer that the block uses over its whole outline. Below M5 the
 keep-out is left free on every layer, implants and cuts included, so the quadrant can place
-and wire the monitor and the diode there. The two SDC files source the sign-off command's
-port-budget procedures, so they are read where that command is installed.
+and wire the monitor and the diode there.
+
+The project's SDC files take each port budget from the mean clock arrival at the registers,
+through a procedure of the sign-off command. The hand-off SDC files hold the result, so they
+need no other script. Each budget names the register clock pin nearest the mean arrival at
+TT as its ``-reference_pin``, and every number is in ps and fF. The reason for each timing
+exception is given in the project's own files (``flow/constraints/``).
 
 The pin list has one row per signal pin, in order along each edge. Coordinates are the
 center of the pin shape in um from the block's south-west corner.

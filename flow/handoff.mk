@@ -29,7 +29,7 @@ $(HANDOFF_BUILD)/stamps/inputs.sum: HANDOFF_FORCE
 	@test -f $(HANDOFF_DB) || { echo "no database $(HANDOFF_DB)"; exit 1; }
 	@test -z "$(HANDOFF_SPEF)" || test -f $(HANDOFF_SPEF) || { echo "no parasitics $(HANDOFF_SPEF)"; exit 1; }
 	@mkdir -p $(@D)
-	@{ sha256sum $(HANDOFF_DB) $(HANDOFF_SPEF) flow/scripts/handoff.tcl flow/constraints/func.sdc; echo '$(FLOW_PLATFORM)'; } > $@.new
+	@{ sha256sum $(HANDOFF_DB) $(HANDOFF_SPEF) flow/scripts/handoff.tcl flow/constraints/func.sdc flow/constraints/shift.sdc; echo '$(FLOW_PLATFORM)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # timing models from the functional constraints without set_driving_cell, which the model would add to every arc
@@ -46,11 +46,12 @@ $(HANDOFF_BUILD)/safflower_its.lef $(HANDOFF_BUILD)/safflower_its.v $(HANDOFF_BU
 $(HANDOFF_BUILD)/safflower_its_pins.csv $(HANDOFF_BUILD)/safflower_its_keepout.txt &: $(HANDOFF_BUILD)/stamps/inputs.sum
 	$(call handoff_openroad,flow/scripts/handoff.tcl,abstract,HANDOFF_VIEW=abstract)
 
-# constraints by mode, and the final layout and parasitics copied as they are. Another database has neither
-# unless HANDOFF_GDS and HANDOFF_SPEF name them, and the check then reports them missing.
-$(HANDOFF_BUILD)/func.sdc $(HANDOFF_BUILD)/shift.sdc: $(HANDOFF_BUILD)/%.sdc: flow/constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# constraints by mode, resolved on the database
+$(HANDOFF_BUILD)/func.sdc $(HANDOFF_BUILD)/shift.sdc: $(HANDOFF_BUILD)/%.sdc: $(HANDOFF_BUILD)/stamps/inputs.sum flow/constraints/%.sdc
+	$(call handoff_openroad,flow/scripts/handoff.tcl,sdc_$*,HANDOFF_VIEW=sdc HANDOFF_MODE=$*)
+
+# the final layout and parasitics are copied as they are. Another database has neither unless HANDOFF_GDS and
+# HANDOFF_SPEF name them, and the check then reports them missing.
 
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/safflower_its_$(corner).lib) \
                  $(foreach view,.lef .v _power.v _pins.csv _keepout.txt,$(HANDOFF_BUILD)/safflower_its$(view)) \

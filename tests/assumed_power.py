@@ -55,7 +55,36 @@ def write_config(source, out, keep_power):
     (out / "safflower_its.toml").write_text(text)
 
 
+def judge(path):
+    """The drop items of the run decide. The run's own verdict also counts the rows of signoff/pending, which
+    name these items for the kit's views and fail here once the drop is met."""
+    import json
+    report = json.load(open(path))
+    checks = report.get("checks", {})
+    failed = False
+    for check in ("power", "ir"):
+        if check not in checks:
+            sys.exit(f"{path}: no {check} check in the report")
+    items = {item["name"]: item for item in checks["ir"]["items"]}
+    for name in ("drop/VDD", "drop/VSS"):
+        if name not in items:
+            sys.exit(f"{path}: no ir item {name}")
+        print(f"ir {name}: {items[name]['status']}, {items[name]['text']}")
+        failed |= items[name]["status"] != "pass"
+    if checks["power"]["status"] != "pass":
+        print(f"power: {checks['power']['status']}")
+        failed = True
+    figures = report.get("figures", {})
+    for figure in ("power_mw", "macro_power_mw"):
+        if figure not in figures:
+            sys.exit(f"{path}: no figure {figure}")
+        print(f"{figure}: {figures[figure]:.1f}")
+    sys.exit(1 if failed else 0)
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--judge":
+        judge(sys.argv[2])
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", required=True, help="the kit's asap7 platform folder")
     parser.add_argument("--config", default="signoff/safflower_its.toml")

@@ -15,6 +15,47 @@ foreach macro $fakerams {
   read_lef $platform/lef/$macro.lef
 }
 
+# the constraints of a mode are written out resolved at TT, so that the port budgets name their reference
+# register and the hand-off needs no script of sign-off's
+if {$view eq "sdc"} {
+  set mode $::env(HANDOFF_MODE)
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_$release
+    }
+  }
+  foreach macro $fakerams {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+  read_db $database
+  set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+  tee -variable messages -quiet [list read_sdc flow/constraints/$mode.sdc]
+  foreach line [split $messages "\n"] {
+    if {[regexp {WARNING|ERROR} $line]} {
+      error "$mode.sdc: $line"
+    }
+  }
+  if {$::env(HANDOFF_SPEF) ne ""} {
+    read_spef $::env(HANDOFF_SPEF)
+  } else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+  }
+  set written $handoff/$mode.sdc
+  write_sdc -no_timestamp $written.raw
+  set file [open $written.raw]
+  set text [read $file]
+  close $file
+  file delete $written.raw
+  set file [open $written w]
+  puts $file "# flow/constraints/$mode.sdc resolved on [file tail $database] at TT (clock tree built: $::clock_tree_built);"
+  puts $file "# that file gives the reason for each exception. Times in ps, loads in fF."
+  puts -nonewline $file $text
+  close $file
+  puts "wrote $written"
+  exit
+}
+
 # only the corner's own timing views, because with several corners loaded the fast model takes the slow
 # corner's clock-to-output and hides hold misses
 if {$view ne "abstract"} {

@@ -348,7 +348,7 @@ if {!$linked} {
 # The periods come from the sdc text, so that a netlist that fails to link hides no fault of a timing model.
 if {[file exists $sdc]} {
   set file [open $sdc]
-  set clocks [regexp -all -inline -line {^create_clock -name \S+ -period (\S+) \[get_ports (\S+)\]} [read $file]]
+  set clocks [regexp -all -inline -line {^create_clock -name \S+ -period (\S+) \[get_ports \{?([^\s\}\]]+)\}?\]} [read $file]]
   close $file
   if {![llength $clocks]} {
     fail sdc "no create_clock read from $sdc"
