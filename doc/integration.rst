@@ -149,10 +149,12 @@ parasitics and layout. Without them those two views are missing and the target f
        layer below M5.
      - ``read_lef`` in a fresh session, class BLOCK, pins, keep-out file.
    * - Liberty
-     - ``safflower_its_SS.lib``, ``safflower_its_TT.lib``, ``safflower_its_FF.lib``
-     - ``write_timing_model``, one session per corner.
+     - ``safflower_its_SS.lib``, ``safflower_its_TT.lib``, ``safflower_its_FF.lib`` for
+       ``func``, and ``safflower_its_shift_SS.lib`` and so on for ``shift``
+     - ``write_timing_model``, one session per mode and corner.
      - ``read_liberty``, signal pins equal to the LEF's, supply pins, timing arcs, clock
-       insertion delay below the clock's period in the SDC.
+       insertion delay below the clock's period in the SDC, and in ``shift`` an arc at
+       every scan port.
    * - Netlist
      - ``safflower_its.v``
      - ``write_verilog`` without taps and fillers.
@@ -188,10 +190,13 @@ Each timing model is written in its own session with only that corner's Liberty 
 because a session with several corners puts the slow corner's clock-to-output into the fast
 model, where it hides hold misses. The macros have a typical view only, so every corner uses
 the same macro file, and arcs through a macro are estimates at SS and FF. The models are
-written with the ``func`` constraints, from a copy made at run time without
+written with each mode's constraints, from a copy made at run time without
 ``set_driving_cell``, since the model would otherwise add the driving cell's delay from the
 clock pin into every arc. In ``func`` the scan ports are false paths and ``scan_en`` is held
-low, so the scan ports carry no arcs. Clocks are propagated once the database has a clock
+low, so the scan ports carry no arcs. The ``shift`` copy also leaves ``scan_en`` free,
+because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1,
+and 13 scan ports at chains that start or end behind a gate then had no arc. Its models
+therefore also carry the functional arcs, and the top holds ``scan_en`` itself. Clocks are propagated once the database has a clock
 tree, and the clock pins then carry the insertion delay. Parasitics come from the final SPEF,
 or from placement estimates in a trial hand-off without one. The kit's extraction rules have
 one corner, so one SPEF serves all three models. The model

@@ -32,14 +32,27 @@ $(HANDOFF_BUILD)/stamps/inputs.sum: HANDOFF_FORCE
 	@{ sha256sum $(HANDOFF_DB) $(HANDOFF_SPEF) flow/scripts/handoff.tcl flow/constraints/func.sdc flow/constraints/shift.sdc; echo '$(FLOW_PLATFORM)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# timing models from the functional constraints without set_driving_cell, which the model would add to every arc
-$(HANDOFF_BUILD)/timing_model.sdc: flow/constraints/func.sdc
+# timing models of each mode from its constraints without set_driving_cell, which the model would add to every arc.
+# The shift model also leaves scan_en free: OpenSTA passes no clock edge through a clock gate whose test enable
+# is held at 1, so the chains that start or end behind a gate would have no arcs at their scan ports
+$(HANDOFF_BUILD)/timing_model_func.sdc: flow/constraints/func.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 	@if grep -q set_driving_cell $@; then echo "$@: set_driving_cell left in"; rm $@; exit 1; fi
 
-$(HANDOFF_BUILD)/safflower_its_%.lib: $(HANDOFF_BUILD)/stamps/inputs.sum $(HANDOFF_BUILD)/timing_model.sdc
-	$(call handoff_openroad,flow/scripts/handoff.tcl,liberty_$*,HANDOFF_VIEW=$*)
+$(HANDOFF_BUILD)/timing_model_shift.sdc: flow/constraints/shift.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d; /^set_case_analysis 1 \[get_ports scan_en\]$$/d' $< > $@
+	@if grep -q 'set_driving_cell\|set_case_analysis' $@; then echo "$@: set_driving_cell or set_case_analysis left in"; rm $@; exit 1; fi
+
+HANDOFF_FUNC_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/safflower_its_$(corner).lib)
+HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/safflower_its_shift_$(corner).lib)
+
+$(HANDOFF_FUNC_LIBS): $(HANDOFF_BUILD)/safflower_its_%.lib: $(HANDOFF_BUILD)/stamps/inputs.sum $(HANDOFF_BUILD)/timing_model_func.sdc
+	$(call handoff_openroad,flow/scripts/handoff.tcl,liberty_$*,HANDOFF_VIEW=$* HANDOFF_MODE=func)
+
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_BUILD)/safflower_its_shift_%.lib: $(HANDOFF_BUILD)/stamps/inputs.sum $(HANDOFF_BUILD)/timing_model_shift.sdc
+	$(call handoff_openroad,flow/scripts/handoff.tcl,liberty_shift_$*,HANDOFF_VIEW=$* HANDOFF_MODE=shift)
 
 # abstract, netlists, pin list and keep-out
 $(HANDOFF_BUILD)/safflower_its.lef $(HANDOFF_BUILD)/safflower_its.v $(HANDOFF_BUILD)/safflower_its_power.v \
@@ -53,7 +66,7 @@ $(HANDOFF_BUILD)/func.sdc $(HANDOFF_BUILD)/shift.sdc: $(HANDOFF_BUILD)/%.sdc: $(
 # the final layout and parasitics are copied as they are. Another database has neither unless HANDOFF_GDS and
 # HANDOFF_SPEF name them, and the check then reports them missing.
 
-HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/safflower_its_$(corner).lib) \
+HANDOFF_VIEWS := $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS) \
                  $(foreach view,.lef .v _power.v _pins.csv _keepout.txt,$(HANDOFF_BUILD)/safflower_its$(view)) \
                  $(HANDOFF_BUILD)/func.sdc $(HANDOFF_BUILD)/shift.sdc
 

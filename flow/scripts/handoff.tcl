@@ -86,10 +86,11 @@ if {$view ne "abstract"} {
 
   # the sdc copy has no set_driving_cell, which the model would count into every arc from the clock port,
   # and any warning it raises stops the view
-  tee -variable messages -quiet [list read_sdc $handoff/timing_model.sdc]
+  set mode $::env(HANDOFF_MODE)
+  tee -variable messages -quiet [list read_sdc $handoff/timing_model_$mode.sdc]
   foreach line [split $messages "\n"] {
     if {[regexp {WARNING|ERROR} $line]} {
-      error "timing_model.sdc: $line"
+      error "timing_model_$mode.sdc: $line"
     }
   }
 
@@ -106,8 +107,10 @@ if {$view ne "abstract"} {
   report_worst_slack -min
   report_clock_latency
 
-  set library $handoff/safflower_its_$view.lib
-  write_timing_model -library_name safflower_its_$view -cell_name safflower_its $library.raw
+  # func models keep the plain name, and shift models carry the mode in theirs
+  set model [expr {$mode eq "func" ? "safflower_its" : "safflower_its_$mode"}]
+  set library $handoff/${model}_$view.lib
+  write_timing_model -library_name ${model}_$view -cell_name safflower_its $library.raw
 
   # the model writes VDD and VSS as signal inputs, so they are turned into supply pins at the corner's voltage
   set file [open $library.raw]

@@ -7,7 +7,8 @@ source $platform/liberty_suppressions.tcl
 set lef $handoff/safflower_its.lef
 set pin_list $handoff/safflower_its_pins.csv
 set keepout_file $handoff/safflower_its_keepout.txt
-set libraries [dict create SS $handoff/safflower_its_SS.lib TT $handoff/safflower_its_TT.lib FF $handoff/safflower_its_FF.lib]
+set model [expr {$mode eq "func" ? "safflower_its" : "safflower_its_$mode"}]
+set libraries [dict create SS $handoff/${model}_SS.lib TT $handoff/${model}_TT.lib FF $handoff/${model}_FF.lib]
 set netlist $handoff/$::env(HANDOFF_NETLIST)
 set sdc $handoff/$mode.sdc
 set spef $handoff/safflower_its.spef
@@ -228,9 +229,9 @@ if {[file exists $pin_list] && $master ne "NULL"} {
 set insertion [dict create]
 dict for {corner file} $libraries {
   if {![file exists $file] || ![checked liberty_$corner [list read_liberty $file]]} continue
-  set cell [get_lib_cells -quiet safflower_its_$corner/safflower_its]
+  set cell [get_lib_cells -quiet ${model}_$corner/safflower_its]
   if {$cell eq ""} {
-    fail liberty_$corner "no cell safflower_its in library safflower_its_$corner"
+    fail liberty_$corner "no cell safflower_its in library ${model}_$corner"
     continue
   }
   set ports [dict create]
@@ -264,9 +265,12 @@ dict for {corner file} $libraries {
   # insertion delay of each clock pin, the larger of rise and fall
   set pin ""
   set tree_values 0
+  set timed [dict create]
   foreach line [split $text "\n"] {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set tree_values 0
+    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      dict incr timed $pin
     } elseif {[string match *max_clock_tree_path* $line]} {
       set tree_values 2
     } elseif {$tree_values && [regexp {values\("([-0-9.eE+]+)"\)} $line -> value]} {
@@ -276,6 +280,21 @@ dict for {corner file} $libraries {
   }
   if {!$arcs} {
     fail liberty_$corner "no timing arcs"
+  }
+
+  # in shift mode every chain's ports carry arcs
+  if {$mode eq "shift"} {
+    set untimed {}
+    foreach name [dict keys $signal_pins {scan_[io]*}] {
+      if {![dict exists $timed $name]} {
+        lappend untimed $name
+      }
+    }
+    if {[llength $untimed]} {
+      fail liberty_$corner "[llength $untimed] scan ports without a timing arc: [lrange $untimed 0 7]"
+    } else {
+      puts "liberty $corner: every scan port has a timing arc"
+    }
   }
   puts "liberty $corner: [dict size $ports] signal pins, $arcs timing arc sets"
 }

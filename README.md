@@ -93,7 +93,7 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 | `make model` | the Murphi models and their variants, outside CI |
 | `make picture` | doc/images/routed.png from the final database (`PICTURE_DB`, `PICTURE_PNG`) |
 | `make signoff` | every stage to GDS, the whole sign-off run, the own target, scan-shift, four-state and planted-fault checks, and the hand-off views |
-| `make handoff` | LEF, Liberty for SS, TT and FF, netlists, SPEF, SDC, pin list and keep-out view under `build/handoff/` |
+| `make handoff` | LEF, Liberty for each mode at SS, TT and FF, netlists, SPEF, resolved SDC, pin list and keep-out view under `build/handoff/` |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs changes.
 
