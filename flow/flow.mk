@@ -81,7 +81,7 @@ $(eval $(call flow_stage,global_route,global_route,$(FLOW_STAMPS)/cts.sum,$(FLOW
 $(eval $(call flow_stage,detail_route,detail_route,$(FLOW_STAMPS)/global_route.sum,$(FLOW_BUILD)/5_1_global_route.odb,5_2_route,))
 
 # detailed routing is most of the run time, so it gets more threads; each stage repeats exactly at its own count
-$(FLOW_BUILD)/5_2_route.odb: private FLOW_THREADS := $(FLOW_ROUTE_THREADS)
+$(FLOW_BUILD)/5_2_route.odb: private override FLOW_THREADS := $(FLOW_ROUTE_THREADS)
 
 # repair on the routed database against its extracted parasitics, then a route of the nets that it touched
 $(FLOW_STAMPS)/eco.sum: FLOW_FORCE | $(FLOW_STAMPS)/detail_route.sum
@@ -91,7 +91,7 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_BUILD)/5_2_route.odb
 	$(call flow_openroad,flow/scripts/extract.tcl,5_2_extract,EXTRACT_DB=$(abspath $(FLOW_BUILD)/5_2_route.odb) EXTRACT_SPEF=$(abspath $(FLOW_BUILD)/5_2_route.spef))
 	$(call flow_openroad,flow/scripts/eco.tcl,5_3_eco)
 
-$(FLOW_BUILD)/5_3_eco.odb: private FLOW_THREADS := $(FLOW_ROUTE_THREADS)
+$(FLOW_BUILD)/5_3_eco.odb: private override FLOW_THREADS := $(FLOW_ROUTE_THREADS)
 
 # final database, DEF and parasitics
 FLOW_FINAL := $(FLOW_BUILD)/final/safflower_its
