@@ -96,11 +96,15 @@ $(FLOW_BUILD)/5_3_eco.odb: private override FLOW_THREADS := $(FLOW_ROUTE_THREADS
 # final database, DEF and parasitics
 FLOW_FINAL := $(FLOW_BUILD)/final/safflower_its
 
-$(FLOW_STAMPS)/final.sum: FLOW_FORCE | $(FLOW_STAMPS)/eco.sum
-	$(call flow_stamp,$(FLOW_STAMPS)/eco.sum $(FLOW_KIT) flow/scripts/final.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
+# FLOW_FINAL_FROM=5_2_route takes the detailed route without the repair stage
+FLOW_FINAL_FROM ?= 5_3_eco
+FLOW_FINAL_STAMP := $(FLOW_STAMPS)/$(if $(filter 5_2_route,$(FLOW_FINAL_FROM)),detail_route,eco).sum
 
-$(FLOW_FINAL).odb: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_3_eco.odb
-	$(call flow_openroad,flow/scripts/final.tcl,6_final)
+$(FLOW_STAMPS)/final.sum: FLOW_FORCE | $(FLOW_FINAL_STAMP)
+	$(call flow_stamp,$(FLOW_FINAL_STAMP) $(FLOW_KIT) flow/scripts/final.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM) $(FLOW_FINAL_FROM))
+
+$(FLOW_FINAL).odb: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/$(FLOW_FINAL_FROM).odb
+	$(call flow_openroad,flow/scripts/final.tcl,6_final,FLOW_FINAL_FROM=$(FLOW_FINAL_FROM))
 
 # gds: the cells stay instances of the kit's layouts, and the fakerams, which ship no layout, stay empty
 FLOW_GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

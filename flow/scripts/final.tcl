@@ -1,6 +1,6 @@
 source flow/scripts/kit.tcl
 source flow/scripts/corners.tcl
-read_db $build/5_3_eco.odb
+read_db $build/$::env(FLOW_FINAL_FROM).odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/func.sdc
 time_scan_ports
