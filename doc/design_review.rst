@@ -205,7 +205,9 @@ protocol models). ``make flow-floorplan-check`` is the floorplan and scan check 
 
 The review did not judge static IR drop or SRAM clock skew, because the plan gave no strap
 widths, pitches or tap point for the SRAM clocks. They are left to the sign-off checks of
-the routed database (``ir`` and ``timing``), which have not run yet. The other budgets that
+the routed database (``ir`` and ``timing``). In run 013 the SRAM clocks passed timing and
+the drop was 2.78% with the macros at the specified power, and 10.9% as sign-off counts the
+fakeram views' own power on top (open in signoff/pending). The other budgets that
 were recomputed held: every named pipeline stage at the slow corner with on-chip variation
 and the macro derate (an estimate resting on typical-only SRAM views), pin counts on every
 edge, the macro rows and channels within about 260 x 130 um, and room for the parity ECO.

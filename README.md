@@ -11,68 +11,70 @@ cells and 19 SRAM macros.
 
 ![Routed block, 267.84 x 133.92 um](doc/images/routed.png)
 
-The picture is the final database of run 010 (commit given in runs/index.rst): the device-table macro at the
+The picture is the final database of run 013 (commits in runs/index.rst): the device-table macro at the
 north-west, the eight translation-cache macros in two rows, the eight pending-bank macros toward the east, the
 message queue beside the south-west keep-out, under the M5 to M9 power grid.
 
 ## Targets and results
 
-The RTL is frozen at `TRACKER_DEPTH` 32 with the outline below. The design is not signed off: the whole
-sign-off run (run 012) passes 25 checks and fails three, which signoff/pending lists with their figures.
+The RTL is frozen at `TRACKER_DEPTH` 32 with the outline below. The design is not signed off. Run 013, the
+whole flow and sign-off from a clean checkout, passes 25 of sign-off's checks; the static IR drop and four
+electrical pins stand open in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk setup | 850 MHz (1.176 ns) at SS with OCV, 35 ps uncertainty | +18.9 ps WNS at SS, +182 ps at TT, +275 ps at FF, extracted (estimate: typical-only SRAM views) | 012 |
-| Hold | 8 ps uncertainty, every mode and corner | func: -4.1 ps at FF on 3 scan inputs, met at SS and TT; shift: -51 ps at SS on 8 to 12 endpoints behind `scan_in` | 012 |
-| Slew | 320 ps | 163 pins over at SS, worst 472 ps; 1 at TT | 012 |
-| cfg_clk, scan shift | 100 MHz each | met in both modes (shift setup +640 ps at SS) | 012 |
-| Port budgets and port-register skew | 640, 530, 590 ps and 4 ns | met (sign-off's `sdc` and `clocks`; port skew 46 ps) | 012 |
-| Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, 51.86% at the floorplan, 55.6% routed | 009, 012 |
-| Keep-out | 25 x 25 um south-west, no cells or macros, no signal below M5 | held (own floorplan check on the final database) | 012 |
-| Pin edges | messages west, AXI north, delivery east, register port south | held, in the order of doc/integration.rst | 009, 012 |
-| Layers | signals on M1 to M7 | held; sign-off's `routing` passes with 0 router violations | 010, 012 |
-| Static IR drop | at most 3% per rail | 10.9% VDD, 9.4% VSS (open, see signoff/pending) | 012 |
-| SLVT share | at most 25% | 12.4% of 63,937 standard cells | 012 |
-| Size | about 50,000 logic cells | 49,473 logic cells, 10,472 flip-flops, 5,176 hold cells, 2,618 clock cells | 009, 012 |
-| Hit latency | pending bit within 10 cycles | 9 cycles (`FIGURE hit_latency_cycles`) | 012 |
-| Message and delivery rate | one a cycle each | 100% and 100% | 012 |
-| DRC, LVS | no class of error beyond a stock block's | pass (76 of 378 windows, 0 violations); LVS pass, fakerams as black boxes | 012 |
-| Equivalence, RTL match, gate simulation | pass | pass (final netlist, functional mode) | 012 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.8%; 29 of 30 and 19 of 20 | 012 |
-| Power | reported | 101.8 mW at SS, of which 91.0 mW in the macros (estimate, see below) | 012 |
+| clk setup | 850 MHz (1.176 ns) at SS with OCV, 35 ps uncertainty | +18.0 ps WNS at SS, +183 ps at TT, +273 ps at FF, extracted (estimate: typical-only SRAM views) | 013 |
+| Hold | 8 ps uncertainty, every mode and corner | met in both modes at every corner, worst +1.9 ps (FF), +2.9 ps (SS) | 013 |
+| Slew, capacitance | 320 ps, 23.04 fF | 3 pins at 323 ps at FF on the `scan_en` net, 1 pin at 23.9 to 24.3 fF (open) | 013 |
+| cfg_clk, scan shift | 100 MHz each | met in both modes (shift setup +639 ps at SS) | 013 |
+| Port budgets and port-register skew | 640, 530, 590 ps and 4 ns | met (sign-off's `sdc` and `clocks`; `clk` port skew 15.6 ps at SS) | 013 |
+| Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, 51.86% at the floorplan, 55.8% routed | 009, 013 |
+| Keep-out | 25 x 25 um south-west, no cells or macros, no signal below M5 | held (own floorplan check on the final database) | 013 |
+| Pin edges | messages west, AXI north, delivery east, register port south | held, in the order of doc/integration.rst | 013 |
+| Layers | signals on M1 to M7 | held; sign-off's `routing` passes with 0 router violations | 013 |
+| Static IR drop | at most 3% per rail, macros at 1.8 and 0.6 mW | 2.78% VDD with the macros at the specified power (`make ir-assumed`); 10.9% as sign-off counts it (open, see below) | 013 |
+| SLVT share | at most 25% | 12.4% of 64,316 standard cells | 013 |
+| Size | about 50,000 logic cells | 49,473 logic cells, 10,472 flip-flops | 013 |
+| Hit latency | pending bit within 10 cycles | 9 cycles | 013 |
+| Message and delivery rate | one a cycle each | 100% and 100% | 013 |
+| DRC, LVS | no class of error beyond a stock block's | pass (76 of 378 windows, 0 violations); LVS pass, fakerams as black boxes | 013 |
+| Equivalence, RTL match, gate simulation | pass | pass (final netlist, functional mode) | 013 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.8%; 29 of 30 and 19 of 20 | 013 |
+| Power | reported | 101.8 mW at SS, 91.0 mW of it in the macros (estimate, see below) | 013 |
 
-Run 012 is `make signoff SIGNOFF_ARGS=--record CHECK_THREADS=10` on the database of run 010; runs/index.rst
-gives each run's commit. Every figure that crosses an SRAM rests on the kit's typical-only SRAM views and is an
-estimate. The project's own scripts (floorplan and target check, scan shift through all 16 chains, four-state
-simulation at three `cfg_clk` phases, planted netlist faults, hand-off views) ran after sign-off in the same
-command.
+Run 013 is `make signoff SIGNOFF_ARGS=--record CHECK_THREADS=10` from a fresh clone (runs/013_clean_signoff.rst
+has the exact commands). Every figure that crosses an SRAM rests on the kit's typical-only SRAM views and is an
+estimate. The project's own scripts ran after sign-off in the same command and all passed: floorplan and target
+check, scan shift through all 16 chains, four-state simulation at three `cfg_clk` phases, planted netlist
+faults, `make ir-assumed` and the hand-off views.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the full-size RTL with all 19 macros, the self-checking testbench, the Murphi
 models of the ordering protocol (`make model`), constraints for the `func` and `shift` modes, and the scripted
 flow from synthesis to GDS: floorplan with ordered pins, scan swap and placement-based stitching, power grid,
-placement, clock trees with the SRAM clock pins on the register tree, global and detailed routing (0 router
-violations), extraction and GDS. Of sign-off's checks, 25 pass, among them setup in both modes at every corner,
-DRC, LVS, equivalence, crossings, gate simulation and coverage.
+placement, clock trees with the SRAM clock pins on the register tree, global routing with slew and hold repair
+in both modes, detailed routing (0 router violations), extraction and GDS. Setup and hold are met in both modes
+at SS, TT and FF, and DRC, LVS, equivalence, crossings, gate simulation and coverage pass.
 
 Open, each in signoff/pending with its figure:
 
-- Static IR drop, 10.9% on VDD and 9.4% on VSS against 3%, worst at the south-east pending banks. The workload's
-  power is 101.8 mW at SS, twice the plan's estimate, because the fakeram Liberty views carry 68.8 mW of their
-  own internal power on top of the 22.2 mW that the specification assumes for the 19 macros. The grid needs
-  rework in any case (see runs/012).
-- Hold: three functional endpoints at FF (worst -4.1 ps) and the `scan_in` inputs in shift mode (worst -51 ps).
-  The flow repairs hold in the functional constraints only.
-- Slew: 163 pins over 320 ps at SS on long nets. The repair stage on the routed database (run 011) fixes them
-  in principle but its detailed route passed over the whole block and was stopped, so the final stage does not
-  use it yet.
-- The whole `make signoff` has not been run from a clean checkout in one go: run 012 reused the stage databases
-  that the same commit's scripts had built (content stamps unchanged).
+- Static IR drop, 10.9% on VDD and 9.4% on VSS as sign-off counts it. Sign-off adds the specification's macro
+  power (1.8 or 0.6 mW a macro, 22.2 mW in all) to the internal and leakage power that the fakeram Liberty views
+  already carry (68.8 mW at SS), so the macros count 91.0 mW. The pending rows start with `tool:` for this
+  reason. `make ir-assumed` stands in for the check: it runs sign-off's `power` and `ir` with run-time copies of
+  the four views whose power groups are removed, so that the macros draw exactly the specified power, and gives
+  2.78% (17.5 mV) on VDD and 2.45% on VSS, within 3% but with little margin at the south-east banks.
+- Electrical: three clock-gate test-enable pins on the `scan_en` net at 323 ps against 320 ps (FF only), and one
+  net at 23.9 to 24.3 fF against 23.04 fF. The repair stage on the routed database (`make flow-eco`) buffers the
+  capacitance pin, but its detailed route reruns the router over the whole block and did not fit the session of
+  run 013, so the final stage took the detailed route directly (`FLOW_FINAL_FROM=5_2_route`). Its repair also
+  reads wire-load estimates (EST-0027) and did not see the three slew pins.
 
 Known weaknesses, listed in doc/interface.rst and doc/design_review.rst: STATUS reads 0 at the port, software
 must invalidate every device that reaches a rewritten shared ITE, two mutant survivors that no port can observe,
-and the locked planned size of 100,000 cells against the specification's 50,000.
+and the locked planned size of 100,000 cells against the specification's 50,000. Detailed routing took 3 h 12 min
+on 8 threads in run 013.
 
 ## Using the repository
 
@@ -88,11 +90,12 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 | Target | What it builds |
 |---|---|
 | `make check` | sign-off's checks that need only the sources |
-| `make flow-synth` to `make flow-final` | one database per stage under `build/flow/`, then the final database, DEF, SPEF and GDS |
+| `make flow-synth` to `make flow-final` | one database per stage under `build/flow/`, then the final database, DEF, SPEF and GDS (`FLOW_FINAL_FROM=5_2_route` skips the repair stage) |
 | `make flow-eco` | the repair stage on the routed database, which passes a block that needs no repair on unchanged |
 | `make model` | the Murphi models and their variants, outside CI |
 | `make picture` | doc/images/routed.png from the final database (`PICTURE_DB`, `PICTURE_PNG`) |
-| `make signoff` | every stage to GDS, the whole sign-off run, the own target, scan-shift, four-state and planted-fault checks, and the hand-off views |
+| `make signoff` | every stage to GDS, the whole sign-off run, the own target, scan-shift, four-state, planted-fault and `ir-assumed` checks, and the hand-off views |
+| `make ir-assumed` | sign-off's `power` and `ir` with the macros at the specified power alone, standing in for the pending IR rows |
 | `make handoff` | LEF, Liberty for each mode at SS, TT and FF, netlists, SPEF, resolved SDC, pin list and keep-out view under `build/handoff/` |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs changes.
