@@ -113,12 +113,13 @@ Supply
 
 VDD and VSS are M9 straps, 1.6 um wide at a pitch of 21.6 um for each net, which are the
 block's supply pins. The quadrant feeds every M9 strap of each net at two points, at one
-quarter and three quarters of the block's height (about y 33 and y 98), through its bumps
-or its upper grid. That gives about 12 straps and 24 feed points a net. The sign-off
+quarter and three quarters of the block's height (y 33.48 and y 100.44), through its bumps
+or its upper grid. That gives 13 straps and 26 feed points a net. The sign-off
 configuration lists the same points, and their coordinates are confirmed from the routed
 database. The block's static drop limit is 3% of the supply from these points down, and
 the drop in the quadrant's grid above them is the quadrant's share of the chip's budget.
-The block's estimated power is about 47 mW at SS.
+Sign-off's workload gives 33.0 mW at SS with the macros at the specified 1.8 and 0.6 mW,
+and a drop of 2.78% on VDD (``make ir-assumed``, run 013).
 
 
 Hand-off views
