@@ -1,6 +1,6 @@
 FLOW_BUILD    ?= build/flow
 FLOW_THREADS  ?= 6
-FLOW_ROUTE_THREADS ?= 10
+FLOW_ROUTE_THREADS ?= 12
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_STAMPS   := $(FLOW_BUILD)/stamps

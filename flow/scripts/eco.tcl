@@ -22,10 +22,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# with the routed block's own parasitics, this session's slack agreed with sign-off's within 0.1 ps in run 013
+# (hold +1.93 ps here, +1.9 ps at sign-off), and any change here costs a detailed route over the whole block,
+# so only real violations are repaired: no setup or hold margin
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
 set changed {}
@@ -72,7 +75,17 @@ foreach inst $changed {
 puts "eco: [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $build/logs/5_3_congestion.rpt
 
-detailed_route -output_drc $build/logs/5_3_eco_drc.rpt -verbose 1
+# the router can stop on a pin with no access point (DRT-1231) on nets that the repair did not touch; the whole
+# block is then routed again on the global route's guides, with every signal net's wires destroyed
+if {[catch {detailed_route -output_drc $build/logs/5_3_eco_drc.rpt -verbose 1} message]} {
+  puts "eco: detailed route stopped ($message); every signal net is routed again on its guides"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build/logs/5_3_eco_drc.rpt -verbose 1
+}
 
 # fill as in detailed routing
 set fillers {}

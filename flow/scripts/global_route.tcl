@@ -20,8 +20,11 @@ report_corners
 
 # repair against the routed parasitics, then route only what the repair and legalization moved. Slew is repaired
 # to 80% of its limit: routed, the block of run 012 read up to 47% more slew than this estimate on long nets from
-# weak drivers (an SDFHx1 output to a port buffer 113 um away: 317 ps here, 472 ps routed, limit 320 ps)
-repair_design -slew_margin 20
+# weak drivers (an SDFHx1 output to a port buffer 113 um away: 317 ps here, 472 ps routed, limit 320 ps).
+# repair_design judges slew at one corner: in run 013 it held the scan_en branch to three clock gates at 256 ps
+# at SS (the 20% margin), where FF read 306 ps here and 323 ps routed, so the margin is 30%. Capacitance read up
+# to 13% more routed than here (_57180_/Y: 21.4 fF here, 24.3 fF routed at FF, limit 23.04 fF), so it has 20%
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/5_1_congestion_design.rpt
@@ -33,7 +36,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
 # hold cells load the nets that they join
-repair_design -slew_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/5_1_congestion_repair.rpt
