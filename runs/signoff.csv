@@ -2,16 +2,16 @@ name,figure,value
 safflower_its,bench_delivery_rate_pct,100
 safflower_its,bench_hit_latency_cycles,9
 safflower_its,bench_msg_rate_pct,100
-safflower_its,cell_area_um2,9554
+safflower_its,cell_area_um2,9596.47
 safflower_its,core_area_um2,35006
 safflower_its,die_area_um2,35869.1
 safflower_its,excepted_endpoints,340
 safflower_its,exceptions,16
-safflower_its,hold_slack_ns,0.001929
+safflower_its,hold_slack_ns,0.002493
 safflower_its,max_delays_ns,1.176
 safflower_its,period_ns,1.176
-safflower_its,power_mw,101.846
-safflower_its,setup_slack_ns,0.018037
+safflower_its,power_mw,101.848
+safflower_its,setup_slack_ns,0.016686
 safflower_its,synth_cells,53763
 safflower_its,timed_endpoints,45736
-safflower_its,wire_length_um,604077
+safflower_its,wire_length_um,604100

@@ -17,23 +17,24 @@ message queue beside the south-west keep-out, under the M5 to M9 power grid.
 
 ## Targets and results
 
-The RTL is frozen at `TRACKER_DEPTH` 32 with the outline below. The design is not signed off. Run 013, the
-whole flow and sign-off from a clean checkout, passes 25 of sign-off's checks; the static IR drop and four
-electrical pins stand open in signoff/pending.
+The RTL is frozen at `TRACKER_DEPTH` 32 with the outline below. The design is not signed off. Run 014, one
+`make signoff` from a clean checkout at a65f886 (synthesis to GDS, the repair stage, sign-off and the own
+scripts), passes 25 of sign-off's checks; the static IR drop stands open in signoff/pending, and the two
+electrical rows that run 013 needed failed only as rows with nothing under them and were removed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk setup | 850 MHz (1.176 ns) at SS with OCV, 35 ps uncertainty | +18.0 ps WNS at SS, +183 ps at TT, +273 ps at FF, extracted (estimate: typical-only SRAM views) | 013 |
-| Hold | 8 ps uncertainty, every mode and corner | met in both modes at every corner, worst +1.9 ps (FF), +2.9 ps (SS) | 013 |
-| Slew, capacitance | 320 ps, 23.04 fF | 3 pins at 323 ps at FF on the `scan_en` net, 1 pin at 23.9 to 24.3 fF (open) | 013 |
-| cfg_clk, scan shift | 100 MHz each | met in both modes (shift setup +639 ps at SS) | 013 |
-| Port budgets and port-register skew | 640, 530, 590 ps and 4 ns | met (sign-off's `sdc` and `clocks`; `clk` port skew 15.6 ps at SS) | 013 |
-| Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, 51.86% at the floorplan, 55.8% routed | 009, 013 |
+| clk setup | 850 MHz (1.176 ns) at SS with OCV, 35 ps uncertainty | +16.7 ps WNS at SS, +178 ps at TT, +271 ps at FF, extracted (estimate: typical-only SRAM views) | 014 |
+| Hold | 8 ps uncertainty, every mode and corner | met in both modes at every corner, worst +2.5 ps (FF, shift), +7.8 ps (SS, shift) | 014 |
+| Slew, capacitance | 320 ps, 23.04 fF | met in both modes at every corner (run 013: 3 pins at 323 ps, 1 at 24.3 fF) | 014 |
+| cfg_clk, scan shift | 100 MHz each | met in both modes (shift setup +654 ps at SS) | 014 |
+| Port budgets and port-register skew | 640, 530, 590 ps and 4 ns | met (sign-off's `sdc` and `clocks`; `clk` port skew 14.3 ps at SS) | 014 |
+| Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, 51.86% at the floorplan, 55.91% routed | 009, 014 |
 | Keep-out | 25 x 25 um south-west, no cells or macros, no signal below M5 | held (own floorplan check on the final database) | 013 |
 | Pin edges | messages west, AXI north, delivery east, register port south | held, in the order of doc/integration.rst | 013 |
 | Layers | signals on M1 to M7 | held; sign-off's `routing` passes with 0 router violations | 013 |
-| Static IR drop | at most 3% per rail, macros at 1.8 and 0.6 mW | 2.78% VDD with the macros at the specified power (`make ir-assumed`); 10.9% as sign-off counts it (open, see below) | 013 |
-| SLVT share | at most 25% | 12.4% of 64,316 standard cells | 013 |
+| Static IR drop | at most 3% per rail, macros at 1.8 and 0.6 mW | 2.78% VDD with the macros at the specified power (`make ir-assumed`); 10.89% as sign-off counts it (open, see below) | 014 |
+| SLVT share | at most 25% | 12.3% of 64,603 standard cells | 014 |
 | Size | about 50,000 logic cells | 49,473 logic cells, 10,472 flip-flops | 013 |
 | Hit latency | pending bit within 10 cycles | 9 cycles | 013 |
 | Message and delivery rate | one a cycle each | 100% and 100% | 013 |
@@ -42,8 +43,8 @@ electrical pins stand open in signoff/pending.
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.8%; 29 of 30 and 19 of 20 | 013 |
 | Power | reported | 101.8 mW at SS, 91.0 mW of it in the macros (estimate, see below) | 013 |
 
-Run 013 is `make signoff SIGNOFF_ARGS=--record CHECK_THREADS=10` from a fresh clone (runs/013_clean_signoff.rst
-has the exact commands). Every figure that crosses an SRAM rests on the kit's typical-only SRAM views and is an
+Run 014 is `make signoff SIGNOFF_ARGS=--record CHECK_THREADS=10` from a fresh clone of a65f886
+(runs/014_one_pass_signoff.rst); rows still marked 013 come from runs/013_clean_signoff.rst. Every figure that crosses an SRAM rests on the kit's typical-only SRAM views and is an
 estimate. The project's own scripts ran after sign-off in the same command and all passed: floorplan and target
 check, scan shift through all 16 chains, four-state simulation at three `cfg_clk` phases, planted netlist
 faults, `make ir-assumed` and the hand-off views.
@@ -59,22 +60,17 @@ at SS, TT and FF, and DRC, LVS, equivalence, crossings, gate simulation and cove
 
 Open, each in signoff/pending with its figure:
 
-- Static IR drop, 10.9% on VDD and 9.4% on VSS as sign-off counts it. Sign-off adds the specification's macro
+- Static IR drop, 10.9% on VDD and 9.4% on VSS as sign-off counts it (runs 013 and 014, signoff 1.6d). Sign-off adds the specification's macro
   power (1.8 or 0.6 mW a macro, 22.2 mW in all) to the internal and leakage power that the fakeram Liberty views
   already carry (68.8 mW at SS), so the macros count 91.0 mW. The pending rows start with `tool:` for this
   reason. `make ir-assumed` stands in for the check: it runs sign-off's `power` and `ir` with run-time copies of
   the four views whose power groups are removed, so that the macros draw exactly the specified power, and gives
   2.78% (17.5 mV) on VDD and 2.45% on VSS, within 3% but with little margin at the south-east banks.
-- Electrical: three clock-gate test-enable pins on the `scan_en` net at 323 ps against 320 ps (FF only), and one
-  net at 23.9 to 24.3 fF against 23.04 fF. The repair stage on the routed database (`make flow-eco`) buffers the
-  capacitance pin, but its detailed route reruns the router over the whole block and did not fit the session of
-  run 013, so the final stage took the detailed route directly (`FLOW_FINAL_FROM=5_2_route`). Its repair also
-  reads wire-load estimates (EST-0027) and did not see the three slew pins.
 
 Known weaknesses, listed in doc/interface.rst and doc/design_review.rst: STATUS reads 0 at the port, software
 must invalidate every device that reaches a rewritten shared ITE, two mutant survivors that no port can observe,
-and the locked planned size of 100,000 cells against the specification's 50,000. Detailed routing took 3 h 12 min
-on 8 threads in run 013.
+and the locked planned size of 100,000 cells against the specification's 50,000. Detailed routing took 2 h 13 min
+on 12 threads in run 014 (peak 31.6 GB); the whole `make signoff` took 198 min.
 
 ## Using the repository
 
