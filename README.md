@@ -11,7 +11,7 @@ cells and 19 SRAM macros.
 
 ![Routed block, 267.84 x 133.92 um](doc/images/routed.png)
 
-The picture is the final database of run 013 (commits in runs/index.rst): the device-table macro at the
+The picture is the final database of run 014 (commits in runs/index.rst): the device-table macro at the
 north-west, the eight translation-cache macros in two rows, the eight pending-bank macros toward the east, the
 message queue beside the south-west keep-out, under the M5 to M9 power grid.
 
