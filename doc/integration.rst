@@ -143,7 +143,12 @@ parasitics and layout. Without them those two views are missing and the target f
      - ``safflower_its.gds``
      - Copy of the final stream. The fakeram macros have no layout in the kit, so their
        cells in it are empty.
-     - Header and end-of-library records, size of the source.
+     - Header and end-of-library records and size of the source, then
+       ``flow/scripts/handoff_gds.py`` in KLayout with the kit's layer map: one top cell,
+       extent and DIEAREA equal to the outline, every cell of the netlist with supplies
+       placed as often as there and nothing else but vias, a layout for every standard
+       cell, each pin's label at its center over a pin shape, and no shape below M5
+       inside the keep-out.
    * - LEF
      - ``safflower_its.lef``
      - ``write_abstract_lef -bloat_occupied_layers``, with the keep-out cut out of every
@@ -267,9 +272,17 @@ written and the target fails.
 ``make handoff`` also runs the check once on the planted faults of
 ``tests/cases/handoff_faults.tcl``, which are a Liberty view cut off halfway, a 5 ns clock
 tree in another, an M3 obstruction in the keep-out, a cell that no library has and two pins
-swapped in the list. The target fails unless every one is reported.
+swapped in the list. The GDS check runs once more on the planted faults of
+``tests/cases/handoff_gds_faults.py``, made on the layout in memory: a pending-bank macro
+deleted, a pin label moved by 1 um, an M2 box and a tap cell in the keep-out, and an M9 box
+outside the outline. The target fails unless every one is reported.
 
-The check doesn't open the GDS in a layout tool or compare the timing models with a flat
-timing run of the block. Apart from the clock insertion delay, the values in the models are
-not checked, and no model is written for the ``shift`` mode. The figures measured on the
-routed database, and whether it has passed sign-off, are in the README.
+KLayout's DEF reader writes the hard placement blockage over the keep-out as one box on a
+layer that the kit's map does not name (31/0 in the run of the README); the GDS check allows
+that one box and no other shape there. The fakeram cells in the stream are empty, since the
+kit has no layout for them.
+
+The check doesn't compare the timing models with a flat timing run of the block. Apart from
+the clock insertion delay and the arcs at the scan ports, the values in the models are not
+checked. The figures measured on the routed database, and whether it has passed sign-off,
+are in the README.

@@ -88,11 +88,21 @@ grep -E '^(FAIL|SKIP)|^handoff_check' $(HANDOFF_LOGS)/$(1).log || { echo "$(1): 
 echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
+# the GDS read in KLayout against the pin list, the keep-out and the netlist with supplies, with the kit's layer map
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_GDS_CHECK = $(HANDOFF_PYTHON) flow/scripts/handoff_gds.py --gds $(HANDOFF_BUILD)/safflower_its.gds \
+  --pins $(HANDOFF_BUILD)/safflower_its_pins.csv --keepout $(HANDOFF_BUILD)/safflower_its_keepout.txt \
+  --netlist $(HANDOFF_BUILD)/safflower_its_power.v --layer-map $(FLOW_PLATFORM)/KLayout/asap7.lyt
+
 handoff-check: $(HANDOFF_VIEWS) handoff-copies
 	@mkdir -p $(HANDOFF_LOGS)
 	@status=0; \
 	$(call handoff_check_run,check,HANDOFF_NETLIST=safflower_its.v HANDOFF_MODE=func); \
 	$(call handoff_check_run,check_power,HANDOFF_NETLIST=safflower_its_power.v HANDOFF_MODE=shift); \
+	echo "flow/scripts/handoff_gds.py > $(HANDOFF_LOGS)/check_gds.log"; \
+	start=$$(date +%s); $(HANDOFF_GDS_CHECK) > $(HANDOFF_LOGS)/check_gds.log 2>&1 || status=1; \
+	grep -E '^(FAIL|SKIP)|^handoff_gds' $(HANDOFF_LOGS)/check_gds.log || { echo "check_gds: no result, see $(HANDOFF_LOGS)/check_gds.log"; status=1; }; \
+	echo "check_gds: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # planted faults must each be reported, and must fail the check
@@ -106,6 +116,15 @@ handoff-faults: $(HANDOFF_VIEWS) handoff-copies
 	for item in $$(sed -n 's/^set expected_failures {\(.*\)}$$/\1/p' tests/cases/handoff_faults.tcl); do \
 	  if grep -q "^FAIL $$item:" $(HANDOFF_LOGS)/check_faults.log; then echo "planted fault found: $$item"; \
 	  else echo "FAIL: the planted $$item fault was not reported"; status=1; fi; \
+	done; \
+	echo "flow/scripts/handoff_gds.py with tests/cases/handoff_gds_faults.py > $(HANDOFF_LOGS)/check_gds_faults.log"; \
+	if $(HANDOFF_GDS_CHECK) --case tests/cases/handoff_gds_faults.py > $(HANDOFF_LOGS)/check_gds_faults.log 2>&1; then \
+	  echo "FAIL: the GDS check passed with the planted faults"; status=1; fi; \
+	items=$$(sed -n 's/^expected_failures //p' $(HANDOFF_LOGS)/check_gds_faults.log); \
+	[ -n "$$items" ] || { echo "FAIL: the GDS check did not run the planted faults"; status=1; }; \
+	for item in $$items; do \
+	  if grep -q "^FAIL $$item:" $(HANDOFF_LOGS)/check_gds_faults.log; then echo "planted GDS fault found: $$item"; \
+	  else echo "FAIL: the planted GDS $$item fault was not reported"; status=1; fi; \
 	done; \
 	[ $$status -eq 0 ] && echo "handoff-faults: every planted fault reported"; exit $$status
 
