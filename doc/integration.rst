@@ -278,11 +278,59 @@ deleted, a pin label moved by 1 um, an M2 box and a tap cell in the keep-out, an
 outside the outline. The target fails unless every one is reported.
 
 KLayout's DEF reader writes the hard placement blockage over the keep-out as one box on a
-layer that the kit's map does not name (31/0 in the run of the README); the GDS check allows
+layer that the kit's map does not name (31/0 in the stream of run 014); the GDS check allows
 that one box and no other shape there. The fakeram cells in the stream are empty, since the
 kit has no layout for them.
 
-The check doesn't compare the timing models with a flat timing run of the block. Apart from
-the clock insertion delay and the arcs at the scan ports, the values in the models are not
-checked. The figures measured on the routed database, and whether it has passed sign-off,
-are in the README.
+Apart from the clock insertion delay and the arcs at the scan ports, the check doesn't read
+the values in the models. How closely they follow the block is measured instead, below. The
+figures measured on the routed database, and whether it has passed sign-off, are in the README.
+
+
+Accuracy of the timing models
+-----------------------------
+
+``make handoff-compare`` (part of ``make handoff``) times each ``func`` model at SS, TT and
+FF in a wrapper with the block's ports, and the block itself from the final database and
+SPEF with the corner's cell views and the derates of ``func.sdc``, both under the probe
+constraints of ``flow/scripts/handoff_probe.sdc``: each data port at delay 0 from the clock
+at its clock port, the 10 fF loads, ``scan_en`` at 0 and the port exceptions of ``func.sdc``.
+It writes ``compare_SS.csv`` and so on under ``build/handoff/``, one row a port with the
+model's and the block's worst setup and hold slack and their difference, model minus block,
+positive where the model is optimistic. A port that one side times and the other doesn't
+fails the target; the planted case drops a port and a hold path from the block's side. The
+``shift`` models are not compared.
+
+The models carry no on-chip variation derate and one delay table for each output, so they
+are optimistic for hold, at the outputs most. On the final database of run 014:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - 0 to 35.8 ps
+     - 0 to 25.6 ps
+     - -10.0 to 2.2 ps
+     - 53.0 to 71.2 ps
+   * - TT
+     - 0 to 26.2 ps
+     - 0 to 19.0 ps
+     - -4.7 to 4.7 ps
+     - 38.4 to 52.9 ps
+   * - FF
+     - 0 to 20.8 ps
+     - 0 to 15.3 ps
+     - -1.7 to 4.9 ps
+     - 29.7 to 40.2 ps
+
+A FF model written with the late derates set to the early ones gave the same figures, so the
+writer takes no derate. Timing with the models therefore needs these margins on top: at FF,
+hold 41 ps at the outputs and 16 ps at the inputs; at SS, setup 36 ps at the inputs and 3 ps
+at the outputs. Where that is too much, the netlist and SPEF of the hand-off time the ports
+exactly.

@@ -10,7 +10,7 @@ HANDOFF_ENV      = PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(HANDOFF_THREADS) \
                    HANDOFF_BUILD=$(abspath $(HANDOFF_BUILD)) HANDOFF_DB=$(abspath $(HANDOFF_DB)) \
                    HANDOFF_SPEF=$(if $(HANDOFF_SPEF),$(abspath $(HANDOFF_SPEF))) HANDOFF_GDS=$(if $(HANDOFF_GDS),$(abspath $(HANDOFF_GDS)))
 
-.PHONY: handoff handoff-copies handoff-check handoff-faults handoff-clean HANDOFF_FORCE
+.PHONY: handoff handoff-copies handoff-check handoff-faults handoff-compare handoff-clean HANDOFF_FORCE
 HANDOFF_FORCE:
 
 # $(call handoff_openroad,SCRIPT,LOG[,ENVIRONMENT])
@@ -106,7 +106,7 @@ handoff-check: $(HANDOFF_VIEWS) handoff-copies
 	exit $$status
 
 # planted faults must each be reported, and must fail the check
-handoff-faults: $(HANDOFF_VIEWS) handoff-copies
+handoff-faults: $(HANDOFF_VIEWS) handoff-copies $(HANDOFF_BUILD)/compare_TT_flat.csv
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "openroad flow/scripts/handoff_check.tcl with tests/cases/handoff_faults.tcl > $(HANDOFF_LOGS)/check_faults.log"
 	@if $(HANDOFF_ENV) HANDOFF_NETLIST=safflower_its.v HANDOFF_MODE=func HANDOFF_CASE=$(abspath tests/cases/handoff_faults.tcl) \
@@ -126,9 +126,41 @@ handoff-faults: $(HANDOFF_VIEWS) handoff-copies
 	  if grep -q "^FAIL $$item:" $(HANDOFF_LOGS)/check_gds_faults.log; then echo "planted GDS fault found: $$item"; \
 	  else echo "FAIL: the planted GDS $$item fault was not reported"; status=1; fi; \
 	done; \
+	echo "flow/scripts/handoff_compare.tcl on a flat file without m_axi_arready and with no hold path at msg_valid > $(HANDOFF_LOGS)/compare_faults.log"; \
+	mkdir -p $(HANDOFF_BUILD)/faults; \
+	sed '/^m_axi_arready,/d; s/^\(msg_valid,input,[^,]*\),.*$$/\1,none/' $(HANDOFF_BUILD)/compare_TT_flat.csv > $(HANDOFF_BUILD)/faults/compare_TT_flat.csv; \
+	if $(HANDOFF_ENV) HANDOFF_VIEW=TT HANDOFF_PART=model HANDOFF_COMPARE_FLAT=$(abspath $(HANDOFF_BUILD))/faults/compare_TT_flat.csv \
+	    HANDOFF_COMPARE_DIR=$(abspath $(HANDOFF_BUILD))/faults openroad -no_init -threads $(HANDOFF_THREADS) -exit \
+	    flow/scripts/handoff_compare.tcl > $(HANDOFF_LOGS)/compare_faults.log 2>&1; then \
+	  echo "FAIL: the comparison passed with a port missing and a hold path lost"; status=1; fi; \
+	for fault in 'm_axi_arready is not in' 'msg_valid hold: model'; do \
+	  if grep -q "^ERROR: $$fault" $(HANDOFF_LOGS)/compare_faults.log; then echo "planted comparison fault found: $$fault"; \
+	  else echo "FAIL: the planted comparison fault '$$fault' was not reported"; status=1; fi; \
+	done; \
 	[ $$status -eq 0 ] && echo "handoff-faults: every planted fault reported"; exit $$status
 
-handoff: handoff-check handoff-faults
+# how closely each func timing model reproduces the block's own timing at its ports, under the probe constraints
+$(HANDOFF_BUILD)/stamps/compare.sum: $(HANDOFF_BUILD)/stamps/inputs.sum HANDOFF_FORCE
+	@{ cat $<; sha256sum flow/scripts/handoff_compare.tcl flow/scripts/handoff_probe.sdc; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+HANDOFF_COMPARE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/compare_$(corner).csv)
+
+$(HANDOFF_BUILD)/compare_%_flat.csv: $(HANDOFF_BUILD)/stamps/compare.sum
+	$(call handoff_openroad,flow/scripts/handoff_compare.tcl,compare_$*_flat,HANDOFF_VIEW=$* HANDOFF_PART=flat)
+
+$(HANDOFF_COMPARE): $(HANDOFF_BUILD)/compare_%.csv: $(HANDOFF_BUILD)/compare_%_flat.csv $(HANDOFF_BUILD)/safflower_its_%.lib \
+  $(HANDOFF_BUILD)/safflower_its.lef $(HANDOFF_BUILD)/safflower_its.v
+	$(call handoff_openroad,flow/scripts/handoff_compare.tcl,compare_$*,HANDOFF_VIEW=$* HANDOFF_PART=model)
+
+handoff-compare: $(HANDOFF_COMPARE)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  n=$$(grep -c '^compare ' $(HANDOFF_LOGS)/compare_$$corner.log); \
+	  grep '^compare ' $(HANDOFF_LOGS)/compare_$$corner.log; \
+	  [ "$$n" -eq 4 ] || { echo "compare_$$corner: $$n of 4 summary lines"; status=1; }; \
+	done; exit $$status
+
+handoff: handoff-check handoff-faults handoff-compare
 	@ls -l $(HANDOFF_BUILD) | grep -v '^total\|^d'
 
 handoff-clean:

@@ -69,7 +69,10 @@ Open, each in signoff/pending with its figure:
 
 Known weaknesses, listed in doc/interface.rst and doc/design_review.rst: STATUS reads 0 at the port, software
 must invalidate every device that reaches a rewritten shared ITE, two mutant survivors that no port can observe,
-and the locked planned size of 100,000 cells against the specification's 50,000. Detailed routing took 2 h 13 min
+and the locked planned size of 100,000 cells against the specification's 50,000. The hand-off timing models carry
+no on-chip variation derate and one delay table per output, so against the block's own timing they are optimistic
+by up to 40.2 ps for hold at the outputs at FF and up to 35.8 ps for input setup at SS (run 014's database;
+doc/integration.rst gives the margins). Detailed routing took 2 h 13 min
 on 12 threads in run 014 (peak 31.6 GB); the whole `make signoff` took 198 min.
 
 ## Using the repository
@@ -92,7 +95,7 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 | `make picture` | doc/images/routed.png from the final database (`PICTURE_DB`, `PICTURE_PNG`) |
 | `make signoff` | every stage to GDS, the whole sign-off run, the own target, scan-shift, four-state, planted-fault and `ir-assumed` checks, and the hand-off views |
 | `make ir-assumed` | sign-off's `power` and `ir` with the macros at the specified power alone, standing in for the pending IR rows |
-| `make handoff` | LEF, Liberty for each mode at SS, TT and FF, netlists, SPEF, resolved SDC, pin list and keep-out view under `build/handoff/` |
+| `make handoff` | LEF, Liberty for each mode at SS, TT and FF, netlists, SPEF, resolved SDC, pin list and keep-out view under `build/handoff/`, each read back (the GDS in KLayout), and the func models' port timing compared with the block's (`make handoff-compare`) |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs changes.
 
