@@ -119,7 +119,7 @@ configuration lists the same points, and their coordinates are confirmed from th
 database. The block's static drop limit is 3% of the supply from these points down, and
 the drop in the quadrant's grid above them is the quadrant's share of the chip's budget.
 Sign-off's workload gives 33.0 mW at SS with the macros at the specified 1.8 and 0.6 mW,
-and a drop of 2.78% on VDD (``make ir-assumed``, run 013).
+and a drop of 2.78% on VDD (``make ir-assumed``, runs 013 to 015).
 
 
 Hand-off views
@@ -278,7 +278,7 @@ deleted, a pin label moved by 1 um, an M2 box and a tap cell in the keep-out, an
 outside the outline. The target fails unless every one is reported.
 
 KLayout's DEF reader writes the hard placement blockage over the keep-out as one box on a
-layer that the kit's map does not name (31/0 in the stream of run 014); the GDS check allows
+layer that the kit's map does not name (31/0 in the streams of runs 014 and 015); the GDS check allows
 that one box and no other shape there. The fakeram cells in the stream are empty, since the
 kit has no layout for them.
 
@@ -302,7 +302,8 @@ fails the target; the planted case drops a port and a hold path from the block's
 ``shift`` models are not compared.
 
 The models carry no on-chip variation derate and one delay table for each output, so they
-are optimistic for hold, at the outputs most. On the final database of run 014:
+are optimistic for hold, at the outputs most. On the final databases of runs 014 and 015,
+which give the same figures:
 
 .. list-table::
    :header-rows: 1

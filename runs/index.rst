@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at the commit named, on 6 threads through global route and 8 threads in detailed routing (runs 001 to 005: 8 threads after placement; run 013: 8 threads in every stage; run 014: 12 threads in detailed routing). Timing is at SS (0.63 V, 100 C) with 5%
+Each row is one run of the flow at the commit named, on 6 threads through global route and 8 threads in detailed routing (runs 001 to 005: 8 threads after placement; run 013: 8 threads in every stage; runs 014 and 015: 12 threads in detailed routing). Timing is at SS (0.63 V, 100 C) with 5%
 derates, 10% on the typical-only SRAM views and 35 ps of setup uncertainty, so every slack that crosses a
 macro is an estimate. Placement figures use ideal clocks and placement parasitics.
 
@@ -158,3 +158,13 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 0 (drc), 0 (router)
      - 19,572 with macros at global route, 55.9%
      - :doc:`014_one_pass_signoff`
+   * - 015
+     - 83ab0b5 (scripts of a65f886)
+     - one ``make signoff`` from a clean checkout, SIGNOFF OPEN (ir only)
+     - +16.7
+     - 0
+     - +2.5 (FF, shift), both modes met
+     - 0
+     - 0 (drc), 0 (router)
+     - 19,572 with macros at global route, 55.9%
+     - :doc:`015_signoff_open`

@@ -11,43 +11,44 @@ cells and 19 SRAM macros.
 
 ![Routed block, 267.84 x 133.92 um](doc/images/routed.png)
 
-The picture is the final database of run 014 (commits in runs/index.rst): the device-table macro at the
-north-west, the eight translation-cache macros in two rows, the eight pending-bank macros toward the east, the
-message queue beside the south-west keep-out, under the M5 to M9 power grid.
+The picture is the final database of run 015, byte for byte that of run 014 (commits in runs/index.rst): the
+device-table macro at the north-west, the eight translation-cache macros in two rows, the eight pending-bank
+macros toward the east, the message queue beside the south-west keep-out, under the M5 to M9 power grid.
 
 ## Targets and results
 
-The RTL is frozen at `TRACKER_DEPTH` 32 with the outline below. The design is not signed off. Run 014, one
-`make signoff` from a clean checkout at a65f886 (synthesis to GDS, the repair stage, sign-off and the own
-scripts), passes 25 of sign-off's checks; the static IR drop stands open in signoff/pending, and the two
-electrical rows that run 013 needed failed only as rows with nothing under them and were removed.
+The RTL is frozen at `TRACKER_DEPTH` 32 with the outline below. The design is not signed off: run 015, one
+`make signoff` from a clean checkout at 83ab0b5 (synthesis to GDS, the repair stage, sign-off and the own
+scripts), ends in `SIGNOFF OPEN`, 26 of sign-off's checks passed and only `ir` open, under its two `tool:` rows
+in signoff/pending. Run 015 repeats run 014 (a65f886, the same flow scripts) figure for figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk setup | 850 MHz (1.176 ns) at SS with OCV, 35 ps uncertainty | +16.7 ps WNS at SS, +178 ps at TT, +271 ps at FF, extracted (estimate: typical-only SRAM views) | 014 |
-| Hold | 8 ps uncertainty, every mode and corner | met in both modes at every corner, worst +2.5 ps (FF, shift), +7.8 ps (SS, shift) | 014 |
-| Slew, capacitance | 320 ps, 23.04 fF | met in both modes at every corner (run 013: 3 pins at 323 ps, 1 at 24.3 fF) | 014 |
-| cfg_clk, scan shift | 100 MHz each | met in both modes (shift setup +654 ps at SS) | 014 |
-| Port budgets and port-register skew | 640, 530, 590 ps and 4 ns | met (sign-off's `sdc` and `clocks`; `clk` port skew 14.3 ps at SS) | 014 |
-| Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, 51.86% at the floorplan, 55.91% routed | 009, 014 |
-| Keep-out | 25 x 25 um south-west, no cells or macros, no signal below M5 | held (own floorplan check on the final database) | 013 |
-| Pin edges | messages west, AXI north, delivery east, register port south | held, in the order of doc/integration.rst | 013 |
-| Layers | signals on M1 to M7 | held; sign-off's `routing` passes with 0 router violations | 013 |
-| Static IR drop | at most 3% per rail, macros at 1.8 and 0.6 mW | 2.78% VDD with the macros at the specified power (`make ir-assumed`); 10.89% as sign-off counts it (open, see below) | 014 |
-| SLVT share | at most 25% | 12.3% of 64,603 standard cells | 014 |
-| Size | about 50,000 logic cells | 49,473 logic cells, 10,472 flip-flops | 013 |
-| Hit latency | pending bit within 10 cycles | 9 cycles | 013 |
-| Message and delivery rate | one a cycle each | 100% and 100% | 013 |
-| DRC, LVS | no class of error beyond a stock block's | pass (76 of 378 windows, 0 violations); LVS pass, fakerams as black boxes | 013 |
-| Equivalence, RTL match, gate simulation | pass | pass (final netlist, functional mode) | 013 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.8%; 29 of 30 and 19 of 20 | 013 |
-| Power | reported | 101.8 mW at SS, 91.0 mW of it in the macros (estimate, see below) | 013 |
+| clk setup | 850 MHz (1.176 ns) at SS with OCV, 35 ps uncertainty | +16.7 ps WNS at SS, +178 ps at TT, +271 ps at FF, extracted (estimate: typical-only SRAM views) | 015 |
+| Hold | 8 ps uncertainty, every mode and corner | met in both modes at every corner, worst +2.5 ps (FF, shift), +2.8 ps (FF, func) | 015 |
+| Slew, capacitance | 320 ps, 23.04 fF | met in both modes at every corner, worst 289.1 ps and 19.23 fF (run 013: 3 pins at 323 ps, 1 at 24.3 fF) | 015 |
+| cfg_clk, scan shift | 100 MHz each | met in both modes (shift setup +654 ps at SS) | 015 |
+| Port budgets and port-register skew | 640, 530, 590 ps and 4 ns | met (sign-off's `sdc` and `clocks`; `clk` port skew 14.3 ps at SS) | 015 |
+| Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, 51.86% at the floorplan, 55.91% routed | 009, 015 |
+| Keep-out | 25 x 25 um south-west, no cells or macros, no signal below M5 | held (own floorplan check on the final database; the hand-off GDS has nothing below M5 there) | 015 |
+| Pin edges | messages west, AXI north, delivery east, register port south | held, in the order of doc/integration.rst | 015 |
+| Layers | signals on M1 to M7 | held; sign-off's `routing` passes with 0 router violations | 015 |
+| Static IR drop | at most 3% per rail, macros at 1.8 and 0.6 mW | 2.78% VDD with the macros at the specified power (`make ir-assumed`); 10.89% as sign-off counts it (open, see below) | 015 |
+| SLVT share | at most 25% | 12.3% of 64,603 standard cells | 015 |
+| Size | about 50,000 logic cells | 49,473 logic cells, 10,472 flip-flops | 015 |
+| Hit latency | pending bit within 10 cycles | 9 cycles | 015 |
+| Message and delivery rate | one a cycle each | 100% and 100% | 015 |
+| DRC, LVS | no class of error beyond a stock block's | pass (76 of 378 windows, 0 violations); LVS pass, fakerams as black boxes | 015 |
+| Equivalence, RTL match, gate simulation | pass | pass (final netlist, functional mode) | 015 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.8%; 29 of 30 and 19 of 20 | 015 |
+| Power | reported | 101.8 mW at SS, 91.0 mW of it in the macros (estimate, see below) | 015 |
 
-Run 014 is `make signoff SIGNOFF_ARGS=--record CHECK_THREADS=10` from a fresh clone of a65f886
-(runs/014_one_pass_signoff.rst); rows still marked 013 come from runs/013_clean_signoff.rst. Every figure that crosses an SRAM rests on the kit's typical-only SRAM views and is an
-estimate. The project's own scripts ran after sign-off in the same command and all passed: floorplan and target
-check, scan shift through all 16 chains, four-state simulation at three `cfg_clk` phases, planted netlist
-faults, `make ir-assumed` and the hand-off views.
+Run 015 is `make signoff SIGNOFF_ARGS=--record CHECK_THREADS=10` from a fresh clone of 83ab0b5
+(runs/015_signoff_open.rst). Every figure that crosses an SRAM rests on the kit's typical-only SRAM views and is
+an estimate. The project's own scripts ran after sign-off in the same command and all passed: floorplan and
+target check, scan shift through all 16 chains, four-state simulation at three `cfg_clk` phases, planted netlist
+faults, `make ir-assumed` and the hand-off views. The hand-off GDS read-back in KLayout and the timing-model
+comparison came in later commits (9ddf68d, cab2bc7) and ran with `make handoff` on run 015's database at cab2bc7.
 
 ## What is closed and what is open
 
@@ -60,9 +61,9 @@ at SS, TT and FF, and DRC, LVS, equivalence, crossings, gate simulation and cove
 
 Open, each in signoff/pending with its figure:
 
-- Static IR drop, 10.9% on VDD and 9.4% on VSS as sign-off counts it (runs 013 and 014, signoff 1.6d). Sign-off adds the specification's macro
-  power (1.8 or 0.6 mW a macro, 22.2 mW in all) to the internal and leakage power that the fakeram Liberty views
-  already carry (68.8 mW at SS), so the macros count 91.0 mW. The pending rows start with `tool:` for this
+- Static IR drop, 10.9% on VDD and 9.4% on VSS as sign-off counts it (runs 013 to 015, signoff 1.6d). Sign-off
+  adds the specification's macro power (1.8 or 0.6 mW a macro, 22.2 mW in all) to the internal and leakage power
+  that the fakeram Liberty views already carry (68.8 mW at SS), so the macros count 91.0 mW. The pending rows start with `tool:` for this
   reason. `make ir-assumed` stands in for the check: it runs sign-off's `power` and `ir` with run-time copies of
   the four views whose power groups are removed, so that the macros draw exactly the specified power, and gives
   2.78% (17.5 mV) on VDD and 2.45% on VSS, within 3% but with little margin at the south-east banks.
@@ -71,9 +72,11 @@ Known weaknesses, listed in doc/interface.rst and doc/design_review.rst: STATUS 
 must invalidate every device that reaches a rewritten shared ITE, two mutant survivors that no port can observe,
 and the locked planned size of 100,000 cells against the specification's 50,000. The hand-off timing models carry
 no on-chip variation derate and one delay table per output, so against the block's own timing they are optimistic
-by up to 40.2 ps for hold at the outputs at FF and up to 35.8 ps for input setup at SS (run 014's database;
-doc/integration.rst gives the margins). Detailed routing took 2 h 13 min
-on 12 threads in run 014 (peak 31.6 GB); the whole `make signoff` took 198 min.
+by up to 40.2 ps for hold at the outputs at FF and up to 35.8 ps for input setup at SS (run 015's database;
+doc/integration.rst gives the margins). Hold closes with little margin at FF (+2.5 ps in `shift`, +2.8 ps in
+`func`), DRC ran on the 76 of 378 windows that sign-off samples, and the hand-off SDC files name each budget's
+reference register at TT. Detailed routing took 2 h 11 min on 12 threads in run 015 (peak 31.5 GB); the whole
+`make signoff` took 193 min.
 
 ## Using the repository
 
