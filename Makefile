@@ -10,6 +10,7 @@ all: ci
 -include flow/flow.mk
 -include flow/handoff.mk
 -include tests/netlist.mk
+-include eco/eco.mk
 
 # sign-off groups that need only the sources
 check:
@@ -39,12 +40,20 @@ targets: $(FLOW_FINAL).odb
 # static drop with the macros at the specification's assumed power alone, which stands in for the ir rows of
 # signoff/pending: sign-off adds power.macro_mw to the power that the fakeram views state themselves.
 # IR_ASSUMED_ARGS=--keep-power gives it the kit's views unchanged, on which it must fail
-IR_ASSUMED ?= $(BUILD)/assumed_power
-ir-assumed: $(FLOW_FINAL).odb
+IR_ASSUMED        ?= $(BUILD)/assumed_power
+IR_ASSUMED_CONFIG ?= $(SIGNOFF_CONFIG)
+IR_ASSUMED_DEF    ?= $(FLOW_FINAL).def
+ir-assumed: $(IR_ASSUMED_DEF)
 	rm -rf $(IR_ASSUMED)
-	python3 tests/assumed_power.py --platform $(FLOW_HOME)/platforms/asap7 --out $(IR_ASSUMED) $(IR_ASSUMED_ARGS)
+	python3 tests/assumed_power.py --platform $(FLOW_HOME)/platforms/asap7 --config $(IR_ASSUMED_CONFIG) --out $(IR_ASSUMED) $(IR_ASSUMED_ARGS)
 	signoff run $(IR_ASSUMED)/safflower_its.toml -j $(CHECK_THREADS) --only power,ir --out $(IR_ASSUMED)/signoff || true
 	python3 tests/assumed_power.py --judge $(IR_ASSUMED)/signoff/report.json
+	python3 tests/ir_regions.py --def $(IR_ASSUMED_DEF) --platform $(FLOW_PLATFORM) --ir $(IR_ASSUMED)/signoff/ir \
+	  > $(IR_ASSUMED)/regions.md && cat $(IR_ASSUMED)/regions.md
+	@grep -v 'u_miss_buffer.u_slots.u_macro fakeregfile' $(IR_ASSUMED_DEF) > $(IR_ASSUMED)/missing_macro.def
+	@if python3 tests/ir_regions.py --def $(IR_ASSUMED)/missing_macro.def --platform $(FLOW_PLATFORM) \
+	  --ir $(IR_ASSUMED)/signoff/ir >/dev/null 2>&1; then echo "ir_regions passed a DEF without the miss buffer"; exit 1; \
+	  else echo "ir_regions on a DEF without the miss buffer: failed as it must"; fi
 
 # every stage from a clean checkout to gds, the whole sign-off run, the project's own scripts and the hand-off
 # views; each part runs even when an earlier one fails, and the target fails if any did
@@ -56,3 +65,31 @@ signoff: flow-final
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/murphi
+
+# setup slack into the edge-6 registers of the translation cache at each corner, with sign-off's parasitics, held
+# to the 150 ps that the plan keeps at SS for the parity check; the fill and sweep registers that the check also
+# reaches are reported. STAGE_ENDPOINTS=u_tc.none* must fail, since it matches nothing
+STAGE_DB          ?= $(FLOW_FINAL).odb
+STAGE_PARASITICS  ?= $(BUILD)/signoff/safflower_its/parasitics
+STAGE_OUT         ?= $(BUILD)/stage_slack
+STAGE_MIN_PS      ?= 150
+STAGE_ENDPOINTS   ?= u_tc.lookup_hit* u_tc.lookup_intid* u_tc.lookup_collection*
+STAGE_REPORTED    ?= u_tc.update_way* u_tc.victim* u_tc.sweep_match*
+stage-slack:
+	@mkdir -p $(STAGE_OUT)
+	@status=0; for corner in SS TT FF; do \
+	  test -f $(STAGE_PARASITICS)/$$corner.spef || { echo "no $(STAGE_PARASITICS)/$$corner.spef: run sign-off first"; exit 1; }; \
+	  echo "openroad flow/scripts/stage_slack.tcl > $(STAGE_OUT)/$$corner.log"; \
+	  $(FLOW_ENV) STAGE_CORNER=$$corner STAGE_DB=$(abspath $(STAGE_DB)) STAGE_SPEF=$(abspath $(STAGE_PARASITICS))/$$corner.spef \
+	    STAGE_MIN_PS=$(STAGE_MIN_PS) STAGE_ENDPOINTS="$(STAGE_ENDPOINTS)" STAGE_REPORTED="$(STAGE_REPORTED)" \
+	    STAGE_MACROS='u_tc.gen_macro*.u_macro.u_macro' \
+	    openroad -no_init -threads $(CHECK_THREADS) -exit flow/scripts/stage_slack.tcl > $(STAGE_OUT)/$$corner.log 2>&1 || status=1; \
+	  grep -h '^stage\|Error' $(STAGE_OUT)/$$corner.log; \
+	done; exit $$status
+
+# the stage check on bad input: a group that matches nothing, and a bound that the stage cannot meet
+stage-slack-faults:
+	@if $(MAKE) --no-print-directory stage-slack STAGE_OUT=$(BUILD)/stage_slack_faults/none STAGE_ENDPOINTS='u_tc.none*' >/dev/null 2>&1; then \
+	  echo "stage-slack passed with a group that matches nothing"; exit 1; else echo "group that matches nothing: failed as it must"; fi
+	@if $(MAKE) --no-print-directory stage-slack STAGE_OUT=$(BUILD)/stage_slack_faults/bound STAGE_MIN_PS=2000 >/dev/null 2>&1; then \
+	  echo "stage-slack passed a bound of 2000 ps"; exit 1; else echo "bound of 2000 ps: failed as it must"; fi

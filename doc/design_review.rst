@@ -210,4 +210,7 @@ the drop was 2.78% with the macros at the specified power, and 10.9% as sign-off
 fakeram views' own power on top (open in signoff/pending). The other budgets that
 were recomputed held: every named pipeline stage at the slow corner with on-chip variation
 and the macro derate (an estimate resting on typical-only SRAM views), pin counts on every
-edge, the macro rows and channels within about 260 x 130 um, and room for the parity ECO.
+edge, and the macro rows and channels within about 260 x 130 um. The room kept for the parity
+ECO was short, as the review of the ECO below shows (E1). The edge-6 stage, which the plan
+keeps at 150 ps of setup slack for the parity check, has 160.7 ps at SS on the closed
+database (runs/016_closure_margins.rst, an estimate on typical-only SRAM views).

@@ -119,7 +119,11 @@ configuration lists the same points, and their coordinates are confirmed from th
 database. The block's static drop limit is 3% of the supply from these points down, and
 the drop in the quadrant's grid above them is the quadrant's share of the chip's budget.
 Sign-off's workload gives 33.0 mW at SS with the macros at the specified 1.8 and 0.6 mW,
-and a drop of 2.78% on VDD (``make ir-assumed``, runs 013 to 015).
+and a drop of 2.78% on VDD and 2.45% on VSS (``make ir-assumed``, runs 013 to 015). The
+drop is highest at the south row, 2.78% at the bank 2 macros, 2.69% at bank 3 and 2.64% at
+the south translation macros, and at most 2.34% elsewhere (runs/016_closure_margins.rst
+gives every region). The quadrant's grid must keep its own drop within the chip's budget
+above these figures, since the two add.
 
 
 Hand-off views

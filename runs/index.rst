@@ -168,3 +168,13 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 0 (drc), 0 (router)
      - 19,572 with macros at global route, 55.9%
      - :doc:`015_signoff_open`
+   * - 016
+     - run 015's database, scripts of this record's commit
+     - measurements only: locked outline goal, edge-6 slack (+160.7 ps at SS), drop by region
+     - +16.7
+     - 0
+     - +2.5 (FF, shift)
+     - 0
+     - as run 015
+     - as run 015
+     - :doc:`016_closure_margins`

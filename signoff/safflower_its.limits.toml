@@ -82,3 +82,9 @@ min = 99
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: 267.84 x 133.92 um, 2:1, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 35868
+max = 35870

@@ -42,11 +42,11 @@ def strip_power(text, name):
 def write_config(source, out, keep_power):
     text = source.read_text()
     for macro in MACROS:
-        block = f'[[macro]]\nname = "{macro}"\nmodel = ["macros/{macro}.v"]\n'
-        if block not in text:
+        block = re.search(rf'\[\[macro\]\]\nname = "{macro}"\nmodel = \[[^\]\n]*\]\n', text)
+        if not block:
             sys.exit(f"{source}: no [[macro]] entry for {macro} in the expected form")
         lib = out / f"{macro}.lib"
-        text = text.replace(block, block + f'lib = {{ typical = "{lib}" }}\n')
+        text = text.replace(block.group(0), block.group(0) + f'lib = {{ typical = "{lib}" }}\n')
     label = "liberty-power" if keep_power else "assumed-power"
     top = text[:text.index("\n[")]
     if re.search(r"^name\s*=", top, re.M):

@@ -29,13 +29,13 @@ in signoff/pending. Run 015 repeats run 014 (a65f886, the same flow scripts) fig
 | Slew, capacitance | 320 ps, 23.04 fF | met in both modes at every corner, worst 289.1 ps and 19.23 fF (run 013: 3 pins at 323 ps, 1 at 24.3 fF) | 015 |
 | cfg_clk, scan shift | 100 MHz each | met in both modes (shift setup +654 ps at SS) | 015 |
 | Port budgets and port-register skew | 640, 530, 590 ps and 4 ns | met (sign-off's `sdc` and `clocks`; `clk` port skew 14.3 ps at SS) | 015 |
-| Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, 51.86% at the floorplan, 55.91% routed | 009, 015 |
+| Outline | 2:1 rectangle, 52% starting utilization, frozen with the RTL | 267.84 x 133.92 um (35,869 um2, the locked goal of 35,868 to 35,870 passes), 51.86% at the floorplan, 55.91% routed | 009, 015, 016 |
 | Keep-out | 25 x 25 um south-west, no cells or macros, no signal below M5 | held (own floorplan check on the final database; the hand-off GDS has nothing below M5 there) | 015 |
 | Pin edges | messages west, AXI north, delivery east, register port south | held, in the order of doc/integration.rst | 015 |
 | Layers | signals on M1 to M7 | held; sign-off's `routing` passes with 0 router violations | 015 |
 | Static IR drop | at most 3% per rail, macros at 1.8 and 0.6 mW | 2.78% VDD with the macros at the specified power (`make ir-assumed`); 10.89% as sign-off counts it (open, see below) | 015 |
 | SLVT share | at most 25% | 12.3% of 64,603 standard cells | 015 |
-| Size | about 50,000 logic cells | 49,473 logic cells, 10,472 flip-flops | 015 |
+| Size | about 50,000 logic cells | 49,473 logic cells, 10,472 flip-flops (the locked `cells` of 100,000 is the ceiling of sign-off's size check, twice the estimate, since synthesis settings alone move the count by half) | 001, 015 |
 | Hit latency | pending bit within 10 cycles | 9 cycles | 015 |
 | Message and delivery rate | one a cycle each | 100% and 100% | 015 |
 | DRC, LVS | no class of error beyond a stock block's | pass (76 of 378 windows, 0 violations); LVS pass, fakerams as black boxes | 015 |
@@ -66,11 +66,12 @@ Open, each in signoff/pending with its figure:
   that the fakeram Liberty views already carry (68.8 mW at SS), so the macros count 91.0 mW. The pending rows start with `tool:` for this
   reason. `make ir-assumed` stands in for the check: it runs sign-off's `power` and `ir` with run-time copies of
   the four views whose power groups are removed, so that the macros draw exactly the specified power, and gives
-  2.78% (17.5 mV) on VDD and 2.45% on VSS, within 3% but with little margin at the south-east banks.
+  2.78% (17.5 mV) on VDD and 2.45% on VSS, within 3% but with little margin at the banks of the south row
+  (0.22 points at bank 2, 0.31 at bank 3, 0.36 at the south translation macros; runs/016_closure_margins.rst
+  gives every region).
 
 Known weaknesses, listed in doc/interface.rst and doc/design_review.rst: STATUS reads 0 at the port, software
-must invalidate every device that reaches a rewritten shared ITE, two mutant survivors that no port can observe,
-and the locked planned size of 100,000 cells against the specification's 50,000. The hand-off timing models carry
+must invalidate every device that reaches a rewritten shared ITE, and two mutant survivors that no port can observe. The hand-off timing models carry
 no on-chip variation derate and one delay table per output, so against the block's own timing they are optimistic
 by up to 40.2 ps for hold at the outputs at FF and up to 35.8 ps for input setup at SS (run 015's database;
 doc/integration.rst gives the margins). Hold closes with little margin at FF (+2.5 ps in `shift`, +2.8 ps in
