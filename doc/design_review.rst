@@ -214,3 +214,61 @@ edge, and the macro rows and channels within about 260 x 130 um. The room kept f
 ECO was short, as the review of the ECO below shows (E1). The edge-6 stage, which the plan
 keeps at 150 ps of setup slack for the parity check, has 160.7 ps at SS on the closed
 database (runs/016_closure_margins.rst, an estimate on typical-only SRAM views).
+
+Parity ECO
+----------
+
+The parity ECO was reviewed against the requirements and the design as built, before its
+RTL was written. The findings below changed the plan's Parity ECO section and the Interface
+specification's Translation-cache parity rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - An ``INV_DEVICE`` sweep reads all eight translation macros in one cycle, so a check
+       of every way read needs eight 64-input trees (504 XOR2 cells) besides the fill's
+       parity and the qualifiers, about 600 cells and 100 um2. The plan kept about 330
+       cells, and the floorplan holds no area for them.
+     - serious
+     - The budget is about 600 cells. The free sites in the middle band and the four
+       translation-cache channels are counted on the closed database before the ECO is
+       placed, and each tree starts at its macro's pins.
+     - The ECO's run record gives the free sites and the cells added.
+   * - E2
+     - Hold closes at +2.5 ps (FF, shift) and +2.8 ps (FF, func) on the closed database. The
+       ECO loads about 500 macro output nets and adds clock sinks and scan links, and a
+       flop stitched next to one on another clock leaf misses hold by tens of picoseconds.
+       The plan went from the ECO's route to GDS with no repair.
+     - serious
+     - After the ECO's route the block is extracted, setup and then hold are repaired with
+       delay cells on new and resized cells only, the touched nets are routed again and
+       extracted before fill and GDS. New flops take the clock leaf of their chain
+       neighbour.
+     - The ECO's sign-off ``slack`` in both modes at every corner.
+   * - E3
+     - A message dropped for an event out of range still reads the translation cache. With
+       a bad way in its set it was counted twice, and the plan called it a miss with a walk
+       that never happens.
+     - minor
+     - A dropped message counts only its drop.
+     - A bad way under a message dropped for its event range gives one count.
+   * - E4
+     - A bad way in a set whose other entries keep hitting was counted on every lookup and
+       never replaced, and with two bad ways in a set a fill repaired only one.
+     - minor
+     - Only a lookup that misses counts the parity event, and a fill writes every bad way
+       that it does not take as invalid in the same write.
+     - A bad way in a set that keeps hitting (no count, no miss), and two bad ways in one
+       set (both repaired).
+
+The edge-6 stage was judged marginal, not shown to fail: the tree is about 90 to 180 ps
+deeper than the tag compare, against the 150 ps kept. On the closed database the stage has
+160.7 ps at SS and the macro data 205.6 ps, and the tree runs beside the compare, so the
+check stays in the edge-6 stage (runs/016_closure_margins.rst).

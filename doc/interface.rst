@@ -460,6 +460,61 @@ each message counts its own miss, and both messages are translated with the ITE 
 their own walks.
 
 
+Translation-cache parity
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block with the parity ECO (revision 0x02 in ``ID``) protects each translation-cache
+way with a parity bit. The block without it (revision 0x01) writes the bit as 0 and reads
+it nowhere. A way is a 64-bit word: bit 0 valid, bits 36:1 tag, bits 47:37 interrupt
+number, bits 53:48 collection, bits 61:54 device ID bits 7:0, bit 62 spare (0) and bit 63
+parity. A way whose 64 bits hold an odd number of ones is bad. Bad ways arise only from a
+fault in a macro, so they are not seen at the ports except through the counters and the
+reads that they cause.
+
+Every write of a way makes its 64 bits even. A fill sets bit 63 to the XOR of bits 62:0.
+An invalidation, a sweep and the initialization after reset write the way as 0.
+
+Every way that is read is checked. A message lookup reads the four ways of its set, a fill
+and ``INV_EVENT`` read the four ways of their set, and the ``INV_DEVICE`` sweep reads eight
+ways (two sets) a cycle. A bad way never hits, and its interrupt number and collection are
+never used. The outcomes are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - A message lookup reads a bad way and hits in a good way
+     - The message is translated with the good way. Nothing is counted.
+   * - A message lookup reads one or more bad ways and misses
+     - A translation-cache miss as before, counted in ``TC_MISS_COUNT``, and 1 in
+       ``ERROR_COUNT`` for the message. The walk reads the ITE and its fill repairs the
+       set. A drop of the same message by its walk (for example an invalid ITE) counts
+       in addition.
+   * - A message dropped before the translation-cache compare (event out of range)
+     - Only the drop is counted, even when its set holds a bad way.
+   * - A message that misses the device-table cache
+     - Its translation-cache result is not used and nothing is counted for parity.
+   * - A fill reads a set with bad ways
+     - The fill overwrites a good way with its tag if there is one. Otherwise it takes
+       the lowest bad way, ahead of an invalid way and of the victim. In the same write
+       every bad way that it does not take is written invalid (valid 0, even parity).
+       Nothing is counted.
+   * - ``INV_EVENT`` reads a set with bad ways
+     - Every bad way of the set and every way with the ITE's tag is written as 0.
+       Nothing is counted.
+   * - The ``INV_DEVICE`` sweep reads a bad way
+     - The way is written as 0, whatever its device field. Nothing is counted.
+   * - ``INV_ALL``, or a reset of ``rst_n``
+     - Every way is written as 0, bad ways too, without a read.
+   * - The parity event of a message in the cycle of a clearing write of ``ERROR_COUNT``
+     - As for every counter event: the write loads the events of its own cycle.
+
+Only a lookup that misses counts, so a bad way in a set that keeps hitting in its other
+ways is never counted. It stays until a fill, an invalidation or a reset writes it.
+
+
 AXI4 read master
 ----------------
 
@@ -592,7 +647,8 @@ unmapped or write-only address returns 0.
      - R
      - 0x5AF1_2001
      - Bits 31:16 0x5AF1, bits 15:8 ``TRACKER_DEPTH`` (0x20 at the default depth of 32),
-       bits 7:0 revision 0x01. A testbench reads the depth here.
+       bits 7:0 revision, 0x01 for the block and 0x02 with the parity ECO
+       (0x5AF1_2002). A testbench reads the depth here.
    * - 0x01
      - ``CTRL``
      - RW
@@ -680,6 +736,9 @@ Several events in one cycle are all counted.
      - 1 per message
    * - Credit returned while the core's counter is at 2
      - 1 per credit
+   * - A message that hits the device-table cache with its event in range, misses the
+       translation cache and has read a bad way (parity ECO only)
+     - 1 per message
 
 
 Commands
@@ -777,6 +836,10 @@ order is free, either outcome is correct and the testbench must accept both.
      - Each reads the line. Order free.
    * - A cache fill and a lookup of the same set
      - Order free. The lookup hits or misses, and the translation is the same.
+   * - A fill or an invalidation of a set that holds a bad way, and a message lookup
+       of that set (parity ECO)
+     - Order free. The lookup counts the bad way only if it reads the set before the
+       write and misses.
    * - Two fills of one entry
      - One copy remains, and a stale fill is discarded.
    * - A fill against an invalidation of the same entry or set

@@ -801,3 +801,85 @@ functional constraints exclude. Their hold is the same check as in shift mode, w
 trees and the same port delays at the mean clock arrival, so hold repair reaches the first
 flop of each chain. Slew is repaired with a margin because routed nets from weak drivers
 read up to 47% more slew than the global-route estimate.
+
+
+Parity ECO
+----------
+
+After closure the translation cache gains the parity of the Interface specification
+(Translation-cache parity). The frozen design's RTL, testbench and flow scripts stay as they
+are, so ``make`` still rebuilds its database. The change is a patch in ``eco/`` that
+``make eco-sources`` applies to a copy under ``build/eco/src``, and the ECO is a run of its
+own on the closed database, signed off by ``signoff/safflower_its_eco.toml`` against the
+same locked limits. The outline, the pins and their order and the 10-cycle hit bound stay.
+
+Logic
+~~~~~
+
+Each of the eight translation macros gets a 64-input XOR tree on its read data, because the
+``INV_DEVICE`` sweep reads all eight in one cycle. A macro's match is qualified by its
+tree's result before the way select, so a bad way never hits. The bad ways of the half that
+was read are registered at edge 6 beside the hit (``u_tc.lookup_bad``) and for a fill or
+purge beside the way choice (``u_tc.update_bad``). The fill takes the lowest bad way ahead of
+an invalid way and of the victim, and writes the other bad ways invalid in the same write.
+The eight macros keep one write-data bus for bits 62 to 1, and each gets its own valid bit
+and parity bit, so the written macros that the fill does not take receive the fill word with
+valid 0 and the parity bit inverted. The fill's parity is formed from the fill registers,
+two cycles before the write. ``u_lookup.error_inc_parity`` registers the event at edge 7
+beside the miss count, and ``ERROR_COUNT`` adds it to its other events. ``ID`` reads
+revision 0x02.
+
+Edge-6 budget
+~~~~~~~~~~~~~
+
+The plan kept 150 ps of setup slack at SS in the edge-6 stage for the check. On the closed
+database the stage keeps 160.7 ps, and 205.6 ps from the macro outputs (run 016; estimates
+on the typical-only SRAM views). The worst path starts at the held translation address,
+which fans out to the compare of all eight macros. The macro data arrive about 300 ps before
+a macro's match is formed, and a balanced tree of six XOR2 levels takes about that time, so
+the tree runs beside the compare and costs the qualifying gate and its load. The check is
+therefore made in the edge-6 stage. The plan's fallback, a late kill of the entry at the
+bank input at edge 7 with the pending write still at edge 9, is not used.
+
+Cells and placement
+~~~~~~~~~~~~~~~~~~~
+
+The trees take 8 x 63 XOR2 cells, the fill's parity about 60 more and the qualifiers and six
+flops about 30, so about 600 cells and 100 um2. Before the ECO is placed its run counts the
+free sites (the fill and decap cells of the closed database) in the middle band over the
+translation macros and in their four pin channels. Each new cell starts at the mean place of
+the pins that it connects to, so a tree settles at its macro's channel mouth, and the
+detailed placer legalizes the new cells with every other cell locked.
+
+The ECO takes the changed cones from a synthesis of the patched RTL. Registers, clock gates,
+macros and ports are matched by name, and every other gate by function and inputs, through
+the buffers that repair and hold fixing added. Synthesis maps unchanged units to other but
+equal gates when any unit changes, so only the inputs of registers and macros in the three
+patched units (``u_tc``, ``u_lookup``, ``u_csr``) are compared, and the cones that differ
+there are copied whole. Sign-off's equivalence check proves the whole block against the new
+netlist.
+
+Scan
+~~~~
+
+The six new flops are scan flops. Each is connected to the clock leaf, the scan enable and the
+scan chain of the existing register on the same clock whose name is nearest, and is stitched
+into that chain right after it, ahead of the link's hold buffers. The chains stay on one
+clock each, and the scan-shift and four-state simulations run on the ECO's netlist.
+
+Route and repair
+~~~~~~~~~~~~~~~~
+
+Every net of a new cell and every net that lost a load is routed again inside one
+incremental global route, and the detailed router runs on the block. The ECO is then
+extracted, repaired like the flow's repair stage (slew, setup, then hold with delay cells,
+only new and resized cells moving), routed again and extracted before fill and GDS, because
+hold closes at only +2.5 ps on the closed database.
+
+Frozen items
+~~~~~~~~~~~~
+
+The ECO's ``[frozen]`` table starts from the closed database and keeps the ports, the pins
+and their order, and the outline. The ECO's own goals are the cells added, the cells moved
+and the edge-6 slack, each with its reason in the configuration.
+
