@@ -16,8 +16,9 @@ all: ci
 check:
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) --only lock,design,bench,coverage,mutants
 
-# what every landing runs: the source checks, then the flow through placement and its checks
-ci: check flow-ci
+# what every landing runs: the source checks of the block and of its parity ECO, then the flow through
+# placement and its checks
+ci: check eco-check flow-ci
 
 # Murphi models of the ordering protocol, outside CI
 model:

@@ -855,9 +855,11 @@ The ECO takes the changed cones from a synthesis of the patched RTL. Registers, 
 macros and ports are matched by name, and every other gate by function and inputs, through
 the buffers that repair and hold fixing added. Synthesis maps unchanged units to other but
 equal gates when any unit changes, so only the inputs of registers and macros in the three
-patched units (``u_tc``, ``u_lookup``, ``u_csr``) are compared, and the cones that differ
-there are copied whole. Sign-off's equivalence check proves the whole block against the new
-netlist.
+patched units (``u_tc``, ``u_lookup``, ``u_csr``) are compared. An input whose new cone does
+not match gate for gate is proved against its routed cone with z3, over the registers,
+macros and ports that feed both, and keeps its routed gates when they are equal. The cones
+of the other inputs are copied, reusing every routed gate that matches. Sign-off's
+equivalence check proves the whole block against the new netlist.
 
 Scan
 ~~~~
