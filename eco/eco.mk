@@ -97,7 +97,7 @@ $(ECO_BUILD)/2_route.odb: $(ECO_BUILD)/stamps/route.sum | $(ECO_BUILD)/synth/saf
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo "openroad -python flow/scripts/eco_route.py > $(ECO_BUILD)/logs/2_route.log"
 	@start=$$(date +%s); \
-	$(ECO_ENV) NUM_CORES=$(ECO_ROUTE_THREADS) ECO_START_DB=$(abspath $(ECO_START)) \
+	$(ECO_ENV) NUM_CORES=$(ECO_ROUTE_THREADS) ECO_START_DB=$(abspath $(ECO_START)) ECO_LOG=$(ECO_BUILD)/logs/2_route.log \
 	  ECO_NETLIST_JSON=$(abspath $(ECO_BUILD))/synth/safflower_its.json \
 	  openroad -python -threads $(ECO_ROUTE_THREADS) -exit flow/scripts/eco_route.py > $(ECO_BUILD)/logs/2_route.log 2>&1 \
 	  || { tail -40 $(ECO_BUILD)/logs/2_route.log; echo "2_route failed, see $(ECO_BUILD)/logs/2_route.log"; exit 1; }; \

@@ -178,3 +178,13 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - as run 015
      - as run 015
      - :doc:`016_closure_margins`
+   * - 017
+     - run 015's database, scripts of this record's commit
+     - parity ECO imported and legalized; detailed route not finished
+     -
+     -
+     -
+     -
+     - 6,830 then 2,115 router violations before a stop on DRT-1231 (first attempt)
+     - 1,255 cells added, 609 removed
+     - :doc:`017_parity_eco_route`

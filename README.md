@@ -50,6 +50,23 @@ target check, scan shift through all 16 chains, four-state simulation at three `
 faults, `make ir-assumed` and the hand-off views. The hand-off GDS read-back in KLayout and the timing-model
 comparison came in later commits (9ddf68d, cab2bc7) and ran with `make handoff` on run 015's database at cab2bc7.
 
+## Parity ECO
+
+The translation cache gains parity on every way as an ECO on run 015's closed database (Interface
+specification, Translation-cache parity; Implementation plan, Parity ECO). The RTL and testbench changes are
+eco/rtl.patch and eco/bench.patch, which `make eco-sources` applies to a copy, so the frozen design still
+rebuilds unchanged. On the patched copy the testbench passes all twelve runs, with the parity cases in
+`test=caches`, and the mutants reach 29 of 30 and 19 of 20 (`make eco-check`, in CI). Hit latency stays at 9
+cycles and both rates at 100%.
+
+The ECO is not signed off, and has no final database yet. Its import copies 1,255 cells into the closed
+database and removes 609, of which about 700 are the eight parity trees, and legalizes them with every other
+cell locked (runs/017_parity_eco_route.rst). The detailed route of the touched nets costs about as much as a
+route of the whole block, and its first attempt stopped on pins that the patch did not touch. The second
+attempt, with the fixes of that record, was still routing when this README was written. The ECO's repair
+stage, final database, GDS, sign-off run (signoff/safflower_its_eco.toml) and hand-off views come next, and
+release 1.0 waits for one clean `make signoff` that builds both.
+
 ## What is closed and what is open
 
 Closed: the specification (doc/), the full-size RTL with all 19 macros, the self-checking testbench, the Murphi
@@ -99,6 +116,10 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 | `make picture` | doc/images/routed.png from the final database (`PICTURE_DB`, `PICTURE_PNG`) |
 | `make signoff` | every stage to GDS, the whole sign-off run, the own target, scan-shift, four-state, planted-fault and `ir-assumed` checks, and the hand-off views |
 | `make ir-assumed` | sign-off's `power` and `ir` with the macros at the specified power alone, standing in for the pending IR rows |
+| `make eco-sources`, `make eco-check` | the parity ECO's patched copy of the RTL, testbench and models under `build/eco/src`, and sign-off's source checks on it (in CI) |
+| `make eco-synth` to `make eco-final` | the parity ECO on the final database: synthesis of the patched RTL, the patch copied into the closed database (`eco-import` alone writes `build/eco/1_import.odb`), legalization and routing of the touched nets, repair, final database and GDS under `build/eco/` |
+| `make eco-import-check` | the import on known input: the frozen netlist changes nothing, one planted gate is found |
+| `make stage-slack` | setup slack into the edge-6 registers at SS, TT and FF with sign-off's parasitics |
 | `make handoff` | LEF, Liberty for each mode at SS, TT and FF, netlists, SPEF, resolved SDC, pin list and keep-out view under `build/handoff/`, each read back (the GDS in KLayout), and the func models' port timing compared with the block's (`make handoff-compare`) |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs changes.
