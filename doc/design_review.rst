@@ -240,7 +240,8 @@ specification's Translation-cache parity rules.
      - The budget is about 600 cells. The free sites in the middle band and the four
        translation-cache channels are counted on the closed database before the ECO is
        placed, and each tree starts at its macro's pins.
-     - The ECO's run record gives the free sites and the cells added.
+     - runs/017_parity_eco_route.rst: 1,683 um2 free in the middle band and 230 to
+       294 um2 in each channel, 1,255 cells added and 609 removed.
    * - E2
      - Hold closes at +2.5 ps (FF, shift) and +2.8 ps (FF, func) on the closed database. The
        ECO loads about 500 macro output nets and adds clock sinks and scan links, and a
@@ -251,22 +252,25 @@ specification's Translation-cache parity rules.
        delay cells on new and resized cells only, the touched nets are routed again and
        extracted before fill and GDS. New flops take the clock leaf of their chain
        neighbour.
-     - The ECO's sign-off ``slack`` in both modes at every corner.
+     - The ECO's sign-off ``slack`` in both modes at every corner, not run yet: the
+       ECO's route had not finished (runs/017_parity_eco_route.rst).
    * - E3
      - A message dropped for an event out of range still reads the translation cache. With
        a bad way in its set it was counted twice, and the plan called it a miss with a walk
        that never happens.
      - minor
      - A dropped message counts only its drop.
-     - A bad way under a message dropped for its event range gives one count.
+     - ``test=caches`` on the patched RTL: a bad way under a message dropped for its
+       event range gives one count and no read.
    * - E4
      - A bad way in a set whose other entries keep hitting was counted on every lookup and
        never replaced, and with two bad ways in a set a fill repaired only one.
      - minor
      - Only a lookup that misses counts the parity event, and a fill writes every bad way
        that it does not take as invalid in the same write.
-     - A bad way in a set that keeps hitting (no count, no miss), and two bad ways in one
-       set (both repaired).
+     - ``test=caches`` on the patched RTL: 16 hits beside a bad way with no read and no
+       count, and two bad ways in one set, where the fill takes the lower and writes the
+       other invalid.
 
 The edge-6 stage was judged marginal, not shown to fail: the tree is about 90 to 180 ps
 deeper than the tag compare, against the 150 ps kept. On the closed database the stage has
