@@ -159,12 +159,14 @@ parasitics and layout. Without them those two views are missing and the target f
        layer below M5.
      - ``read_lef`` in a fresh session, class BLOCK, pins, keep-out file.
    * - Liberty
-     - ``safflower_its_SS.lib``, ``safflower_its_TT.lib``, ``safflower_its_FF.lib`` for
-       ``func``, and ``safflower_its_shift_SS.lib`` and so on for ``shift``
-     - ``write_timing_model``, one session per mode and corner.
+     - ``safflower_its_func_SS_early.lib`` and ``safflower_its_func_SS_late.lib``, the
+       same for TT and FF, and ``safflower_its_shift_SS_early.lib`` and so on for
+       ``shift``
+     - The block's derated port timing under the probe constraints, in the pins of
+       ``write_timing_model``, one session per mode and corner for both views.
      - ``read_liberty``, signal pins equal to the LEF's, supply pins, timing arcs, clock
-       insertion delay below the clock's period in the SDC, and in ``shift`` an arc at
-       every scan port.
+       insertion delay below the clock's period in the SDC, the same number of arcs in
+       the early and the late view, and in ``shift`` an arc at every scan port.
    * - Netlist
      - ``safflower_its.v``
      - ``write_verilog`` without taps and fillers.
@@ -196,22 +198,22 @@ parasitics and layout. Without them those two views are missing and the target f
 A warning counts as an error in every read, apart from two that the kit causes. The taps and
 fillers have no Liberty view, and the fakeram Liberty views have no supply pins.
 
-Each timing model is written in its own session with only that corner's Liberty views loaded,
-because a session with several corners puts the slow corner's clock-to-output into the fast
-model, where it hides hold misses. The macros have a typical view only, so every corner uses
-the same macro file, and arcs through a macro are estimates at SS and FF. The models are
-written with each mode's constraints, from a copy made at run time without
-``set_driving_cell``, since the model would otherwise add the driving cell's delay from the
-clock pin into every arc. In ``func`` the scan ports are false paths and ``scan_en`` is held
-low, so the scan ports carry no arcs. The ``shift`` copy also leaves ``scan_en`` free,
-because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1,
-and 13 scan ports at chains that start or end behind a gate then had no arc. Its models
-therefore also carry the functional arcs, and the top holds ``scan_en`` itself. Clocks are propagated once the database has a clock
-tree, and the clock pins then carry the insertion delay. Parasitics come from the final SPEF,
-or from placement estimates in a trial hand-off without one. The kit's extraction rules have
-one corner, so one SPEF serves all three models. The model
-writes VDD and VSS as signal inputs, and they are changed into supply pins at the corner's
-voltage.
+Each pair of timing views is written in its own session with only that corner's Liberty views
+loaded, because a session with several corners puts the slow corner's clock-to-output into the
+fast views, where it hides hold misses. The macros have a typical view only, so every corner
+uses the same macro file, and arcs through a macro are estimates at SS and FF. The views are
+timed under the probe constraints of ``flow/scripts/handoff_probe.sdc``, which take each
+mode's clocks, case analysis, loads and port exceptions but no driving cell, since a driving
+cell's delay from the clock pin would be counted into every arc. In ``func`` the scan ports
+are false paths and ``scan_en`` is held low, so the scan ports carry no arcs. In ``shift``
+``scan_en`` is left free, because OpenSTA passes no clock edge through a clock gate whose
+test enable is held at 1, and 13 scan ports at chains that start or end behind a gate would
+have no arc. The ``shift`` views therefore also carry the functional arcs, and the top holds
+``scan_en`` itself. Clocks are propagated, and the clock pins carry the derated insertion
+delay to the earliest and the latest register. Parasitics come from the final SPEF, or from
+placement estimates in a trial hand-off without one. The kit's extraction rules have one
+corner, so one SPEF serves all three corners. The writer gives VDD and VSS as signal inputs,
+and they are changed into supply pins at the corner's voltage.
 
 The LEF obstructs every layer that the block uses over its whole outline. Below M5 the
 keep-out is left free on every layer, implants and cuts included, so the quadrant can place
@@ -294,48 +296,113 @@ figures measured on the routed database, and whether it has passed sign-off, are
 Accuracy of the timing models
 -----------------------------
 
-``make handoff-compare`` (part of ``make handoff``) times each ``func`` model at SS, TT and
-FF in a wrapper with the block's ports, and the block itself from the final database and
-SPEF with the corner's cell views and the derates of ``func.sdc``, both under the probe
-constraints of ``flow/scripts/handoff_probe.sdc``: each data port at delay 0 from the clock
-at its clock port, the 10 fF loads, ``scan_en`` at 0 and the port exceptions of ``func.sdc``.
-It writes ``compare_SS.csv`` and so on under ``build/handoff/``, one row a port with the
-model's and the block's worst setup and hold slack and their difference, model minus block,
-positive where the model is optimistic. A port that one side times and the other doesn't
-fails the target; the planted case drops a port and a hold path from the block's side. The
-``shift`` models are not compared.
+The Liberty views are written from the block's own timing. ``write_timing_model`` takes no
+derate and writes one delay table for each output, so on run 015's database its models were
+optimistic against the block by up to 71.2 ps for hold at the outputs at SS, 40.2 ps for hold
+at the outputs at FF and 35.8 ps for setup at the inputs at SS. Its file now gives only the
+pins, their capacitance, the load index and the clock pins, and every arc of a data pin is
+replaced.
 
-The models carry no on-chip variation derate and one delay table for each output, so they
-are optimistic for hold, at the outputs most. On the final databases of runs 014 and 015,
-which give the same figures:
+Each data port is timed on the block with the corner's cell views, the final SPEF and the
+derates of the mode's SDC (5% on cells and nets, 10% on the macros), under the probe
+constraints, one clock at a time with every data port at delay 0 from it. An input's setup
+time is the clock period less its setup slack, and its hold time is its hold slack negated.
+An output's delay is the period less its setup slack in the late view and its hold slack in
+the early view. The inputs are timed at transitions of 0 to 320 ps at the pin, the outputs at
+the seven loads of the template from 1.44 to 92.16 fF, and every port again at transitions of
+0 to 320 ps at its clock pin, whose change of slack is added to each row of the table. Every
+sweep is also timed halfway between its points, and a table is moved up, or down for the early
+delays, until its interpolation is a bound there as well. Both views carry the same setup and
+hold times.
+
+OpenSTA's effective capacitance changes its model at some loads, so that the delay of an output
+steps by about 3 ps between two loads (``m_axi_arid[1]`` at FF between 60 and 65 fF). A sample
+interval whose slope stands out from both of its neighbours' is taken to hold such a step, and
+the table is moved by the step's size as well. OpenSTA also keeps each reduced output net with
+the load that it was first reduced with and does not see a smaller load set later, so the SPEF
+is read again for every load of the sweep. Output pins carry no capacitance, because each table
+holds the load at the port with the block's own wire inside it.
+
+The two views of a mode and corner are loaded together, for example:
+
+.. code-block:: tcl
+
+   read_liberty -min safflower_its_func_FF_early.lib
+   read_liberty -max safflower_its_func_FF_late.lib
+
+The late view alone gives optimistic hold at the outputs, and the early view alone optimistic
+setup. The views contain the block's on-chip variation, so a chip-level derate on the block's
+cell counts it a second time.
+
+``make handoff-compare`` (part of ``make handoff``) checks the views of both modes at SS, TT and
+FF against the block. The block is timed as above, and the views in a wrapper with the block's
+ports under the same probe constraints, in four cases of transition at every input and clock
+pin and load at every output: 0 ps and 10 fF (the probe's own), 30 ps and 10 fF, 200 ps and
+10 fF, and 30 ps and 60 fF. Each load lies between the points of the load index, and 30 and
+200 ps between those of the transition index. The target writes ``compare_func_SS.csv`` and so
+on into ``build/handoff/``, one row for each data port, clock and case with the worst setup and
+hold slack of both sides and their difference, views minus block, positive where the views are
+optimistic. It fails and lists the port when a difference is above 0.5 ps, and when one side
+times a port that the other doesn't. ``make handoff-faults`` plants faults for it: a port and a hold path dropped from the
+block's side, and in ``tests/cases/handoff_compare_faults.tcl`` the late TT view read for the
+shortest paths as well, as a single delay table would be, with the setup time of
+``m_axi_arready`` 20 ps short. The target fails unless each is reported, and the planted views
+are reported at 416 slacks, every output's hold in every case and the setup of
+``m_axi_arready``.
+
+The differences below were measured by ``make handoff`` on run 015's final database (the flow
+of commit 83ab0b5), ``build/flow/final/safflower_its.odb`` with its SPEF. Each cell gives the
+most pessimistic difference and the median over every port, clock and case, in ps, as the
+target's lines ``in every case`` print them.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 21 21 21 21
 
-   * - Corner
+   * - Mode, corner
      - Input setup
      - Input hold
      - Output setup
      - Output hold
-   * - SS
-     - 0 to 35.8 ps
-     - 0 to 25.6 ps
-     - -10.0 to 2.2 ps
-     - 53.0 to 71.2 ps
-   * - TT
-     - 0 to 26.2 ps
-     - 0 to 19.0 ps
-     - -4.7 to 4.7 ps
-     - 38.4 to 52.9 ps
-   * - FF
-     - 0 to 20.8 ps
-     - 0 to 15.3 ps
-     - -1.7 to 4.9 ps
-     - 29.7 to 40.2 ps
+   * - ``func``, SS
+     - -0.48, median -0.03
+     - -1.08, median -0.26
+     - -9.92, median -0.40
+     - -5.43, median -0.12
+   * - ``func``, TT
+     - -1.02, median -0.05
+     - -0.96, median -0.24
+     - -10.32, median -0.40
+     - -5.43, median -0.16
+   * - ``func``, FF
+     - -0.60, median -0.06
+     - -0.76, median -0.20
+     - -10.07, median -0.42
+     - -5.50, median -0.18
+   * - ``shift``, SS
+     - -0.48, median -0.04
+     - -1.08, median -0.26
+     - -9.91, median -0.40
+     - -5.43, median -0.12
+   * - ``shift``, TT
+     - -1.02, median -0.05
+     - -0.96, median -0.23
+     - -10.32, median -0.39
+     - -5.43, median -0.17
+   * - ``shift``, FF
+     - -0.60, median -0.06
+     - -0.76, median -0.19
+     - -10.07, median -0.39
+     - -5.50, median -0.19
 
-A FF model written with the late derates set to the early ones gave the same figures, so the
-writer takes no derate. Timing with the models therefore needs these margins on top: at FF,
-hold 41 ps at the outputs and 16 ps at the inputs; at SS, setup 36 ps at the inputs and 3 ps
-at the outputs. Where that is too much, the netlist and SPEF of the hand-off time the ports
-exactly.
+No difference is above 0.03 ps. At the load of 10 fF no port is more than 1.3 ps pessimistic.
+The large figures at the outputs come from the case of 60 fF, at ``m_axi_arvalid`` (10.3 ps for
+setup, 5.5 ps for hold) and the ``m_axi_arid`` outputs (up to 6.7 and 4.3 ps), whose tables were
+moved over a step of OpenSTA's effective capacitance. The tables were moved by up to 8.7 ps up
+and 7.9 ps down in all.
+
+Outside their indexes, above 320 ps or 92.16 fF, the tables are extrapolated and not checked,
+and a step of the effective capacitance that begins and ends between two samples is not seen.
+The insertion delays at the clock pins are taken at an ideal clock transition, and no arc uses
+them. The probe has no clock uncertainty, which the chip adds. Paths that start or end at a macro
+rest on the typical-only macro views, so their figures at SS and FF are estimates.

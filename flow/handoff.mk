@@ -29,30 +29,20 @@ $(HANDOFF_BUILD)/stamps/inputs.sum: HANDOFF_FORCE
 	@test -f $(HANDOFF_DB) || { echo "no database $(HANDOFF_DB)"; exit 1; }
 	@test -z "$(HANDOFF_SPEF)" || test -f $(HANDOFF_SPEF) || { echo "no parasitics $(HANDOFF_SPEF)"; exit 1; }
 	@mkdir -p $(@D)
-	@{ sha256sum $(HANDOFF_DB) $(HANDOFF_SPEF) flow/scripts/handoff.tcl flow/constraints/func.sdc flow/constraints/shift.sdc; echo '$(FLOW_PLATFORM)'; } > $@.new
+	@{ sha256sum $(HANDOFF_DB) $(HANDOFF_SPEF) flow/scripts/handoff.tcl \
+	    flow/scripts/handoff_probe.tcl flow/scripts/handoff_probe.sdc flow/constraints/func.sdc flow/constraints/shift.sdc; echo '$(FLOW_PLATFORM)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# timing models of each mode from its constraints without set_driving_cell, which the model would add to every arc.
-# The shift model also leaves scan_en free: OpenSTA passes no clock edge through a clock gate whose test enable
-# is held at 1, so the chains that start or end behind a gate would have no arcs at their scan ports
-$(HANDOFF_BUILD)/timing_model_func.sdc: flow/constraints/func.sdc
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell /d' $< > $@
-	@if grep -q set_driving_cell $@; then echo "$@: set_driving_cell left in"; rm $@; exit 1; fi
+# timing views, an early and a late one for each mode and corner, written in one session from the block's own
+# timing under the probe constraints
+HANDOFF_MODES        := func shift
+HANDOFF_MODE_CORNERS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_LIBS         := $(foreach set,$(HANDOFF_MODE_CORNERS),$(foreach analysis,early late,$(HANDOFF_BUILD)/safflower_its_$(set)_$(analysis).lib))
+handoff_mode          = $(word 1,$(subst _, ,$(1)))
+handoff_corner        = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF_BUILD)/timing_model_shift.sdc: flow/constraints/shift.sdc
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell /d; /^set_case_analysis 1 \[get_ports scan_en\]$$/d' $< > $@
-	@if grep -q 'set_driving_cell\|set_case_analysis' $@; then echo "$@: set_driving_cell or set_case_analysis left in"; rm $@; exit 1; fi
-
-HANDOFF_FUNC_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/safflower_its_$(corner).lib)
-HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/safflower_its_shift_$(corner).lib)
-
-$(HANDOFF_FUNC_LIBS): $(HANDOFF_BUILD)/safflower_its_%.lib: $(HANDOFF_BUILD)/stamps/inputs.sum $(HANDOFF_BUILD)/timing_model_func.sdc
-	$(call handoff_openroad,flow/scripts/handoff.tcl,liberty_$*,HANDOFF_VIEW=$* HANDOFF_MODE=func)
-
-$(HANDOFF_SHIFT_LIBS): $(HANDOFF_BUILD)/safflower_its_shift_%.lib: $(HANDOFF_BUILD)/stamps/inputs.sum $(HANDOFF_BUILD)/timing_model_shift.sdc
-	$(call handoff_openroad,flow/scripts/handoff.tcl,liberty_shift_$*,HANDOFF_VIEW=$* HANDOFF_MODE=shift)
+$(HANDOFF_BUILD)/safflower_its_%_early.lib $(HANDOFF_BUILD)/safflower_its_%_late.lib: $(HANDOFF_BUILD)/stamps/inputs.sum
+	$(call handoff_openroad,flow/scripts/handoff.tcl,liberty_$*,HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_VIEW=$(call handoff_corner,$*))
 
 # abstract, netlists, pin list and keep-out
 $(HANDOFF_BUILD)/safflower_its.lef $(HANDOFF_BUILD)/safflower_its.v $(HANDOFF_BUILD)/safflower_its_power.v \
@@ -66,7 +56,7 @@ $(HANDOFF_BUILD)/func.sdc $(HANDOFF_BUILD)/shift.sdc: $(HANDOFF_BUILD)/%.sdc: $(
 # the final layout and parasitics are copied as they are. Another database has neither unless HANDOFF_GDS and
 # HANDOFF_SPEF name them, and the check then reports them missing.
 
-HANDOFF_VIEWS := $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS) \
+HANDOFF_VIEWS := $(HANDOFF_LIBS) \
                  $(foreach view,.lef .v _power.v _pins.csv _keepout.txt,$(HANDOFF_BUILD)/safflower_its$(view)) \
                  $(HANDOFF_BUILD)/func.sdc $(HANDOFF_BUILD)/shift.sdc
 
@@ -106,7 +96,7 @@ handoff-check: $(HANDOFF_VIEWS) handoff-copies
 	exit $$status
 
 # planted faults must each be reported, and must fail the check
-handoff-faults: $(HANDOFF_VIEWS) handoff-copies $(HANDOFF_BUILD)/compare_TT_flat.csv
+handoff-faults: $(HANDOFF_VIEWS) handoff-copies $(HANDOFF_BUILD)/compare_func_TT_flat.csv
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "openroad flow/scripts/handoff_check.tcl with tests/cases/handoff_faults.tcl > $(HANDOFF_LOGS)/check_faults.log"
 	@if $(HANDOFF_ENV) HANDOFF_NETLIST=safflower_its.v HANDOFF_MODE=func HANDOFF_CASE=$(abspath tests/cases/handoff_faults.tcl) \
@@ -128,36 +118,56 @@ handoff-faults: $(HANDOFF_VIEWS) handoff-copies $(HANDOFF_BUILD)/compare_TT_flat
 	done; \
 	echo "flow/scripts/handoff_compare.tcl on a flat file without m_axi_arready and with no hold path at msg_valid > $(HANDOFF_LOGS)/compare_faults.log"; \
 	mkdir -p $(HANDOFF_BUILD)/faults; \
-	sed '/^m_axi_arready,/d; s/^\(msg_valid,input,[^,]*\),.*$$/\1,none/' $(HANDOFF_BUILD)/compare_TT_flat.csv > $(HANDOFF_BUILD)/faults/compare_TT_flat.csv; \
-	if $(HANDOFF_ENV) HANDOFF_VIEW=TT HANDOFF_PART=model HANDOFF_COMPARE_FLAT=$(abspath $(HANDOFF_BUILD))/faults/compare_TT_flat.csv \
+	sed '/^m_axi_arready,/d; s/^\(msg_valid,input,clk,0,10,[^,]*\),.*$$/\1,none/' $(HANDOFF_BUILD)/compare_func_TT_flat.csv \
+	  > $(HANDOFF_BUILD)/faults/compare_func_TT_flat.csv; \
+	if $(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_VIEW=TT HANDOFF_PART=model HANDOFF_COMPARE_FLAT=$(abspath $(HANDOFF_BUILD))/faults/compare_func_TT_flat.csv \
 	    HANDOFF_COMPARE_DIR=$(abspath $(HANDOFF_BUILD))/faults openroad -no_init -threads $(HANDOFF_THREADS) -exit \
 	    flow/scripts/handoff_compare.tcl > $(HANDOFF_LOGS)/compare_faults.log 2>&1; then \
 	  echo "FAIL: the comparison passed with a port missing and a hold path lost"; status=1; fi; \
-	for fault in 'm_axi_arready is not in' 'msg_valid hold: model'; do \
+	for fault in 'm_axi_arready from clk at 0 ps and 10 fF is not in' 'msg_valid hold from clk at 0 ps and 10 fF: model'; do \
 	  if grep -q "^ERROR: $$fault" $(HANDOFF_LOGS)/compare_faults.log; then echo "planted comparison fault found: $$fault"; \
 	  else echo "FAIL: the planted comparison fault '$$fault' was not reported"; status=1; fi; \
 	done; \
+	echo "flow/scripts/handoff_compare.tcl with tests/cases/handoff_compare_faults.tcl > $(HANDOFF_LOGS)/compare_optimistic.log"; \
+	if $(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_VIEW=TT HANDOFF_PART=model HANDOFF_CASE=$(abspath tests/cases/handoff_compare_faults.tcl) \
+	    HANDOFF_COMPARE_DIR=$(abspath $(HANDOFF_BUILD))/faults openroad -no_init -threads $(HANDOFF_THREADS) -exit \
+	    flow/scripts/handoff_compare.tcl > $(HANDOFF_LOGS)/compare_optimistic.log 2>&1; then \
+	  echo "FAIL: the comparison passed with optimistic views"; status=1; fi; \
+	sed -n 's/^expected_failure //p' $(HANDOFF_LOGS)/compare_optimistic.log > $(HANDOFF_BUILD)/faults/compare_expected.txt; \
+	[ -s $(HANDOFF_BUILD)/faults/compare_expected.txt ] || { echo "FAIL: the comparison did not run the planted optimistic views"; status=1; }; \
+	while read -r item; do \
+	  if grep -qF "FAIL $$item at " $(HANDOFF_LOGS)/compare_optimistic.log; then echo "planted optimistic view found: $$item"; \
+	  else echo "FAIL: the planted optimistic $$item was not reported"; status=1; fi; \
+	done < $(HANDOFF_BUILD)/faults/compare_expected.txt; \
+	grep '^handoff_compare ' $(HANDOFF_LOGS)/compare_optimistic.log; \
 	[ $$status -eq 0 ] && echo "handoff-faults: every planted fault reported"; exit $$status
 
-# how closely each func timing model reproduces the block's own timing at its ports, under the probe constraints
+# every mode's views against the block itself at each port, under the probe constraints. The pass stamp is made
+# only when no slack of the views is above the block's by more than 0.5 ps, so that a failed comparison is run
+# again and never left standing as a result.
 $(HANDOFF_BUILD)/stamps/compare.sum: $(HANDOFF_BUILD)/stamps/inputs.sum HANDOFF_FORCE
-	@{ cat $<; sha256sum flow/scripts/handoff_compare.tcl flow/scripts/handoff_probe.sdc; } > $@.new
+	@{ cat $<; sha256sum flow/scripts/handoff_compare.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-HANDOFF_COMPARE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/compare_$(corner).csv)
+HANDOFF_COMPARE := $(foreach set,$(HANDOFF_MODE_CORNERS),$(HANDOFF_BUILD)/stamps/compare_$(set).pass)
 
 $(HANDOFF_BUILD)/compare_%_flat.csv: $(HANDOFF_BUILD)/stamps/compare.sum
-	$(call handoff_openroad,flow/scripts/handoff_compare.tcl,compare_$*_flat,HANDOFF_VIEW=$* HANDOFF_PART=flat)
+	$(call handoff_openroad,flow/scripts/handoff_compare.tcl,compare_$*_flat,HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_VIEW=$(call handoff_corner,$*) HANDOFF_PART=flat)
 
-$(HANDOFF_COMPARE): $(HANDOFF_BUILD)/compare_%.csv: $(HANDOFF_BUILD)/compare_%_flat.csv $(HANDOFF_BUILD)/safflower_its_%.lib \
+$(HANDOFF_COMPARE): $(HANDOFF_BUILD)/stamps/compare_%.pass: $(HANDOFF_BUILD)/compare_%_flat.csv \
+  $(HANDOFF_BUILD)/safflower_its_%_early.lib $(HANDOFF_BUILD)/safflower_its_%_late.lib \
   $(HANDOFF_BUILD)/safflower_its.lef $(HANDOFF_BUILD)/safflower_its.v
-	$(call handoff_openroad,flow/scripts/handoff_compare.tcl,compare_$*,HANDOFF_VIEW=$* HANDOFF_PART=model)
+	@rm -f $@
+	$(call handoff_openroad,flow/scripts/handoff_compare.tcl,compare_$*,HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_VIEW=$(call handoff_corner,$*) HANDOFF_PART=model)
+	@touch $@
 
 handoff-compare: $(HANDOFF_COMPARE)
-	@status=0; for corner in $(HANDOFF_CORNERS); do \
-	  n=$$(grep -c '^compare ' $(HANDOFF_LOGS)/compare_$$corner.log); \
-	  grep '^compare ' $(HANDOFF_LOGS)/compare_$$corner.log; \
-	  [ "$$n" -eq 4 ] || { echo "compare_$$corner: $$n of 4 summary lines"; status=1; }; \
+	@status=0; for set in $(HANDOFF_MODE_CORNERS); do \
+	  log=$(HANDOFF_LOGS)/compare_$$set.log; \
+	  grep '^compare ' $$log; \
+	  n=$$(grep -c '^compare ' $$log); \
+	  [ "$$n" -eq 20 ] || { echo "compare_$$set: $$n of 20 summary lines"; status=1; }; \
+	  grep '^handoff_compare .*: pass' $$log || { echo "compare_$$set: no pass line in $$log"; status=1; }; \
 	done; exit $$status
 
 handoff: handoff-check handoff-faults handoff-compare

@@ -80,59 +80,354 @@ proc um {value} {
 }
 
 if {$view ne "abstract"} {
-  # the tree builder's buffers mark a built tree, and the port budgets then count from the propagated clocks
-  set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
-  puts "clock tree built: $::clock_tree_built"
-
-  # the sdc copy has no set_driving_cell, which the model would count into every arc from the clock port,
-  # and any warning it raises stops the view
   set mode $::env(HANDOFF_MODE)
-  tee -variable messages -quiet [list read_sdc $handoff/timing_model_$mode.sdc]
-  foreach line [split $messages "\n"] {
-    if {[regexp {WARNING|ERROR} $line]} {
-      error "timing_model_$mode.sdc: $line"
+  source flow/scripts/handoff_probe.tcl
+  read_checked [list read_sdc flow/scripts/handoff_probe.sdc]
+  puts "derates: [read_derates $mode] lines of flow/constraints/$mode.sdc"
+
+  # parasitics are read again after every change of the output loads, because OpenSTA keeps each reduced
+  # output net with the load that it was first reduced with, and a smaller load later is not seen
+  proc read_parasitics {} {
+    if {$::env(HANDOFF_SPEF) ne ""} {
+      read_spef $::env(HANDOFF_SPEF)
+    } else {
+      source $::platform/setRC.tcl
+      estimate_parasitics -placement
     }
   }
-
-  # parasitics
+  read_parasitics
   if {$::env(HANDOFF_SPEF) ne ""} {
-    read_spef $::env(HANDOFF_SPEF)
     puts "parasitics: $::env(HANDOFF_SPEF)"
   } else {
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
     puts "parasitics: placement estimate, no SPEF given for $database"
   }
-  report_worst_slack -max
-  report_worst_slack -min
-  report_clock_latency
 
-  # func models keep the plain name, and shift models carry the mode in theirs
-  set model [expr {$mode eq "func" ? "safflower_its" : "safflower_its_$mode"}]
-  set library $handoff/${model}_$view.lib
-  write_timing_model -library_name ${model}_$view -cell_name safflower_its $library.raw
-
-  # the model writes VDD and VSS as signal inputs, so they are turned into supply pins at the corner's voltage
-  set file [open $library.raw]
+  # the writer gives the pins, their capacitance, the load index and the supplies, and every arc of a data
+  # pin is replaced below, since the writer takes no derate and keeps one delay table per output
+  set name safflower_its_${mode}_$view
+  write_timing_model -library_name $name -cell_name safflower_its $handoff/$name.raw
+  set file [open $handoff/$name.raw]
   set text [read $file]
   close $file
-  file delete $library.raw
-  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
-    error "$library: no nom_voltage"
+  file delete $handoff/$name.raw
+  set template {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);\s*\}}
+  if {![regexp $template $text -> load_index]} {
+    error "$name: no load template in the written model"
   }
-  foreach {pin type} {VDD primary_power VSS primary_ground} {
-    set plain "pin(\"$pin\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}"
-    set supply "pg_pin(\"$pin\") \{\n      voltage_name : $pin;\n      pg_type : $type;\n    \}"
-    if {[string first $plain $text] < 0} {
-      error "$library: no plain $pin pin to turn into a supply pin"
+  set loads [lmap load [split $load_index ,] {format %.5f $load}]
+
+  # transitions at the data and clock pins, from ideal to the kit's limit. The delays are not linear in the
+  # load or the transition, so they are also timed halfway between the points of each index, and a table is
+  # moved until its interpolation is a bound there as well.
+  set transitions [lmap transition {0 10 20 40 80 160 320} {format %.5f $transition}]
+  proc halfway {points} {
+    lmap low [lrange $points 0 end-1] high [lrange $points 1 end] {format %.5f [expr {($low + $high) / 2.0}]}
+  }
+  set load_middles [halfway $loads]
+  set transition_middles [halfway $transitions]
+
+  # insertion delay with the derates, earliest and latest register of each clock
+  tee -variable report -quiet {report_clock_latency -digits 3}
+  set insertion [dict create]
+  foreach line [split $report "\n"] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} continue
+    if {[regexp {^(rise|fall) -> (rise|fall)} $line -> edge]} continue
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
+      dict set insertion $clock $edge [list $early $late]
     }
-    set text [string map [list $plain $supply] $text]
   }
-  regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);\n" text
-  set file [open $library w]
-  puts -nonewline $file $text
-  close $file
-  puts "wrote $library"
+  set periods [dict create]
+  foreach clock [all_clocks] {
+    set clock_name [get_full_name $clock]
+    set clock_pin [get_full_name [get_property $clock sources]]
+    dict set periods $clock_pin [get_property $clock period]
+    foreach edge {rise fall} {
+      if {![dict exists $insertion $clock_name $edge]} {
+        error "report_clock_latency gave no $edge latency of $clock_name"
+      }
+      dict set insertion $clock_pin $edge [dict get $insertion $clock_name $edge]
+    }
+  }
+
+  # slacks of every timed data port from each clock in turn, by the sweep point given
+  proc record {variable point} {
+    upvar #0 $variable results
+    foreach clock [all_clocks] {
+      set clock_pin [get_full_name [get_property $clock sources]]
+      probe_clock $clock
+      dict for {port row} [port_slacks] {
+        if {[lsearch -not -exact [lrange $row 1 end] none] < 0} continue
+        set values [lrange $row 1 end]
+        if {[lindex $row 0] eq "output"} {
+          foreach key {max_rise max_fall min_rise min_fall} {
+            lappend values [get_property [get_ports $port] slew_$key]
+          }
+        }
+        dict set results $port $clock_pin $point $values
+      }
+    }
+  }
+  set data_inputs {}
+  foreach port [data_ports] {
+    if {[get_property $port direction] eq "input"} {
+      lappend data_inputs $port
+    }
+  }
+  set clock_inputs [get_ports [clock_ports]]
+
+  # input setup and hold times at every data transition, with ideal clocks
+  set by_data [dict create]
+  foreach transition [concat $transitions $transition_middles] {
+    set_input_transition $transition $data_inputs
+    record by_data $transition
+  }
+  set_input_transition 0 $data_inputs
+
+  # every port's change of slack with the transition at its clock pin
+  set by_clock [dict create]
+  foreach transition [concat $transitions $transition_middles] {
+    set_input_transition $transition $clock_inputs
+    record by_clock $transition
+  }
+  set_input_transition 0 $clock_inputs
+
+  # output delays and transitions at every load, with ideal clocks
+  set by_load [dict create]
+  foreach load [concat $loads $load_middles] {
+    set_load $load [all_outputs]
+    read_parasitics
+    record by_load $load
+  }
+  puts "timed [dict size $by_data] ports at [llength [concat $transitions $transition_middles]] transitions\
+    and [dict size $by_load] ports at [llength [concat $loads $load_middles]] loads"
+
+  # the points of one sweep at the index and halfway, one value of each row
+  proc sweep {variable port clock points position} {
+    upvar #0 $variable results
+    set values {}
+    foreach point $points {
+      if {![dict exists $results $port $clock $point]} {
+        error "$port from $clock is not timed at $point in $variable"
+      }
+      lappend values [lindex [dict get $results $port $clock $point] $position]
+    }
+    return $values
+  }
+
+  # a table whose interpolation stays above (upper) or below (lower) the block's values, from the values at
+  # the points followed by those halfway. OpenSTA's effective capacitance changes its model at some loads and
+  # the delay steps by a few ps, so a sample interval whose slope stands out from both neighbours' moves the
+  # segment around it by the step as well.
+  set largest_shift {upper 0.0 lower 0.0}
+  proc bound {side axis values} {
+    set count [llength $axis]
+    set points [lrange $values 0 $count-1]
+    set halfway [lrange $values $count end]
+    set shifts [lrepeat $count 0.0]
+    set positions {}
+    set samples {}
+    for {set i 0} {$i < $count - 1} {incr i} {
+      set chord [expr {([lindex $points $i] + [lindex $points $i+1]) / 2.0}]
+      set excess [expr {$side eq "lower" ? $chord - [lindex $halfway $i] : [lindex $halfway $i] - $chord}]
+      foreach j [list $i [expr {$i + 1}]] {
+        lset shifts $j [expr {max([lindex $shifts $j], $excess)}]
+      }
+      lappend positions [lindex $axis $i] [expr {([lindex $axis $i] + [lindex $axis $i+1]) / 2.0}]
+      lappend samples [lindex $points $i] [lindex $halfway $i]
+    }
+    lappend positions [lindex $axis end]
+    lappend samples [lindex $points end]
+    set slopes {}
+    foreach x0 [lrange $positions 0 end-1] x1 [lrange $positions 1 end] y0 [lrange $samples 0 end-1] y1 [lrange $samples 1 end] {
+      lappend slopes [expr {($y1 - $y0) / ($x1 - $x0)}]
+    }
+    for {set j 0} {$j < [llength $slopes]} {incr j} {
+      set neighbours {}
+      if {$j > 0} {
+        lappend neighbours [lindex $slopes $j-1]
+      }
+      if {$j < [llength $slopes] - 1} {
+        lappend neighbours [lindex $slopes $j+1]
+      }
+      set slope [lindex $slopes $j]
+      set excess [expr {max(0.0, $slope - [tcl::mathfunc::max {*}$neighbours], [tcl::mathfunc::min {*}$neighbours] - $slope)}]
+      set step [expr {$excess * ([lindex $positions $j+1] - [lindex $positions $j])}]
+      foreach i [list [expr {$j / 2}] [expr {$j / 2 + 1}]] {
+        lset shifts $i [expr {max([lindex $shifts $i], $step)}]
+      }
+    }
+    dict set ::largest_shift $side [expr {max([dict get $::largest_shift $side], [tcl::mathfunc::max {*}$shifts])}]
+    set sign [expr {$side eq "lower" ? -1 : 1}]
+    return [lmap point $points shift $shifts {expr {$point + $sign * $shift}}]
+  }
+
+  proc liberty_values {rows} {
+    set quoted [lmap row $rows {string cat \" [join [lmap number $row {format %.5f $number}] ,] \"}]
+    return "values([join $quoted {, }]);"
+  }
+
+  # a two-dimensional table, the clock pin's transition down and the data pin's transition or the load across
+  proc table {group template clock_axis across_axis} {
+    set rows [lmap shift $clock_axis {lmap value $across_axis {expr {$value + $shift}}}]
+    return [list "        $group\($template) \{" "          [liberty_values $rows]" "        \}"]
+  }
+
+  # arcs of one data pin, with the same setup and hold times in both views
+  proc arcs {port timing} {
+    set transition_points [concat $::transitions $::transition_middles]
+    set load_points [concat $::loads $::load_middles]
+    set direction [get_property [get_ports $port] direction]
+    set lines {}
+    if {$direction eq "input" && [dict exists $::by_data $port]} {
+      dict for {clock -} [dict get $::by_data $port] {
+        set period [dict get $::periods $clock]
+        foreach {type position} {setup_rising 0 hold_rising 2} {
+          set groups {}
+          foreach edge {rise fall} offset {0 1} {
+            set slacks [sweep by_data $port $clock $transition_points [expr {$position + $offset}]]
+            if {[lsort -unique $slacks] eq "none"} continue
+            if {"none" in $slacks} {
+              error "$port from $clock is timed at some data transitions only"
+            }
+            set clock_slacks [sweep by_clock $port $clock $transition_points [expr {$position + $offset}]]
+            set ideal [lindex $clock_slacks 0]
+            set times [lmap slack $slacks {expr {$type eq "setup_rising" ? $period - $slack : -$slack}}]
+            set shifts [lmap slack $clock_slacks {expr {$ideal - $slack}}]
+            lappend groups {*}[table ${edge}_constraint constraint_template [bound upper $::transitions $shifts] [bound upper $::transitions $times]]
+          }
+          if {[llength $groups]} {
+            lappend lines "      timing() {" "        related_pin : \"$clock\";" "        timing_type : $type;" {*}$groups "      }"
+          }
+        }
+      }
+    }
+    if {$direction eq "output" && [dict exists $::by_load $port]} {
+      dict for {clock -} [dict get $::by_load $port] {
+        set period [dict get $::periods $clock]
+        set groups {}
+        foreach edge {rise fall} offset {0 1} {
+          set max_slacks [sweep by_load $port $clock $load_points $offset]
+          set min_slacks [sweep by_load $port $clock $load_points [expr {$offset + 2}]]
+          if {"none" in [concat $max_slacks $min_slacks]} {
+            error "$port from $clock is not timed for both setup and hold at every load"
+          }
+          set clock_max [sweep by_clock $port $clock $transition_points $offset]
+          set clock_min [sweep by_clock $port $clock $transition_points [expr {$offset + 2}]]
+          if {$timing eq "late"} {
+            set delays [bound upper $::loads [lmap slack $max_slacks {expr {$period - $slack}}]]
+            set shifts [bound upper $::transitions [lmap slack $clock_max {expr {[lindex $clock_max 0] - $slack}}]]
+            set slews [sweep by_load $port $clock $::loads [expr {$offset + 4}]]
+          } else {
+            set delays [bound lower $::loads $min_slacks]
+            set shifts [bound lower $::transitions [lmap slack $clock_min {expr {$slack - [lindex $clock_min 0]}}]]
+            set slews [sweep by_load $port $clock $::loads [expr {$offset + 6}]]
+          }
+          lappend groups {*}[table cell_$edge delay_template $shifts $delays]
+          lappend groups {*}[table ${edge}_transition delay_template [lrepeat [llength $::transitions] 0.0] $slews]
+        }
+        lappend lines "      timing() {" "        related_pin : \"$clock\";" "        timing_type : rising_edge;" {*}$groups "      }"
+      }
+    }
+    return $lines
+  }
+
+  # templates by the transition at the clock pin, and by the data pin's transition or the load
+  set templates "lu_table_template(delay_template) \{
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1(\"[join $transitions {, }]\");
+    index_2(\"[join $loads {, }]\");
+  \}
+  lu_table_template(constraint_template) \{
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1(\"[join $transitions {, }]\");
+    index_2(\"[join $transitions {, }]\");
+  \}"
+  if {![regsub $template $text $templates text]} {
+    error "$name: the load template could not be replaced"
+  }
+
+  # one view for each analysis, the early one with the shortest clock-to-output and the late one with the
+  # longest, both with the same setup and hold times, and the clock pins with the derated insertion delay
+  set clock_pins [clock_ports]
+  foreach timing {early late} {
+    set library $handoff/${name}_$timing.lib
+    set edited {}
+    set pin ""
+    set in_arcs 0
+    set replaced 0
+    set zeroed 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> pin]} {
+        set in_arcs 0
+        set direction ""
+      } elseif {$pin eq ""} {
+        if {$line eq "library ($name) \{"} {
+          set line "library (${name}_$timing) \{"
+        }
+      } elseif {$line eq "    \}"} {
+        if {$pin ni $clock_pins} {
+          lappend edited {*}[arcs $pin $timing]
+        }
+        set pin ""
+      } elseif {$pin in $clock_pins} {
+        regexp {timing_type : (\w+);} $line -> tree
+        regexp {cell_(rise|fall)\(scalar\)} $line -> edge
+        if {[regexp {^(\s*)values\("[^"]*"\);$} $line -> indent]} {
+          set position [lsearch -exact {min_clock_tree_path max_clock_tree_path} $tree]
+          set line "$indent[liberty_values [list [lindex [dict get $insertion $pin $edge] $position]]]"
+          incr replaced
+        }
+      } elseif {$line eq "      timing() \{"} {
+        set in_arcs 1
+      } else {
+        regexp {^      direction : (\w+);$} $line -> direction
+        # the tables are timed with the load at the port, the block's own wire included, so an output pin
+        # carries no capacitance of its own, which OpenSTA would add to the load
+        if {$direction eq "output" && [string match "      capacitance : *" $line]} {
+          set line "      capacitance : 0.0000;"
+          incr zeroed
+        }
+      }
+      if {!($in_arcs && $pin ne "")} {
+        lappend edited $line
+      }
+    }
+    set text_out [join $edited "\n"]
+    if {![string match "library (${name}_$timing) \{*" $text_out]} {
+      error "$library: the written model does not open with library ($name)"
+    }
+    if {$zeroed != [llength [all_outputs]]} {
+      error "$library: $zeroed output pin capacitances set to 0 of [llength [all_outputs]] outputs"
+    }
+    if {$replaced != 4 * [llength $clock_pins]} {
+      error "$library: $replaced clock tree values replaced, expected four at each clock pin"
+    }
+
+    # the writer gives VDD and VSS as signal inputs, so they become supply pins at the corner's voltage
+    if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text_out -> voltage]} {
+      error "$library: no nom_voltage"
+    }
+    foreach {supply type} {VDD primary_power VSS primary_ground} {
+      set plain "pin(\"$supply\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}"
+      set supply_pin "pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}"
+      if {[string first $plain $text_out] < 0} {
+        error "$library: no plain $supply pin to turn into a supply pin"
+      }
+      set text_out [string map [list $plain $supply_pin] $text_out]
+    }
+    regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text_out "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);\n" text_out
+    set file [open $library.new w]
+    puts -nonewline $file $text_out
+    close $file
+  }
+  foreach timing {early late} {
+    file rename -force $handoff/${name}_$timing.lib.new $handoff/${name}_$timing.lib
+    puts "wrote $handoff/${name}_$timing.lib"
+  }
+  puts [format "tables moved by up to %.2f ps up and %.2f ps down to bound their interpolation" \
+          [dict get $largest_shift upper] [dict get $largest_shift lower]]
   exit
 }
 

@@ -7,8 +7,12 @@ source $platform/liberty_suppressions.tcl
 set lef $handoff/safflower_its.lef
 set pin_list $handoff/safflower_its_pins.csv
 set keepout_file $handoff/safflower_its_keepout.txt
-set model [expr {$mode eq "func" ? "safflower_its" : "safflower_its_$mode"}]
-set libraries [dict create SS $handoff/${model}_SS.lib TT $handoff/${model}_TT.lib FF $handoff/${model}_FF.lib]
+set libraries [dict create]
+foreach corner {SS TT FF} {
+  foreach analysis {early late} {
+    dict set libraries ${corner}_$analysis $handoff/safflower_its_${mode}_${corner}_$analysis.lib
+  }
+}
 set netlist $handoff/$::env(HANDOFF_NETLIST)
 set sdc $handoff/$mode.sdc
 set spef $handoff/safflower_its.spef
@@ -225,13 +229,14 @@ if {[file exists $pin_list] && $master ne "NULL"} {
   puts "pins: [dict size $listed] listed"
 }
 
-# timing models, each corner's cell with the LEF's signal pins, supply pins and timing arcs
+# timing views, each one's cell with the LEF's signal pins, supply pins and timing arcs
 set insertion [dict create]
+set arc_sets [dict create]
 dict for {corner file} $libraries {
   if {![file exists $file] || ![checked liberty_$corner [list read_liberty $file]]} continue
-  set cell [get_lib_cells -quiet ${model}_$corner/safflower_its]
+  set cell [get_lib_cells -quiet safflower_its_${mode}_$corner/safflower_its]
   if {$cell eq ""} {
-    fail liberty_$corner "no cell safflower_its in library ${model}_$corner"
+    fail liberty_$corner "no cell safflower_its in library safflower_its_${mode}_$corner"
     continue
   }
   set ports [dict create]
@@ -297,6 +302,15 @@ dict for {corner file} $libraries {
     }
   }
   puts "liberty $corner: [dict size $ports] signal pins, $arcs timing arc sets"
+  dict set arc_sets $corner $arcs
+}
+
+# the early and late views of a corner with the same arcs
+foreach corner {SS TT FF} {
+  if {[dict exists $arc_sets ${corner}_early] && [dict exists $arc_sets ${corner}_late]
+      && [dict get $arc_sets ${corner}_early] != [dict get $arc_sets ${corner}_late]} {
+    fail liberty_$corner "[dict get $arc_sets ${corner}_early] early and [dict get $arc_sets ${corner}_late] late timing arc sets"
+  }
 }
 
 # netlist linked against the SS cell and macro views, with the taps and fillers on their LEF views

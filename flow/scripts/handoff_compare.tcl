@@ -1,66 +1,63 @@
-# Measures how closely a hand-off timing model of the func mode reproduces the block's own timing at its ports.
-#
-# Both sides are timed under the same probe constraints (flow/scripts/handoff_probe.sdc): the clocks at the clock
-# ports, every data port at delay 0 from its clock, the mode's loads, case analysis and port exceptions. The flat
-# side is the final database with its SPEF and the corner's cell views, and it takes the mode's timing derates,
-# which the model was written with. The model side is the corner's model in a wrapper with the block's ports.
-#
-# HANDOFF_PART flat writes compare_<corner>_flat.csv, one row a data port: name, direction, worst setup and hold
-# slack. HANDOFF_PART model times the model, reads that file and writes compare_<corner>.csv with the difference,
-# model minus flat (positive: the model is optimistic), and one summary line per direction and check. A port that
-# one side times and the other doesn't, or a port missing from either side, is an error. HANDOFF_COMPARE_FLAT and
-# HANDOFF_COMPARE_DIR name another flat file and output folder, for the planted faults of make handoff-faults.
 set platform $::env(PLATFORM_DIR)
 set handoff $::env(HANDOFF_BUILD)
+set mode $::env(HANDOFF_MODE)
 set view $::env(HANDOFF_VIEW)
 set part $::env(HANDOFF_PART)
 set fakerams {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
 set_thread_count $::env(NUM_CORES)
 source $platform/liberty_suppressions.tcl
-set flat_file $handoff/compare_${view}_flat.csv
-# a planted-fault run reads another flat file and writes into another folder
+source flow/scripts/handoff_probe.tcl
+set flat_file $handoff/compare_${mode}_${view}_flat.csv
+set early $handoff/safflower_its_${mode}_${view}_early.lib
+set late $handoff/safflower_its_${mode}_${view}_late.lib
+
+# a planted-fault run reads another flat file or other views, and writes into another folder
 set out_dir $handoff
+if {[info exists ::env(HANDOFF_COMPARE_DIR)] && $::env(HANDOFF_COMPARE_DIR) ne ""} {
+  set out_dir $::env(HANDOFF_COMPARE_DIR)
+  file mkdir $out_dir
+}
 if {[info exists ::env(HANDOFF_COMPARE_FLAT)] && $::env(HANDOFF_COMPARE_FLAT) ne ""} {
   set flat_file $::env(HANDOFF_COMPARE_FLAT)
-  set out_dir $::env(HANDOFF_COMPARE_DIR)
 }
-set probe flow/scripts/handoff_probe.sdc
+if {[info exists ::env(HANDOFF_CASE)] && $::env(HANDOFF_CASE) ne ""} {
+  source $::env(HANDOFF_CASE)
+  foreach item $expected_failures {
+    puts "expected_failure $item"
+  }
+}
 
-# worst setup and hold slack of every data port, "none" where no timed path has the port
-proc port_slacks {} {
+# cases of transition at every input and clock pin (ps) and load at every output (fF): the probe's own, then
+# points between those of the views' indexes, one of them near the end of each
+set cases {{0 10} {30 10} {200 10} {30 60}}
+
+# worst setup and hold slack of every data port from each clock in each case, "none" where it has no timed path
+proc clock_rows {} {
   set rows {}
-  foreach port [concat [all_inputs] [all_outputs]] {
-    set name [get_full_name $port]
-    if {$name in {clk cfg_clk}} continue
-    set direction [get_property $port direction]
-    set slacks {}
-    foreach kind {max min} {
-      set slack [get_property $port slack_$kind]
-      if {$slack eq "INF" || $slack eq "-INF" || $slack eq ""} {
-        lappend slacks none
-      } else {
-        lappend slacks [format %.2f $slack]
+  foreach case $::cases {
+    lassign $case transition load
+    set_input_transition $transition [all_inputs]
+    probe_load $load
+    foreach clock [all_clocks] {
+      probe_clock $clock
+      set clock_pin [get_full_name [get_property $clock sources]]
+      dict for {name row} [port_slacks] {
+        lassign $row direction max_rise max_fall min_rise min_fall
+        lappend rows [list $name $direction $clock_pin $transition $load \
+          [worst [list $max_rise $max_fall]] [worst [list $min_rise $min_fall]]]
       }
     }
-    # an input without a load inside the block reports 0 in the flat view: it has no path
-    if {$direction eq "input" && $::part eq "flat"} {
-      set net [[[ord::get_db_block] findBTerm $name] getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-        set slacks {none none}
-      }
-    }
-    lappend rows [list $name $direction {*}$slacks]
   }
   return $rows
 }
 
-proc read_checked {command} {
-  tee -variable messages -quiet $command
-  foreach line [split $messages "\n"] {
-    if {[regexp {WARNING|ERROR} $line]} {
-      error "[lindex $command end]: $line"
-    }
+proc median {values} {
+  set sorted [lsort -real $values]
+  set middle [expr {[llength $sorted] / 2}]
+  if {[llength $sorted] % 2} {
+    return [lindex $sorted $middle]
   }
+  return [expr {([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}]
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -82,37 +79,41 @@ if {$part eq "flat"} {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
   read_db $::env(HANDOFF_DB)
-  read_checked [list read_sdc $probe]
-  # the mode's derates, the lines of its SDC that set them
-  set file [open flow/constraints/func.sdc]
-  set derates {}
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^(set_timing_derate |set macro_cells )} $line]} {
-      lappend derates $line
-      eval $line
-    }
-  }
-  close $file
-  if {[llength $derates] < 4} {
-    error "flow/constraints/func.sdc: [llength $derates] derate lines, expected the cell, net and macro derates"
-  }
+  read_checked [list read_sdc flow/scripts/handoff_probe.sdc]
+  set derates [read_derates $mode]
   if {$::env(HANDOFF_SPEF) eq ""} {
     error "no SPEF: the comparison needs the final parasitics"
   }
-  read_spef $::env(HANDOFF_SPEF)
-  set file [open $flat_file w]
-  puts $file "port,direction,setup_slack,hold_slack"
-  foreach row [port_slacks] {
-    puts $file [join $row ,]
+
+  # OpenSTA keeps each reduced output net with the load that it was first reduced with, so the SPEF is read
+  # after every change of the loads
+  set probe_loaded ""
+  proc probe_load {load} {
+    if {$load != $::probe_loaded} {
+      set_load $load [all_outputs]
+      read_spef $::env(HANDOFF_SPEF)
+      set ::probe_loaded $load
+    }
+  }
+
+  set file [open $flat_file.new w]
+  puts $file "port,direction,clock,transition,load,setup_slack,hold_slack"
+  foreach row [clock_rows] {
+    lassign $row name direction clock transition load setup hold
+    set slacks [lmap slack [list $setup $hold] {expr {$slack eq "none" ? "none" : [format %.2f $slack]}}]
+    puts $file [join [list $name $direction $clock $transition $load {*}$slacks] ,]
   }
   close $file
-  puts "wrote $flat_file with [llength $derates] derate lines"
+  file rename -force $flat_file.new $flat_file
+  puts "wrote $flat_file with $derates derate lines of flow/constraints/$mode.sdc"
   exit
 }
 
-# model: a wrapper with the ports of the hand-off netlist around the model cell
+# model: a wrapper with the ports of the hand-off netlist around the block's cell, with the early view for
+# the shortest paths and the late view for the longest
 read_lef $handoff/safflower_its.lef
-read_liberty $handoff/safflower_its_$view.lib
+read_checked [list read_liberty -min $early]
+read_checked [list read_liberty -max $late]
 set file [open $handoff/safflower_its.v]
 set text [read $file]
 close $file
@@ -125,7 +126,7 @@ foreach {line direction range name} [regexp -all -inline -line {^\s*(input|outpu
 if {[llength $ports] < 10} {
   error "$handoff/safflower_its.v: only [llength $ports] ports found"
 }
-set wrapper $out_dir/compare_wrapper.v
+set wrapper $out_dir/compare_wrapper_${mode}_$view.v
 set file [open $wrapper w]
 puts $file "// written by flow/scripts/handoff_compare.tcl from safflower_its.v"
 puts $file "module safflower_its_wrapper ([join $ports {, }]);"
@@ -139,39 +140,54 @@ puts $file "endmodule"
 close $file
 read_verilog $wrapper
 link_design safflower_its_wrapper
-read_checked [list read_sdc $probe]
+read_checked [list read_sdc flow/scripts/handoff_probe.sdc]
+proc probe_load {load} {
+  set_load $load [all_outputs]
+}
 
 set flat [dict create]
 set file [open $flat_file]
 gets $file
 while {[gets $file line] >= 0} {
-  lassign [split $line ,] name direction setup hold
-  dict set flat $name [list $direction $setup $hold]
+  set fields [split $line ,]
+  if {[llength $fields] != 7} {
+    error "$flat_file: unparsed line '$line'"
+  }
+  lassign $fields name direction clock transition load setup hold
+  dict set flat [list $name $clock $transition $load] [list $direction $setup $hold]
 }
 close $file
 if {[dict size $flat] == 0} {
   error "$flat_file has no port"
 }
 
+# model minus flat, positive where the views are optimistic
+set tolerance 0.5
 set errors 0
-set worst [dict create]
-set out $out_dir/compare_$view.csv
-set file [open $out w]
-puts $file "port,direction,model_setup,flat_setup,setup_difference,model_hold,flat_hold,hold_difference"
-set seen {}
-foreach row [port_slacks] {
-  lassign $row name direction model_setup model_hold
-  lappend seen $name
-  if {![dict exists $flat $name]} {
-    puts "ERROR: $name is not in $flat_file"
+set optimistic {}
+set differences [dict create]
+set out $out_dir/compare_${mode}_$view.csv
+set file [open $out.new w]
+puts $file "port,direction,clock,transition,load,model_setup,flat_setup,setup_difference,model_hold,flat_hold,hold_difference"
+set seen [dict create]
+foreach row [clock_rows] {
+  lassign $row name direction clock transition load model_setup model_hold
+  set where "from $clock at $transition ps and $load fF"
+  set key [list $name $clock $transition $load]
+  dict set seen $key 1
+  if {![dict exists $flat $key]} {
+    puts "ERROR: $name $where is not in $flat_file"
     incr errors
     continue
   }
-  lassign [dict get $flat $name] flat_direction flat_setup flat_hold
-  set fields [list $name $direction]
+  lassign [dict get $flat $key] flat_direction flat_setup flat_hold
+  set fields [list $name $direction $clock $transition $load]
   foreach check {setup hold} model_slack [list $model_setup $model_hold] flat_slack [list $flat_setup $flat_hold] {
+    if {$model_slack ne "none"} {
+      set model_slack [format %.2f $model_slack]
+    }
     if {($model_slack eq "none") != ($flat_slack eq "none")} {
-      puts "ERROR: $name $check: model $model_slack, flat $flat_slack"
+      puts "ERROR: $name $check $where: model $model_slack, flat $flat_slack"
       incr errors
       lappend fields $model_slack $flat_slack {}
       continue
@@ -182,36 +198,51 @@ foreach row [port_slacks] {
     }
     set difference [expr {$model_slack - $flat_slack}]
     lappend fields $model_slack $flat_slack [format %.2f $difference]
-    set key "$direction $check"
-    if {![dict exists $worst $key] || $difference > [lindex [dict get $worst $key] 0]} {
-      dict set worst $key [list $difference $name]
+    dict lappend differences [list $transition $load $direction $check] [list $difference $name]
+    dict lappend differences [list every every $direction $check] [list $difference $name]
+    if {$difference > $tolerance} {
+      lappend optimistic [list $difference "$name $check $where" $model_slack $flat_slack]
     }
-    dict lappend counted $key $difference
   }
   puts $file [join $fields ,]
 }
 close $file
-foreach name [dict keys $flat] {
-  if {$name ni $seen} {
-    puts "ERROR: $name of $flat_file is not a port of the model"
+file rename -force $out.new $out
+foreach key [dict keys $flat] {
+  if {![dict exists $seen $key]} {
+    lassign $key name clock transition load
+    puts "ERROR: $name from $clock at $transition ps and $load fF in $flat_file is not a port of the model"
     incr errors
   }
 }
-foreach key {{input setup} {input hold} {output setup} {output hold}} {
-  if {![dict exists $worst $key]} {
-    puts "ERROR: no $key comparison"
-    incr errors
-    continue
+
+foreach case [concat $cases {{every every}}] {
+  lassign $case transition load
+  foreach check {{input setup} {input hold} {output setup} {output hold}} {
+    set key [list $transition $load {*}$check]
+    set label [expr {$transition eq "every" ? "in every case" : "at $transition ps and $load fF"}]
+    if {![dict exists $differences $key]} {
+      puts "ERROR: no $check comparison $label"
+      incr errors
+      continue
+    }
+    set sorted [lsort -real -index 0 [dict get $differences $key]]
+    lassign [lindex $sorted 0] most_pessimistic pessimistic_port
+    lassign [lindex $sorted end] most_optimistic optimistic_port
+    puts [format "compare %s %s %s %s: %d checks, model minus flat from %.2f (%s) to %.2f (%s) ps, median %.2f" \
+            $mode $view $check $label [llength $sorted] $most_pessimistic $pessimistic_port $most_optimistic $optimistic_port \
+            [median [lmap item $sorted {lindex $item 0}]]]
   }
-  set values [lsort -real [dict get $counted $key]]
-  lassign [dict get $worst $key] difference name
-  puts [format "compare %s %s: %d ports, model minus flat from %.1f to %.1f ps, median %.1f, most optimistic at %s" \
-          $view $key [llength $values] [lindex $values 0] [lindex $values end] \
-          [lindex $values [expr {[llength $values] / 2}]] $name]
 }
 puts "wrote $out"
-if {$errors} {
-  puts "handoff_compare $view: $errors errors"
+
+# the most optimistic last, so that the end of the log shows it
+foreach item [lsort -real -index 0 $optimistic] {
+  lassign $item difference what model_slack flat_slack
+  puts [format "FAIL %s: model optimistic by %.2f ps (model %s, flat %s)" $what $difference $model_slack $flat_slack]
+}
+if {[llength $optimistic] || $errors} {
+  puts "handoff_compare $mode $view: [llength $optimistic] slacks of the views more than $tolerance ps above the block's, $errors errors"
   exit 1
 }
-puts "handoff_compare $view: done"
+puts "handoff_compare $mode $view: pass, no slack of the views more than $tolerance ps above the block's"

@@ -1,5 +1,5 @@
 # planted faults for the hand-off check, written as copies of the views and read in their place
-set expected_failures {liberty_SS liberty_TT keepout netlist pins}
+set expected_failures {liberty_SS_late liberty_TT_early keepout netlist pins}
 set faults $handoff/faults
 file mkdir $faults
 
@@ -17,16 +17,16 @@ proc write_view {path text} {
   return $path
 }
 
-# the SS timing model cut off halfway
-set text [read_view [dict get $libraries SS]]
-dict set libraries SS [write_view $faults/safflower_its_SS.lib [string range $text 0 [expr {[string length $text] / 2}]]]
+# the late SS timing view cut off halfway
+set text [read_view [dict get $libraries SS_late]]
+dict set libraries SS_late [write_view $faults/[file tail [dict get $libraries SS_late]] [string range $text 0 [expr {[string length $text] / 2}]]]
 
-# a TT clock tree of 5 ns, as parasitics read in the wrong units would give
-set text [read_view [dict get $libraries TT]]
+# an early TT clock tree of 5 ns, as parasitics read in the wrong units would give
+set text [read_view [dict get $libraries TT_early]]
 if {![regsub -all {(max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.]+} $text {\15000.0} text]} {
-  error "no clock tree delay in the TT timing model"
+  error "no clock tree delay in the early TT timing view"
 }
-dict set libraries TT [write_view $faults/safflower_its_TT.lib $text]
+dict set libraries TT_early [write_view $faults/[file tail [dict get $libraries TT_early]] $text]
 
 # an M3 obstruction in the keep-out
 set text [read_view $lef]

@@ -88,13 +88,19 @@ Open, each in signoff/pending with its figure:
   gives every region).
 
 Known weaknesses, listed in doc/interface.rst and doc/design_review.rst: STATUS reads 0 at the port, software
-must invalidate every device that reaches a rewritten shared ITE, and two mutant survivors that no port can observe. The hand-off timing models carry
-no on-chip variation derate and one delay table per output, so against the block's own timing they are optimistic
-by up to 40.2 ps for hold at the outputs at FF and up to 35.8 ps for input setup at SS (run 015's database;
-doc/integration.rst gives the margins). Hold closes with little margin at FF (+2.5 ps in `shift`, +2.8 ps in
-`func`), DRC ran on the 76 of 378 windows that sign-off samples, and the hand-off SDC files name each budget's
-reference register at TT. Detailed routing took 2 h 11 min on 12 threads in run 015 (peak 31.5 GB); the whole
-`make signoff` took 193 min.
+must invalidate every device that reaches a rewritten shared ITE, and two mutant survivors that no port can
+observe. Hold closes with little margin at FF (+2.5 ps in `shift`, +2.8 ps in `func`), DRC ran on the 76 of 378
+windows that sign-off samples, and the hand-off SDC files name each budget's reference register at TT.
+Detailed routing took 2 h 11 min on 12 threads in run 015 (peak 31.5 GB), and the whole `make signoff` took
+193 min. The ECO's detailed route costs about as much as a whole route, so one `make signoff` that also builds
+the ECO does not yet fit in six hours.
+
+The hand-off Liberty views come in early and late pairs for each mode and corner, written from the block's own
+derated port timing, and `make handoff-compare` fails when any port of a view is more than 0.5 ps optimistic
+against the flat block. On run 015's database no port is more than 0.03 ps optimistic, and the views are
+pessimistic by at most 1.1 ps at the inputs and 10.3 ps at the outputs (doc/integration.rst). The encoding
+rests on a slope test for the steps of OpenSTA's effective-capacitance model and on separable clock-transition
+terms, both checked only in the comparison's four cases of transition and load.
 
 ## Using the repository
 
@@ -120,7 +126,7 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 | `make eco-synth` to `make eco-final` | the parity ECO on the final database: synthesis of the patched RTL, the patch copied into the closed database (`eco-import` alone writes `build/eco/1_import.odb`), legalization and routing of the touched nets, repair, final database and GDS under `build/eco/` |
 | `make eco-import-check` | the import on known input: the frozen netlist changes nothing, one planted gate is found |
 | `make stage-slack` | setup slack into the edge-6 registers at SS, TT and FF with sign-off's parasitics |
-| `make handoff` | LEF, Liberty for each mode at SS, TT and FF, netlists, SPEF, resolved SDC, pin list and keep-out view under `build/handoff/`, each read back (the GDS in KLayout), and the func models' port timing compared with the block's (`make handoff-compare`) |
+| `make handoff` | LEF, Liberty for each mode at SS, TT and FF, netlists, SPEF, resolved SDC, pin list and keep-out view under `build/handoff/`, each read back (the GDS in KLayout), and the early and late Liberty views of both modes compared with the flat block at every port (`make handoff-compare`, which fails on a view more than 0.5 ps optimistic) |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs changes.
 
