@@ -61,7 +61,9 @@ ir-assumed: $(IR_ASSUMED_DEF)
 signoff: flow-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k targets scan-shift four-state netlist-faults ir-assumed handoff || status=1; \
+	$(MAKE) --no-print-directory -k targets scan-shift four-state netlist-faults ir-assumed stage-slack \
+	  stage-slack-faults eco-import-check handoff || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 clean:

@@ -3,7 +3,7 @@ ECO_SRC   := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_FROZEN  := design.json $(shell find rtl tb model macros -type f | sort)
 
-.PHONY: eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check ECO_FORCE
+.PHONY: eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check signoff-eco ECO_FORCE
 ECO_FORCE:
 
 # the frozen sources and the patches by content, so that the copy is made again only when one of them changes
@@ -136,7 +136,7 @@ eco-final: $(ECO_FINAL).gds
 
 # the project's own checks on the ECO's final database: scan shift through every chain, the four-state
 # simulation, the edge-6 stage (held to positive slack, since the check now sits in it) and the drop by region
-ECO_SIGNOFF := $(ECO_BUILD)/signoff/safflower_its_eco
+ECO_SIGNOFF := $(BUILD)/signoff/safflower_its_eco
 eco-netsim: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory scan-shift four-state NETLIST_DB=$(ECO_FINAL).odb NETSIM_BUILD=$(ECO_BUILD)/netsim
 
@@ -171,3 +171,12 @@ eco-import-check:
 	  || { echo "the frozen netlist changed the closed database"; exit 1; }
 	@if grep -q 'unchanged, 0 changed' $(ECO_SELF)/planted.log; then echo "the planted gate was not found"; exit 1; \
 	  else echo "planted gate: reported as a change, as it must be"; fi
+
+# the ECO to GDS, its sign-off run with the same limits, the project's own checks and its hand-off views
+signoff-eco: eco-final
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco-targets eco-netsim eco-stage-slack eco-ir-assumed || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_FINAL).odb HANDOFF_BUILD=$(ECO_BUILD)/handoff \
+	  HANDOFF_SPEF=$(ECO_FINAL).spef HANDOFF_GDS=$(ECO_FINAL).gds || status=1; \
+	exit $$status

@@ -108,3 +108,29 @@ complete in this session (``RSZ-0074`` on the first try), so that repair takes i
    [INFO RSZ-0038] Inserted 140 buffers in 60 nets.
    [INFO RSZ-0046] Found 657 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 422 hold buffers.
+   eco_route: repair before the detailed route added or resized 851 cells, 1606 nets routed again
+
+Second attempt (10 threads). The first iteration took 26 min and left 11,005 violations, the second 2,439
+(the whole route of run 015 had 23,663 and 4,102). In the third iteration the router stopped on the same two
+pins as before. The two nets were routed again on their guides, but the router then started again from its
+first iteration over the whole block (13,451 violations after 26 min). The run was stopped there, because it
+could not end within the session.
+
+Findings
+--------
+
+- The router's cost does not follow the size of the patch. Every iteration covers the whole block, about
+  26 min on 10 threads, as in a route of the whole block. A route of the touched nets alone, with every other
+  net held as special wiring, is the next step.
+- DRT-1231 on ``u_csr.read_hold[6]`` (SE) and ``gen_bank[1].u_bank.queue_entry[12].data[16]`` (SI) comes back
+  in the third iteration of both attempts, so it does not depend on the new cells' places. Those nets should
+  lose their wires before the first detailed route rather than after a stop.
+- The repair before the route took 657 hold endpoints under the 10 ps margin against a placement estimate and
+  added 422 hold buffers across the block, most of them away from the ECO. The margin against that estimate
+  is too wide for a routed block.
+
+Not run
+-------
+
+The repair stage, the final database, GDS, the ECO's sign-off run, its own checks and its hand-off views. No
+figure of the ECO's timing, power, drop or DRC exists yet.
