@@ -63,7 +63,8 @@ The ECO is not signed off, and has no final database yet. Its import copies 1,25
 database and removes 609, of which about 700 are the eight parity trees, and legalizes them with every other
 cell locked (runs/017_parity_eco_route.rst). The detailed route of the touched nets costs about as much as a
 route of the whole block, and its first attempt stopped on pins that the patch did not touch. The second
-attempt, with the fixes of that record, was still routing when this README was written. The ECO's repair
+attempt, with the fixes of that record, met the same stop and was ended with the session, so the next step is
+a route of the touched nets alone, with every other net held fixed. The ECO's repair
 stage, final database, GDS, sign-off run (signoff/safflower_its_eco.toml) and hand-off views come next, and
 release 1.0 waits for one clean `make signoff` that builds both.
 
