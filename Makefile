@@ -3,7 +3,7 @@ BUILD          := build
 CHECK_THREADS  ?= 8
 SIGNOFF_ARGS   ?=
 
-.PHONY: all ci check model picture targets ir-assumed signoff clean
+.PHONY: all ci check model picture targets ir-assumed signoff signoff-block clean
 
 all: ci
 
@@ -56,14 +56,23 @@ ir-assumed: $(IR_ASSUMED_DEF)
 	  --ir $(IR_ASSUMED)/signoff/ir >/dev/null 2>&1; then echo "ir_regions passed a DEF without the miss buffer"; exit 1; \
 	  else echo "ir_regions on a DEF without the miss buffer: failed as it must"; fi
 
-# every stage from a clean checkout to gds, the whole sign-off run, the project's own scripts and the hand-off
-# views; each part runs even when an earlier one fails, and the target fails if any did
+# every stage from a clean checkout to gds, then side by side the block's sign-off run, own scripts and hand-off
+# views (6 threads, output in $(BUILD)/signoff-block.log) and the parity ECO on the closed database to its own
+# sign-off, scripts and views (8 threads); each part runs even when another fails, and the target fails if any did
 signoff: flow-final
+	status=0; \
+	$(MAKE) --no-print-directory signoff-block CHECK_THREADS=6 > $(BUILD)/signoff-block.log 2>&1 & block=$$!; \
+	$(MAKE) --no-print-directory signoff-eco CHECK_THREADS=8 || status=1; \
+	wait $$block || status=1; \
+	echo "== block (from $(BUILD)/signoff-block.log)"; cat $(BUILD)/signoff-block.log; \
+	exit $$status
+
+# the block's part of make signoff
+signoff-block: flow-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k targets scan-shift four-state netlist-faults ir-assumed stage-slack \
 	  stage-slack-faults eco-import-check handoff || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 clean:

@@ -873,15 +873,21 @@ Route and repair
 ~~~~~~~~~~~~~~~~
 
 Every net of a new cell and every net that lost a load is routed again inside one
-incremental global route, and the detailed router runs on the block. The ECO is then
-extracted, repaired like the flow's repair stage (slew, setup, then hold with delay cells,
-only new and resized cells moving), routed again and extracted before fill and GDS, because
-hold closes at only +2.5 ps on the closed database.
+incremental global route. The detailed router then routes those nets and the nets whose
+wires on M1 to M3 cross a new cell, with every other routed net held as special wiring for
+the route (``flow/scripts/eco_hold.py``), so that its work follows the size of the patch and
+no other wire moves. Nets left in violations, and the nets beside them, are routed again
+the same way, for at most four rounds. The ECO is then extracted, repaired like the flow's
+repair stage (slew, setup, then hold with delay cells, only new and resized cells moving),
+routed again in the same way and extracted before fill and GDS, because hold closes at only
++2.5 ps on the closed database.
 
 Frozen items
 ~~~~~~~~~~~~
 
 The ECO's ``[frozen]`` table starts from the closed database and keeps the ports, the pins
-and their order, and the outline. The ECO's own goals are the cells added, the cells moved
+and their order, and the outline. Once the repair stage has run, the table is written from
+the ECO's own lists of the start cells that it removes or moves (``make eco-frozen-except``)
+and keeps the placement as well, so that sign-off shows that no other start cell moved. The ECO's own goals are the cells added, the cells moved
 and the edge-6 slack, each with its reason in the configuration.
 

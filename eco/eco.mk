@@ -3,7 +3,7 @@ ECO_SRC   := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_FROZEN  := design.json $(shell find rtl tb model macros -type f | sort)
 
-.PHONY: eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check signoff-eco ECO_FORCE
+.PHONY: eco-frozen-except eco-frozen-check eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check signoff-eco ECO_FORCE
 ECO_FORCE:
 
 # the frozen sources and the patches by content, so that the copy is made again only when one of them changes
@@ -36,7 +36,8 @@ ECO_ORFS   := $(ECO_BUILD)/orfs
 ECO_SYNTH  := $(ECO_BUILD)/synth/safflower_its.v
 ECO_START  ?= $(FLOW_FINAL).odb
 ECO_THREADS ?= $(FLOW_THREADS)
-ECO_ROUTE_THREADS ?= $(FLOW_ROUTE_THREADS)
+# the ECO runs beside the block's sign-off in make signoff, at fixed thread counts so that it repeats exactly
+ECO_ROUTE_THREADS ?= 8
 # the units whose RTL the patch changes, by instance name; the top only wires them together
 ECO_SCOPE  := u_tc. u_lookup. u_csr.
 ECO_ENV     = ECO_SCOPE="$(ECO_SCOPE)" PLATFORM_DIR=$(FLOW_PLATFORM) ECO_BUILD=$(abspath $(ECO_BUILD)) FLOW_BUILD=$(abspath $(ECO_BUILD)) NUM_CORES=$(ECO_THREADS)
@@ -91,7 +92,7 @@ eco-import: $(ECO_BUILD)/1_import.odb
 
 # the patch on the closed database, its new cells legalized among locked ones and the touched nets routed again
 $(ECO_BUILD)/stamps/route.sum: ECO_FORCE | $(ECO_BUILD)/stamps/import.sum
-	$(call flow_stamp,$(ECO_BUILD)/stamps/import.sum $(FLOW_KIT) flow/scripts/corners.tcl flow/scripts/eco_route.py flow/constraints/func.sdc,$(FLOW_PLATFORM))
+	$(call flow_stamp,$(ECO_BUILD)/stamps/import.sum $(FLOW_KIT) flow/scripts/corners.tcl flow/scripts/eco_route.py flow/scripts/eco_hold.py flow/constraints/func.sdc,$(FLOW_PLATFORM))
 
 $(ECO_BUILD)/2_route.odb: $(ECO_BUILD)/stamps/route.sum | $(ECO_BUILD)/synth/safflower_its.json
 	@mkdir -p $(ECO_BUILD)/logs
@@ -106,11 +107,17 @@ $(ECO_BUILD)/2_route.odb: $(ECO_BUILD)/stamps/route.sum | $(ECO_BUILD)/synth/saf
 
 # extraction, then the flow's repair of setup and hold on the new and resized cells, and their nets routed again
 $(ECO_BUILD)/stamps/repair.sum: ECO_FORCE | $(ECO_BUILD)/stamps/route.sum
-	$(call flow_stamp,$(ECO_BUILD)/stamps/route.sum $(FLOW_KIT) flow/scripts/extract.tcl flow/scripts/eco_repair.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
+	$(call flow_stamp,$(ECO_BUILD)/stamps/route.sum $(FLOW_KIT) flow/scripts/extract.tcl flow/scripts/eco_repair.py flow/scripts/eco_hold.py flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
 
 $(ECO_BUILD)/3_repair.odb: $(ECO_BUILD)/stamps/repair.sum | $(ECO_BUILD)/2_route.odb
 	$(call eco_openroad,flow/scripts/extract.tcl,2_extract,EXTRACT_DB=$(abspath $(ECO_BUILD)/2_route.odb) EXTRACT_SPEF=$(abspath $(ECO_BUILD)/2_route.spef))
-	$(call eco_openroad,flow/scripts/eco_repair.tcl,3_repair,NUM_CORES=$(ECO_ROUTE_THREADS))
+	@echo "openroad -python flow/scripts/eco_repair.py > $(ECO_BUILD)/logs/3_repair.log"
+	@start=$$(date +%s); \
+	$(ECO_ENV) NUM_CORES=$(ECO_ROUTE_THREADS) \
+	  openroad -python -threads $(ECO_ROUTE_THREADS) -exit flow/scripts/eco_repair.py > $(ECO_BUILD)/logs/3_repair.log 2>&1 \
+	  || { tail -40 $(ECO_BUILD)/logs/3_repair.log; echo "3_repair failed, see $(ECO_BUILD)/logs/3_repair.log"; exit 1; }; \
+	echo "3_repair: $$(( $$(date +%s) - start )) s"
+	@grep '^eco_repair:\|^eco_hold:' $(ECO_BUILD)/logs/3_repair.log
 
 # final database, DEF, parasitics and GDS, written by the flow's own final stage and stream
 ECO_FINAL := $(ECO_BUILD)/final/safflower_its
@@ -171,6 +178,20 @@ eco-import-check:
 	  || { echo "the frozen netlist changed the closed database"; exit 1; }
 	@if grep -q 'unchanged, 0 changed' $(ECO_SELF)/planted.log; then echo "the planted gate was not found"; exit 1; \
 	  else echo "planted gate: reported as a change, as it must be"; fi
+
+# the [frozen] table of the ECO's sign-off configuration, from the start cells that the ECO stages report removing or
+# moving, and the check that the committed table agrees with the reports (not yet part of signoff-eco: the table
+# replaces the one in signoff/safflower_its_eco.toml once the repair stage has run)
+ECO_FROZEN_TABLE := signoff/safflower_its_eco.frozen.toml
+eco-frozen-except: eco-final
+	python3 eco/frozen_except.py $(ECO_BUILD)/reports $(ECO_FROZEN_TABLE)
+
+eco-frozen-check: eco-final
+	python3 eco/frozen_except.py $(ECO_BUILD)/reports $(ECO_FROZEN_TABLE) --check
+	@sed '/^  .FILLER_\*.,$$/d' $(ECO_FROZEN_TABLE) > $(ECO_BUILD)/frozen_planted.toml
+	@if python3 eco/frozen_except.py $(ECO_BUILD)/reports $(ECO_BUILD)/frozen_planted.toml --check > /dev/null 2>&1; then \
+	  echo "a table without the fill entry was taken as agreeing"; exit 1; \
+	else echo "planted table without the fill entry: reported as differing, as it must be"; fi
 
 # the ECO to GDS, its sign-off run with the same limits, the project's own checks and its hand-off views
 signoff-eco: eco-final

@@ -188,3 +188,13 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 6,830 then 2,115 router violations before a stop on DRT-1231 (first attempt)
      - 1,255 cells added, 609 removed
      - :doc:`017_parity_eco_route`
+   * - 018
+     - run 015's database, scripts of this record's commit
+     - parity ECO routed with every other net held: first round of 6,373 nets to 12 violations; second round stopped (DRT-0218)
+     -
+     -
+     -
+     -
+     - 8,698 then 1,372, 12 after 13 iterations (first round)
+     - 1,255 cells added, 609 removed (import of run 017)
+     - :doc:`018_eco_held_route`

@@ -4,16 +4,18 @@ design = "build/eco/src/design.json"
 # about 65,000 cells flat, so every tool gets twice its time
 patience = 2
 
-[files]
-synth = "build/eco/synth/safflower_its.v"
-odb = "build/eco/final/safflower_its.odb"
-gds = "build/eco/final/safflower_its.gds"
-
-# the closed database of the frozen design, on which the parity ECO is made
+# the closed database of the frozen design, on which the parity ECO is made. Once the ECO's repair stage has run,
+# make eco-frozen-except writes this table from the ECO's reports into signoff/safflower_its_eco.frozen.toml,
+# with the placement kept and every removed or moved start cell listed under except, and this file includes it
 [frozen]
 start = "build/flow/final/safflower_its.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the parity ECO keeps the block's outline, pins and pin order for the quadrant"
+
+[files]
+synth = "build/eco/synth/safflower_its.v"
+odb = "build/eco/final/safflower_its.odb"
+gds = "build/eco/final/safflower_its.gds"
 
 [[mode]]
 name = "func"

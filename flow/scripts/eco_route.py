@@ -4,13 +4,13 @@
 import collections
 import json
 import os
-import re
 import sys
 
 import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, "flow/scripts")
+import eco_hold  # noqa: E402
 import eco_import  # noqa: E402
 
 build = os.environ["ECO_BUILD"]
@@ -136,67 +136,15 @@ for net in touched:
 tcl(f"global_route -end_incremental -congestion_report_file {logs}/2_congestion.rpt")
 
 
-def cells_by_master():
-    return {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
-
-
-# slew, capacitance and hold repaired before the detailed route, so that the extracted repair after it seldom has
-# work and the block is routed once; hold cells go in front of the rewired macro inputs. Only the cells that this
-# repair adds or resizes move. The global routes of nets that the patch did not touch are not complete in this
-# session (RSZ-0074), so the estimate is taken from placement, and setup is left to the extracted repair.
-tcl("estimate_parasitics -placement")
-tcl("report_corners")
-before = cells_by_master()
-tcl("global_route -start_incremental")
-tcl("repair_design -slew_margin 30 -cap_margin 20")
-tcl("unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]")
-tcl("repair_timing -hold -hold_margin 10 -max_buffer_percent 5")
-tcl("set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]")
-repaired = [inst for inst in block.getInsts() if before.get(inst.getName()) != inst.getMaster().getName()]
-locked = []
-for inst in block.getInsts():
-    if before.get(inst.getName()) == inst.getMaster().getName() and inst.getPlacementStatus() == "PLACED":
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
-tcl("detailed_placement")
-for inst in locked:
-    inst.setPlacementStatus("PLACED")
-rerouted = set()
-for inst in repaired:
-    for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if net is not None and not net.isSpecial() and net.getName() not in rerouted:
-            rerouted.add(net.getName())
-            if net.getWire() is not None:
-                odb.dbWire_destroy(net.getWire())
-print(f"eco_route: repair before the detailed route added or resized {len(repaired)} cells, "
-      f"{len(rerouted)} nets routed again")
-tcl(f"global_route -end_incremental -congestion_report_file {logs}/2_congestion_repair.rpt")
-
-# the router can stop on a pin with no access point (DRT-1231) on a net that the patch did not touch, next to a
-# new cell; that net's wires are destroyed too and the route is run again, up to three times
-for attempt in range(4):
-    design.evalTclString(f"set ::eco_failed [catch {{detailed_route -output_drc {logs}/2_route_drc.rpt -verbose 1}} ::eco_message]")
-    if design.evalTclString("set ::eco_failed") == "0":
-        break
-    message = design.evalTclString("set ::eco_message")
-    with open(os.environ["ECO_LOG"]) as handle:
-        pins = sorted(set(re.findall(r"DRT-1231\] Pin (\S+) does not have access point", handle.read())))
-    if attempt == 3 or "DRT-1231" not in message or not pins:
-        sys.exit(f"eco_route: detailed route stopped: {message}")
-    nets = set()
-    for pin in pins:
-        inst_name, pin_name = pin.rsplit("/", 1)
-        inst = block.findInst(inst_name)
-        iterm = inst.findITerm(pin_name) if inst is not None else None
-        if iterm is None or iterm.getNet() is None:
-            sys.exit(f"eco_route: DRT-1231 names {pin}, which is not in the block")
-        nets.add(iterm.getNet())
-    for net in nets:
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-    print(f"eco_route: detailed route stopped on {len(pins)} pins without access; "
-          f"{len(nets)} more nets routed again on their guides")
+# Only the touched nets are routed: every other routed net is held as special wiring for the route
+# (flow/scripts/eco_hold.py), so that the router's work follows the patch and no untouched wire moves. Slew and
+# timing are repaired after the route, from extracted parasitics, in the repair stage.
+names = {net.getName() for net in touched}
+zones = [eco_hold.widened(inst.getBBox(), int(0.2 * scale)) for inst in created]
+message = eco_hold.route(design, block, names, f"{logs}/2_route_drc.rpt", zones)
+if message is not None:
+    sys.exit(f"eco_route: detailed route of the touched nets: {message}")
+print(f"eco_route: {len(names)} touched nets routed, every other wire held", flush=True)
 
 tcl("""set fillers {}
 foreach vt {R L SL} {

@@ -1,0 +1,358 @@
+# Routes only the nets that an ECO touched, under openroad -python. Every other routed signal net is held for the
+# route as special wiring with the shapes of its wires, so that the detailed router neither reroutes nor moves it
+# and its work follows the size of the patch; afterwards the held nets get their own wires back unchanged.
+import os
+import re
+
+import odb
+
+
+def _other_layer(via, layer):
+    bottom, top = via.getBottomLayer(), via.getTopLayer()
+    return top if layer.getName() == bottom.getName() else bottom
+
+
+def wire_shapes(wire):
+    """Rectangles and vias of a routed wire, decoded as the database's own shape iterator does: a segment
+    extends half its width past each end unless the point gives its own extension, a rule sets the width, and
+    a rectangle is relative to the last point. Virtual and short paths draw nothing."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    rects, vias = [], []
+    points = {}
+    layer = rule = None
+    width = 0
+    drawn = True
+    last = None  # (x, y, extension) of the path's last point
+
+    def layer_width():
+        if rule is not None:
+            layer_rule = rule.getNonDefaultRule().getLayerRule(layer) if rule.getNonDefaultRule() else None
+            if layer_rule is not None:
+                return layer_rule.getWidth()
+        return layer.getWidth()
+
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                  odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            rule = None
+            width = layer_width()
+            drawn = op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION)
+            last = None
+            if op == odb.dbWireDecoder.JUNCTION:
+                x, y = points[decoder.getJunctionValue()]
+                last = (x, y, width // 2)
+        elif op == odb.dbWireDecoder.RULE:
+            rule = decoder.getRule()
+            width = layer_width()
+            if last is not None:
+                last = (last[0], last[1], width // 2)
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            if op == odb.dbWireDecoder.POINT:
+                x, y = decoder.getPoint()
+                extension = width // 2
+            else:
+                x, y, extension = decoder.getPoint_ext()
+            if last is not None and drawn and (x, y) != last[:2]:
+                x0, y0, e0 = last
+                half = width // 2
+                if y == y0:
+                    low, high = (x0, e0), (x, extension)
+                    if x < x0:
+                        low, high = high, low
+                    rects.append((layer, low[0] - low[1], y - half, high[0] + high[1], y + half))
+                elif x == x0:
+                    low, high = (y0, e0), (y, extension)
+                    if y < y0:
+                        low, high = high, low
+                    rects.append((layer, x - half, low[0] - low[1], x + half, high[0] + high[1]))
+                else:
+                    raise ValueError(f"{wire.getNet().getName()}: diagonal segment")
+                # the database's own shape of the segment must agree
+                shape = odb.dbShape()
+                wire.getShape(decoder.getJunctionId(), shape)
+                box = shape.getBox()
+                if (box.xMin(), box.yMin(), box.xMax(), box.yMax()) != rects[-1][1:] \
+                        or shape.getTechLayer().getName() != layer.getName():
+                    raise ValueError(f"{wire.getNet().getName()}: segment {rects[-1][1:]} decoded, "
+                                     f"the database has {(box.xMin(), box.yMin(), box.xMax(), box.yMax())}")
+            last = (x, y, extension)
+            points[decoder.getJunctionId()] = (x, y)
+        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if op == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            if last is None:
+                raise ValueError(f"{wire.getNet().getName()}: via without a point")
+            vias.append((via, last[0], last[1]))
+            points[decoder.getJunctionId()] = last[:2]
+            layer = _other_layer(via, layer)
+            width = layer_width()
+            last = (last[0], last[1], width // 2)
+        elif op == odb.dbWireDecoder.RECT:
+            # the decoder gives a rectangle's offsets only by reference, which Python cannot pass; they are the
+            # four operands from the operation's index in the wire's data
+            index = decoder.getJunctionId()
+            dx1, dy1, dx2, dy2 = (wire.getData(index + k) for k in range(4))
+            if last is None:
+                raise ValueError(f"{wire.getNet().getName()}: rectangle without a point")
+            rects.append((layer, last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2))
+        elif op in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
+            pass
+        else:
+            raise ValueError(f"{wire.getNet().getName()}: wire opcode {op} not known")
+    return rects, vias
+
+
+def shapes_box(rects, vias):
+    """Bounding box of the decoded shapes, to be compared with the wire's own."""
+    xs, ys = [], []
+    for _, x1, y1, x2, y2 in rects:
+        xs += [x1, x2]
+        ys += [y1, y2]
+    for via, x, y in vias:
+        box = via.getBBox()
+        xs += [x + box.xMin(), x + box.xMax()]
+        ys += [y + box.yMin(), y + box.yMax()]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def hold(block, routed):
+    """Holds every routed signal net whose name is not in routed: its wire is detached (kept in the block) and
+    its shapes become special wiring. Returns the held nets and their wires."""
+    held = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in routed:
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        rects, vias = wire_shapes(wire)
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for layer, x1, y1, x2, y2 in rects:
+            odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+        for via, x, y in vias:
+            odb.dbSBox_create(swire, via, x, y, "NONE")
+        # the router reads a special net's guides and stops on them (DRT-0218), so they are kept aside
+        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(), guide.isJumper(),
+                   guide.isConnectedToTerm()) for guide in net.getGuides()]
+        net.clearGuides()
+        wire.detach()
+        net.setSpecial()
+        held.append((net, wire, guides))
+    return held
+
+
+def release(held):
+    """Gives each held net its own wire back and removes the special copy of its shapes."""
+    for net, wire, guides in held:
+        for swire in list(net.getSWires()):
+            odb.dbSWire_destroy(swire)
+        net.clearSpecial()
+        wire.attach(net)
+        # a new guide goes to the head of the net's list, and the router reads them in order
+        for layer, via_layer, box, congested, jumper, to_term in reversed(guides):
+            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide.setIsJumper(jumper)
+            guide.setIsConnectedToTerm(to_term)
+
+
+def pin_guides(block, net, margin_um=2.0):
+    """Replaces a net's guides by one box over its pins, widened by the margin and kept inside the die, on every
+    routing layer from M1 to M7, each joined to the layer above it."""
+    scale = block.getDbUnitsPerMicron()
+    margin = int(margin_um * scale)
+    boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    if not boxes:
+        raise ValueError(f"{net.getName()}: no pins")
+    die = block.getDieArea()
+    box = odb.Rect(max(die.xMin(), min(b.xMin() for b in boxes) - margin),
+                   max(die.yMin(), min(b.yMin() for b in boxes) - margin),
+                   min(die.xMax(), max(b.xMax() for b in boxes) + margin),
+                   min(die.yMax(), max(b.yMax() for b in boxes) + margin))
+    tech = block.getDb().getTech()
+    layers = [tech.findLayer(f"M{number}") for number in range(1, 8)]
+    net.clearGuides()
+    for layer, above in zip(layers, layers[1:] + [None]):
+        odb.dbGuide_create(net, layer, above if above is not None else layer, box, False)
+
+
+def violations(report):
+    """Violations in a detailed-route report: type, the nets named among their sources, and the layer."""
+    found = []
+    with open(report) as handle:
+        lines = handle.read().splitlines()
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if not line.startswith("violation type:"):
+            raise ValueError(f"{report}: line {index + 1} not read: {line!r}")
+        kind = line.split(":", 1)[1].strip()
+        sources = lines[index + 1].strip()
+        place = lines[index + 2].strip()
+        if not sources.startswith("srcs:") or not place.startswith("bbox ="):
+            raise ValueError(f"{report}: violation at line {index + 1} not read")
+        nets = [item[4:] for item in sources[5:].split() if item.startswith("net:")]
+        found.append((kind, nets, place))
+        index += 3
+    return found
+
+
+def nets_near(block, zones, skip, layers=("M1", "M2", "M3"), grid_um=5.0):
+    """Names of the routed signal nets outside skip with a wire or via on the given layers that meets one of the
+    zones (boxes in database units)."""
+    grid = int(grid_um * block.getDbUnitsPerMicron())
+    index = {}
+    for zone in zones:
+        for gx in range(zone[0] // grid, zone[2] // grid + 1):
+            for gy in range(zone[1] // grid, zone[3] // grid + 1):
+                index.setdefault((gx, gy), []).append(zone)
+
+    def meets(x1, y1, x2, y2):
+        for gx in range(x1 // grid, x2 // grid + 1):
+            for gy in range(y1 // grid, y2 // grid + 1):
+                for zx1, zy1, zx2, zy2 in index.get((gx, gy), ()):
+                    if x1 <= zx2 and zx1 <= x2 and y1 <= zy2 and zy1 <= y2:
+                        return True
+        return False
+
+    found = set()
+    for net in block.getNets():
+        name = net.getName()
+        if net.isSpecial() or name in skip or net.getWire() is None:
+            continue
+        rects, vias = wire_shapes(net.getWire())
+        if any(layer.getName() in layers and meets(x1, y1, x2, y2) for layer, x1, y1, x2, y2 in rects) or any(
+                via.getBottomLayer().getName() in layers and meets(x + via.getBBox().xMin(), y + via.getBBox().yMin(),
+                                                                  x + via.getBBox().xMax(), y + via.getBBox().yMax())
+                for via, x, y in vias):
+            found.add(name)
+    return found
+
+
+def widened(box, margin):
+    return (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+
+
+def wire_guides(block, net, rects, vias, margin_um=0.5, pin_margin_um=1.0):
+    """Replaces a net's guides by its own wiring: each segment widened by the margin on its layer, each via on
+    both of its layers, and a box around each pin on every routing layer, each joined to the layer above it,
+    since a macro's pins lie on M4 and the router may reach a pin from above. The guides are then connected
+    wherever the wires were, and cover every pin."""
+    scale = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+
+    def clipped(x1, y1, x2, y2, margin):
+        return odb.Rect(max(die.xMin(), x1 - margin), max(die.yMin(), y1 - margin),
+                        min(die.xMax(), x2 + margin), min(die.yMax(), y2 + margin))
+
+    margin = int(margin_um * scale)
+    pin_margin = int(pin_margin_um * scale)
+    tech = block.getDb().getTech()
+    layers = [tech.findLayer(f"M{number}") for number in range(1, 8)]
+    net.clearGuides()
+    for layer, x1, y1, x2, y2 in rects:
+        odb.dbGuide_create(net, layer, layer, clipped(x1, y1, x2, y2, margin), False)
+    for via, x, y in vias:
+        bottom, top = via.getBottomLayer(), via.getTopLayer()
+        odb.dbGuide_create(net, bottom, top, clipped(x, y, x, y, margin), False)
+        odb.dbGuide_create(net, top, top, clipped(x, y, x, y, margin), False)
+    for iterm in net.getITerms():
+        box = iterm.getBBox()
+        area = clipped(box.xMin(), box.yMin(), box.xMax(), box.yMax(), pin_margin)
+        for layer, above in zip(layers, layers[1:] + [None]):
+            odb.dbGuide_create(net, layer, above if above is not None else layer, area, False)
+
+
+def free(block, names):
+    """The nets lose their wires and their guides, which were made for the access points of the start database:
+    the router chooses those again beside new cells and stops on old guides that miss them (DRT-0218), and the
+    incremental global route does not route nets again whose pins did not change. Each net gets guides along
+    its old wires instead (wire_guides), or over its pins if it had none (pin_guides)."""
+    for name in sorted(names):
+        net = block.findNet(name)
+        wire = net.getWire()
+        if wire is not None:
+            rects, vias = wire_shapes(wire)
+            odb.dbWire_destroy(wire)
+            wire_guides(block, net, rects, vias)
+        else:
+            pin_guides(block, net)
+
+
+def route(design, block, names, drc_report, zones, rounds=4, end_iter=12):
+    """Detailed route of the nets named in names, with every other routed signal net held. The nets whose wires
+    on M1 to M3 meet a zone (the new or changed cells) are routed too, so that the router can move them aside
+    for the new pins. Where violations remain, the signal nets named in them and the nets on M1 to M3 at the
+    violations and at those nets' pins are routed again, again with every other net held; the last round runs
+    the router's full schedule. A Tcl error inside evalTclString ends the process, so the route runs under
+    catch. Returns None when the route ends with no violation, else what is left."""
+    scale = block.getDbUnitsPerMicron()
+    to_route = set(names)
+    neighbours = nets_near(block, zones, to_route)
+    free(block, neighbours)
+    to_route |= neighbours
+    print(f"eco_hold: {len(neighbours)} nets beside the {len(zones)} changed cells are routed again too", flush=True)
+    for round_number in range(1, rounds + 1):
+        last = round_number == rounds
+        report = drc_report if last else f"{drc_report}.round{round_number}"
+        held = hold(block, to_route)
+        waiting = sum(1 for net in block.getNets() if not net.isSpecial() and net.getWire() is None
+                      and net.getITermCount() + net.getBTermCount() > 1)
+        print(f"eco_hold: round {round_number}: {len(held)} routed nets held as special wiring, {waiting} nets "
+              f"to route", flush=True)
+        limit = "" if last else f" -droute_end_iter {end_iter}"
+        # the router ends with a segmentation fault in dbITerm::setAccessPoint when it writes its access points
+        # over those that the database keeps from an earlier route and the block holds special signal nets; it
+        # computes them again in any case, so the old ones are removed first
+        for point in list(block.getAccessPoints()):
+            odb.dbAccessPoint_destroy(point)
+        if os.path.exists(report):
+            os.remove(report)
+        design.evalTclString(f"set ::eco_failed [catch {{detailed_route -output_drc {report} -verbose 1{limit}}} "
+                             f"::eco_message]")
+        failed = design.evalTclString("set ::eco_failed") != "0"
+        message = design.evalTclString("set ::eco_message") if failed else None
+        release(held)
+        if failed:
+            return message
+        unrouted = [net.getName() for net in block.getNets() if net.getName() in to_route
+                    and net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1]
+        if unrouted:
+            return f"{len(unrouted)} nets left without wires, first {unrouted[0]}"
+        if not os.path.exists(report):
+            return f"the router wrote no report {report}"
+        found = violations(report)
+        print(f"eco_hold: round {round_number}: {len(found)} violations", flush=True)
+        if not found:
+            return None
+        if last:
+            break
+        to_route = set()
+        places = []
+        for _, nets, place in found:
+            numbers = re.findall(r"-?\d+\.?\d*", place.split("on Layer")[0])
+            if len(numbers) != 4:
+                return f"{report}: violation place not read: {place}"
+            x1, y1, x2, y2 = (int(round(float(number) * scale)) for number in numbers)
+            margin = int(0.5 * scale)
+            places.append((x1 - margin, y1 - margin, x2 + margin, y2 + margin))
+            for name in nets:
+                net = block.findNet(name)
+                if net is None:
+                    return f"{report} names net {name}, which is not in the block"
+                if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
+                    to_route.add(name)
+        if not to_route:
+            return f"{len(found)} violations between special nets only, see {report}"
+        for name in to_route:
+            net = block.findNet(name)
+            places += [widened(iterm.getBBox(), int(0.2 * scale)) for iterm in net.getITerms()]
+        neighbours = nets_near(block, places, to_route)
+        to_route |= neighbours
+        free(block, to_route)
+        print(f"eco_hold: round {round_number}: the {len(to_route) - len(neighbours)} nets in violations and "
+              f"{len(neighbours)} beside them and their pins are routed again", flush=True)
+    return f"{len(found)} violations after {rounds} rounds, see {drc_report}"

@@ -59,14 +59,16 @@ rebuilds unchanged. On the patched copy the testbench passes all twelve runs, wi
 `test=caches`, and the mutants reach 29 of 30 and 19 of 20 (`make eco-check`, in CI). Hit latency stays at 9
 cycles and both rates at 100%.
 
-The ECO is not signed off, and has no final database yet. Its import copies 1,255 cells into the closed
+The ECO is not signed off, and has no routed database yet. Its import copies 1,255 cells into the closed
 database and removes 609, of which about 700 are the eight parity trees, and legalizes them with every other
-cell locked (runs/017_parity_eco_route.rst). The detailed route of the touched nets costs about as much as a
-route of the whole block, and its first attempt stopped on pins that the patch did not touch. The second
-attempt, with the fixes of that record, met the same stop and was ended with the session, so the next step is
-a route of the touched nets alone, with every other net held fixed. The ECO's repair
-stage, final database, GDS, sign-off run (signoff/safflower_its_eco.toml) and hand-off views come next, and
-release 1.0 waits for one clean `make signoff` that builds both.
+cell locked (runs/017_parity_eco_route.rst). A route of the whole block costs about 26 min an iteration, so the
+detailed route now covers only the 2,540 touched nets and the 3,833 nets whose low wires cross a new cell,
+with every other net held as special wiring (flow/scripts/eco_hold.py). Its first round went from 8,698 to 12
+violations in 31 min at a peak of 23 GB, with no untouched wire moved; the second round, which frees the nets
+at the twelve violations and those beside them, stopped on DRT-0218 for five untouched nets
+(runs/018_eco_held_route.rst). The ECO's repair stage, final database, GDS, sign-off run
+(signoff/safflower_its_eco.toml) and hand-off views come next, and release 1.0 waits for one clean
+`make signoff` that builds both.
 
 ## What is closed and what is open
 
@@ -79,7 +81,8 @@ at SS, TT and FF, and DRC, LVS, equivalence, crossings, gate simulation and cove
 
 Open, each in signoff/pending with its figure:
 
-- Static IR drop, 10.9% on VDD and 9.4% on VSS as sign-off counts it (runs 013 to 015, signoff 1.6d). Sign-off
+- Static IR drop, 10.9% on VDD and 9.4% on VSS as sign-off counts it (runs 013 to 015, signoff 1.6d; the same
+  again in run 018 on run 015's database). Sign-off
   adds the specification's macro power (1.8 or 0.6 mW a macro, 22.2 mW in all) to the internal and leakage power
   that the fakeram Liberty views already carry (68.8 mW at SS), so the macros count 91.0 mW. The pending rows start with `tool:` for this
   reason. `make ir-assumed` stands in for the check: it runs sign-off's `power` and `ir` with run-time copies of
@@ -93,8 +96,9 @@ must invalidate every device that reaches a rewritten shared ITE, and two mutant
 observe. Hold closes with little margin at FF (+2.5 ps in `shift`, +2.8 ps in `func`), DRC ran on the 76 of 378
 windows that sign-off samples, and the hand-off SDC files name each budget's reference register at TT.
 Detailed routing took 2 h 11 min on 12 threads in run 015 (peak 31.5 GB), and the whole `make signoff` took
-193 min. The ECO's detailed route costs about as much as a whole route, so one `make signoff` that also builds
-the ECO does not yet fit in six hours.
+193 min. `make signoff` now runs the block's checks and views beside the ECO, so that one run that builds both
+may fit in six hours; it has not run in that form. The ECO's held route leaves five untouched nets whose
+guides the router rejects in its second round (run 018).
 
 The hand-off Liberty views come in early and late pairs for each mode and corner, written from the block's own
 derated port timing, and `make handoff-compare` fails when any port of a view is more than 0.5 ps optimistic
@@ -121,10 +125,10 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 | `make flow-eco` | the repair stage on the routed database, which passes a block that needs no repair on unchanged |
 | `make model` | the Murphi models and their variants, outside CI |
 | `make picture` | doc/images/routed.png from the final database (`PICTURE_DB`, `PICTURE_PNG`) |
-| `make signoff` | every stage to GDS, the whole sign-off run, the own target, scan-shift, four-state, planted-fault and `ir-assumed` checks, and the hand-off views |
+| `make signoff` | every stage to GDS, then side by side `make signoff-block` (the whole sign-off run, the own target, scan-shift, four-state, planted-fault, `ir-assumed` and edge-6 checks, and the hand-off views; output in `build/signoff-block.log`) and `make signoff-eco` (the ECO to GDS, its sign-off run, own checks and hand-off views) |
 | `make ir-assumed` | sign-off's `power` and `ir` with the macros at the specified power alone, standing in for the pending IR rows |
 | `make eco-sources`, `make eco-check` | the parity ECO's patched copy of the RTL, testbench and models under `build/eco/src`, and sign-off's source checks on it (in CI) |
-| `make eco-synth` to `make eco-final` | the parity ECO on the final database: synthesis of the patched RTL, the patch copied into the closed database (`eco-import` alone writes `build/eco/1_import.odb`), legalization and routing of the touched nets, repair, final database and GDS under `build/eco/` |
+| `make eco-synth` to `make eco-final` | the parity ECO on the final database: synthesis of the patched RTL, the patch copied into the closed database (`eco-import` alone writes `build/eco/1_import.odb`), legalization and a route of the touched nets with every other net held, repair, final database and GDS under `build/eco/` |
 | `make eco-import-check` | the import on known input: the frozen netlist changes nothing, one planted gate is found |
 | `make stage-slack` | setup slack into the edge-6 registers at SS, TT and FF with sign-off's parasitics |
 | `make handoff` | LEF, Liberty for each mode at SS, TT and FF, netlists, SPEF, resolved SDC, pin list and keep-out view under `build/handoff/`, each read back (the GDS in KLayout), and the early and late Liberty views of both modes compared with the flat block at every port (`make handoff-compare`, which fails on a view more than 0.5 ps optimistic) |
