@@ -70,7 +70,14 @@ five nets as in the second run (``_12498_``, ``_23458_``, ``_23480_``, ``_01223_
 held in the first round, and its memory grew past 42 GB; the run was stopped there. Why those five nets'
 guides along their own wires, with boxes on every layer at their pins, are not connected for the router is not
 known yet. The next run should write the database after the first round, so that the second can be tried from
-it alone in minutes, and free in later rounds only nets that the first round routed.
+it alone in minutes.
+
+A fourth run, with the same first round, freed in later rounds only nets that the first round had routed
+(this record's commit). Its first round again ended at 12 violations on the same three pairs; its second
+round routed the 6 nets and 156 beside them with 65,818 held, met no DRT-0218, and stopped at once on an
+internal error of the router::
+
+   [ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker.
 
 Not run
 -------

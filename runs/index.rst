@@ -190,7 +190,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - :doc:`017_parity_eco_route`
    * - 018
      - run 015's database, scripts of this record's commit
-     - parity ECO routed with every other net held: first round of 6,373 nets to 12 violations; second round stopped (DRT-0218)
+     - parity ECO routed with every other net held: first round of 6,373 nets to 12 violations; second round stopped (DRT-0218, then DRT-0053)
      -
      -
      -

@@ -295,6 +295,7 @@ def route(design, block, names, drc_report, zones, rounds=4, end_iter=12):
     free(block, neighbours)
     to_route |= neighbours
     print(f"eco_hold: {len(neighbours)} nets beside the {len(zones)} changed cells are routed again too", flush=True)
+    first_round = set(to_route)
     for round_number in range(1, rounds + 1):
         last = round_number == rounds
         report = drc_report if last else f"{drc_report}.round{round_number}"
@@ -350,7 +351,9 @@ def route(design, block, names, drc_report, zones, rounds=4, end_iter=12):
         for name in to_route:
             net = block.findNet(name)
             places += [widened(iterm.getBBox(), int(0.2 * scale)) for iterm in net.getITerms()]
-        neighbours = nets_near(block, places, to_route)
+        # only nets that the first round routed are freed beside the violations: five nets that it held were
+        # rejected by the router in a second round, with guides along their own wires (DRT-0218, run 018)
+        neighbours = nets_near(block, places, to_route) & first_round
         to_route |= neighbours
         free(block, to_route)
         print(f"eco_hold: round {round_number}: the {len(to_route) - len(neighbours)} nets in violations and "

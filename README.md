@@ -65,8 +65,8 @@ cell locked (runs/017_parity_eco_route.rst). A route of the whole block costs ab
 detailed route now covers only the 2,540 touched nets and the 3,833 nets whose low wires cross a new cell,
 with every other net held as special wiring (flow/scripts/eco_hold.py). Its first round went from 8,698 to 12
 violations in 31 min at a peak of 23 GB, with no untouched wire moved; the second round, which frees the nets
-at the twelve violations and those beside them, stopped on DRT-0218 for five untouched nets
-(runs/018_eco_held_route.rst). The ECO's repair stage, final database, GDS, sign-off run
+at the twelve violations and those beside them, stopped on DRT-0218 for five untouched nets, and once those were
+left held, on an internal error of the router (DRT-0053; runs/018_eco_held_route.rst). The ECO's repair stage, final database, GDS, sign-off run
 (signoff/safflower_its_eco.toml) and hand-off views come next, and release 1.0 waits for one clean
 `make signoff` that builds both.
 
@@ -97,8 +97,8 @@ observe. Hold closes with little margin at FF (+2.5 ps in `shift`, +2.8 ps in `f
 windows that sign-off samples, and the hand-off SDC files name each budget's reference register at TT.
 Detailed routing took 2 h 11 min on 12 threads in run 015 (peak 31.5 GB), and the whole `make signoff` took
 193 min. `make signoff` now runs the block's checks and views beside the ECO, so that one run that builds both
-may fit in six hours; it has not run in that form. The ECO's held route leaves five untouched nets whose
-guides the router rejects in its second round (run 018).
+may fit in six hours; it has not run in that form. The ECO's held route does not yet pass its second round
+(DRT-0218 on five untouched nets, then DRT-0053; run 018).
 
 The hand-off Liberty views come in early and late pairs for each mode and corner, written from the block's own
 derated port timing, and `make handoff-compare` fails when any port of a view is more than 0.5 ps optimistic
