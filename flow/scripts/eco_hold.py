@@ -1,8 +1,11 @@
 # Routes only the nets that an ECO touched, under openroad -python. Every other routed signal net is held for the
 # route as special wiring with the shapes of its wires, so that the detailed router neither reroutes nor moves it
 # and its work follows the size of the patch; afterwards the held nets get their own wires back unchanged.
+import json
 import os
 import re
+import subprocess
+import sys
 
 import odb
 
@@ -282,80 +285,173 @@ def free(block, names):
             pin_guides(block, net)
 
 
-def route(design, block, names, drc_report, zones, rounds=4, end_iter=12):
+def next_nets(block, found, report, first_round):
+    """The nets of the next round: the signal nets named in the violations, and the nets routed in the first
+    round whose wires on M1 to M3 meet a violation or those nets' pins. Returns (to_route, message)."""
+    scale = block.getDbUnitsPerMicron()
+    to_route = set()
+    places = []
+    for _, nets, place in found:
+        numbers = re.findall(r"-?\d+\.?\d*", place.split("on Layer")[0])
+        if len(numbers) != 4:
+            return None, f"{report}: violation place not read: {place}"
+        x1, y1, x2, y2 = (int(round(float(number) * scale)) for number in numbers)
+        margin = int(0.5 * scale)
+        places.append((x1 - margin, y1 - margin, x2 + margin, y2 + margin))
+        for name in nets:
+            net = block.findNet(name)
+            if net is None:
+                return None, f"{report} names net {name}, which is not in the block"
+            if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
+                to_route.add(name)
+    if not to_route:
+        return None, f"{len(found)} violations between special nets only, see {report}"
+    for name in to_route:
+        net = block.findNet(name)
+        places += [widened(iterm.getBBox(), int(0.2 * scale)) for iterm in net.getITerms()]
+    # only nets that the first round routed are freed beside the violations: five nets that it held were
+    # rejected by the router in a second round, with guides along their own wires (DRT-0218, run 018)
+    neighbours = nets_near(block, places, to_route) & first_round
+    return to_route | neighbours, None
+
+
+def _tcl(design, command):
+    design.evalTclString("set ::eco_failed [catch {" + command + "} ::eco_message]")
+    failed = design.evalTclString("set ::eco_failed") != "0"
+    return design.evalTclString("set ::eco_message") if failed else None
+
+
+def route(design, block, names, drc_report, zones, work, threads, rounds=4, end_iter=12):
     """Detailed route of the nets named in names, with every other routed signal net held. The nets whose wires
     on M1 to M3 meet a zone (the new or changed cells) are routed too, so that the router can move them aside
     for the new pins. Where violations remain, the signal nets named in them and the nets on M1 to M3 at the
     violations and at those nets' pins are routed again, again with every other net held; the last round runs
-    the router's full schedule. A Tcl error inside evalTclString ends the process, so the route runs under
-    catch. Returns None when the route ends with no violation, else what is left."""
-    scale = block.getDbUnitsPerMicron()
+    the router's full schedule.
+
+    Each round runs in an OpenROAD process of its own (round_main below), from the database that the round
+    before it wrote: a second detailed_route in one session stopped on the router's own state (DRT-0218 on
+    nets that it had held, then DRT-0053, run 018). The session that calls this keeps the block as it was
+    before the route. Returns (message, database): message is None when the route ends with no violation,
+    and database is the routed database of the last round that ran."""
+    os.makedirs(work, exist_ok=True)
     to_route = set(names)
     neighbours = nets_near(block, zones, to_route)
     free(block, neighbours)
     to_route |= neighbours
     print(f"eco_hold: {len(neighbours)} nets beside the {len(zones)} changed cells are routed again too", flush=True)
-    first_round = set(to_route)
+    start = os.path.join(work, "round0.odb")
+    message = _tcl(design, f"write_db {start}")
+    if message is not None:
+        return f"write_db {start}: {message}", None
+    state = {"first_round": sorted(to_route), "to_route": sorted(to_route), "free": [], "in": start}
+    routed = None
     for round_number in range(1, rounds + 1):
         last = round_number == rounds
-        report = drc_report if last else f"{drc_report}.round{round_number}"
-        held = hold(block, to_route)
-        waiting = sum(1 for net in block.getNets() if not net.isSpecial() and net.getWire() is None
-                      and net.getITermCount() + net.getBTermCount() > 1)
-        print(f"eco_hold: round {round_number}: {len(held)} routed nets held as special wiring, {waiting} nets "
-              f"to route", flush=True)
-        limit = "" if last else f" -droute_end_iter {end_iter}"
-        # the router ends with a segmentation fault in dbITerm::setAccessPoint when it writes its access points
-        # over those that the database keeps from an earlier route and the block holds special signal nets; it
-        # computes them again in any case, so the old ones are removed first
-        for point in list(block.getAccessPoints()):
-            odb.dbAccessPoint_destroy(point)
-        if os.path.exists(report):
-            os.remove(report)
-        design.evalTclString(f"set ::eco_failed [catch {{detailed_route -output_drc {report} -verbose 1{limit}}} "
-                             f"::eco_message]")
-        failed = design.evalTclString("set ::eco_failed") != "0"
-        message = design.evalTclString("set ::eco_message") if failed else None
-        release(held)
-        if failed:
-            return message
-        unrouted = [net.getName() for net in block.getNets() if net.getName() in to_route
-                    and net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1]
-        if unrouted:
-            return f"{len(unrouted)} nets left without wires, first {unrouted[0]}"
-        if not os.path.exists(report):
-            return f"the router wrote no report {report}"
-        found = violations(report)
-        print(f"eco_hold: round {round_number}: {len(found)} violations", flush=True)
-        if not found:
-            return None
-        if last:
-            break
-        to_route = set()
-        places = []
-        for _, nets, place in found:
-            numbers = re.findall(r"-?\d+\.?\d*", place.split("on Layer")[0])
-            if len(numbers) != 4:
-                return f"{report}: violation place not read: {place}"
-            x1, y1, x2, y2 = (int(round(float(number) * scale)) for number in numbers)
-            margin = int(0.5 * scale)
-            places.append((x1 - margin, y1 - margin, x2 + margin, y2 + margin))
-            for name in nets:
-                net = block.findNet(name)
-                if net is None:
-                    return f"{report} names net {name}, which is not in the block"
-                if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
-                    to_route.add(name)
-        if not to_route:
-            return f"{len(found)} violations between special nets only, see {report}"
-        for name in to_route:
-            net = block.findNet(name)
-            places += [widened(iterm.getBBox(), int(0.2 * scale)) for iterm in net.getITerms()]
-        # only nets that the first round routed are freed beside the violations: five nets that it held were
-        # rejected by the router in a second round, with guides along their own wires (DRT-0218, run 018)
-        neighbours = nets_near(block, places, to_route) & first_round
-        to_route |= neighbours
-        free(block, to_route)
-        print(f"eco_hold: round {round_number}: the {len(to_route) - len(neighbours)} nets in violations and "
-              f"{len(neighbours)} beside them and their pins are routed again", flush=True)
-    return f"{len(found)} violations after {rounds} rounds, see {drc_report}"
+        state.update(round=round_number, end_iter=None if last else end_iter,
+                     out=os.path.join(work, f"round{round_number}.odb"),
+                     report=drc_report if last else f"{drc_report}.round{round_number}",
+                     result=os.path.join(work, f"round{round_number}.json"))
+        path = os.path.join(work, f"round{round_number}_state.json")
+        with open(path, "w") as handle:
+            json.dump(state, handle)
+        for stale in (state["out"], state["result"], state["report"]):
+            if os.path.exists(stale):
+                os.remove(stale)
+        log = os.path.join(work, f"round{round_number}.log")
+        print(f"eco_hold: round {round_number}: {len(state['to_route'])} nets to route, log {log}", flush=True)
+        with open(log, "w") as handle:
+            code = subprocess.run(["openroad", "-python", "-threads", str(threads), "-exit", os.path.abspath(__file__)],
+                                  env=dict(os.environ, ECO_HOLD_STATE=path, NUM_CORES=str(threads)),
+                                  stdout=handle, stderr=subprocess.STDOUT).returncode
+        with open(log) as handle:
+            for line in handle:
+                if line.startswith("eco_hold:"):
+                    print(line.rstrip(), flush=True)
+        if code != 0 or not os.path.exists(state["result"]):
+            return f"round {round_number} ended with exit code {code} and no result, see {log}", routed
+        with open(state["result"]) as handle:
+            result = json.load(handle)
+        if result["error"] is not None:
+            return f"round {round_number}: {result['error']} (log {log})", routed
+        routed = state["out"]
+        if result["violations"] == 0:
+            return None, routed
+        if result["next"] is None:
+            return f"round {round_number}: {result['violations']} violations, {result['message']}", routed
+        state.update(to_route=result["next"], free=result["next"], **{"in": routed})
+    return f"{result['violations']} violations after {rounds} rounds, see {drc_report}", routed
+
+
+def round_main():
+    """One round of route, in a session of its own: reads the state file that route wrote, frees the nets
+    named under free, holds every routed net outside to_route, routes, gives the held nets back, writes the
+    database and a result file with the violations and the nets of the next round."""
+    from openroad import Design, Tech
+
+    with open(os.environ["ECO_HOLD_STATE"]) as handle:
+        state = json.load(handle)
+    result = {"error": None, "violations": None, "next": None, "message": None}
+
+    def finish(error=None):
+        result["error"] = error
+        with open(state["result"], "w") as handle:
+            json.dump(result, handle)
+        sys.exit(0)
+
+    # the Tech object must outlive the design, or the first command ends in a segmentation fault
+    tech = Tech()
+    design = Design(tech)
+    for command in ("source flow/scripts/kit.tcl", f"read_db {state['in']}",
+                    "set_routing_layers -signal $signal_layers -clock $clock_layers"):
+        message = _tcl(design, command)
+        if message is not None:
+            finish(f"{command}: {message}")
+    block = design.getBlock()
+    to_route = set(state["to_route"])
+    missing = [name for name in to_route if block.findNet(name) is None]
+    if missing:
+        finish(f"{len(missing)} nets to route are not in the block, first {missing[0]}")
+    free(block, state["free"])
+    held = hold(block, to_route)
+    waiting = sum(1 for net in block.getNets() if not net.isSpecial() and net.getWire() is None
+                  and net.getITermCount() + net.getBTermCount() > 1)
+    print(f"eco_hold: round {state['round']}: {len(held)} routed nets held as special wiring, {waiting} nets "
+          f"to route", flush=True)
+    # the router ends with a segmentation fault in dbITerm::setAccessPoint when it writes its access points
+    # over those that the database keeps from an earlier route and the block holds special signal nets; it
+    # computes them again in any case, so the old ones are removed first
+    for point in list(block.getAccessPoints()):
+        odb.dbAccessPoint_destroy(point)
+    limit = "" if state["end_iter"] is None else f" -droute_end_iter {state['end_iter']}"
+    message = _tcl(design, f"detailed_route -output_drc {state['report']} -verbose 1{limit}")
+    release(held)
+    if message is not None:
+        finish(f"detailed_route: {message}")
+    unrouted = [net.getName() for net in block.getNets() if net.getName() in to_route
+                and net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1]
+    if unrouted:
+        finish(f"{len(unrouted)} nets left without wires, first {unrouted[0]}")
+    message = _tcl(design, f"write_db {state['out']}")
+    if message is not None:
+        finish(f"write_db {state['out']}: {message}")
+    if not os.path.exists(state["report"]):
+        finish(f"the router wrote no report {state['report']}")
+    try:
+        found = violations(state["report"])
+    except ValueError as error:
+        finish(str(error))
+    result["violations"] = len(found)
+    print(f"eco_hold: round {state['round']}: {len(found)} violations", flush=True)
+    if found:
+        names, message = next_nets(block, found, state["report"], set(state["first_round"]))
+        if names is None:
+            result["message"] = message
+        else:
+            result["next"] = sorted(names)
+            print(f"eco_hold: round {state['round']}: the nets in violations and those beside them, "
+                  f"{len(names)} in all, and their pins are routed again", flush=True)
+    finish()
+
+
+if __name__ == "__main__":
+    round_main()

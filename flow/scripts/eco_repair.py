@@ -4,6 +4,7 @@
 # (flow/scripts/eco_hold.py).
 import os
 import shutil
+import subprocess
 import sys
 
 import odb
@@ -29,12 +30,33 @@ def tcl(command):
 
 tcl("source flow/scripts/kit.tcl")
 tcl("source flow/scripts/corners.tcl")
-tcl(f"read_db {build}/2_route.odb")
+# the held route's rounds run in sessions of their own (flow/scripts/eco_hold.py), and this script then runs
+# once more on their routed database, with ECO_REPAIR_ROUTED set, to fill it and write the stage
+routed_db = os.environ.get("ECO_REPAIR_ROUTED")
+tcl(f"read_db {routed_db or build + '/2_route.odb'}")
 tcl("set ::clock_tree_built 1")
 tcl("read_constraints flow/constraints/func.sdc")
 tcl("time_scan_ports")
 tcl("set_routing_layers -signal $signal_layers -clock $clock_layers")
 block = design.getBlock()
+
+
+def fill_and_write():
+    tcl("""set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers""")
+    tcl("global_connect")
+    tcl("check_placement -verbose")
+    tcl("write_stage 3_repair")
+
+
+if routed_db:
+    fill_and_write()
+    sys.exit(0)
 
 # parasitics of the routed wires, extracted in a session of their own because extraction drops the router's
 # patches
@@ -101,18 +123,13 @@ print(f"eco_repair: {len(names)} nets routed again")
 tcl(f"global_route -end_incremental -congestion_report_file {logs}/3_congestion.rpt")
 scale = block.getDbUnitsPerMicron()
 zones = [eco_hold.widened(inst.getBBox(), int(0.2 * scale)) for inst in changed]
-message = eco_hold.route(design, block, names, f"{logs}/3_repair_drc.rpt", zones)
+threads = int(os.environ["NUM_CORES"])
+message, routed_path = eco_hold.route(design, block, names, f"{logs}/3_repair_drc.rpt", zones,
+                                 os.path.join(build, "repair_rounds"), threads)
 if message is not None:
     sys.exit(f"eco_repair: detailed route of the repaired nets: {message}")
+code = subprocess.run(["openroad", "-python", "-threads", str(threads), "-exit", os.path.abspath(__file__)],
+                      env=dict(os.environ, ECO_REPAIR_ROUTED=routed_path)).returncode
+if code != 0:
+    sys.exit(f"eco_repair: fill and write of {routed_path} ended with exit code {code}")
 
-# fill as in detailed routing
-tcl("""set fillers {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers""")
-tcl("global_connect")
-tcl("check_placement -verbose")
-tcl("write_stage 3_repair")

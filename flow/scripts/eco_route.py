@@ -4,6 +4,7 @@
 import collections
 import json
 import os
+import subprocess
 import sys
 
 import odb
@@ -32,7 +33,10 @@ def tcl(command):
 
 tcl("source flow/scripts/kit.tcl")
 tcl("source flow/scripts/corners.tcl")
-tcl(f"read_db {os.environ['ECO_START_DB']}")
+# the held route's rounds run in sessions of their own (flow/scripts/eco_hold.py), and this script then runs
+# once more on their routed database, with ECO_ROUTE_ROUTED set, to fill it and write the stage
+routed_db = os.environ.get("ECO_ROUTE_ROUTED")
+tcl(f"read_db {routed_db or os.environ['ECO_START_DB']}")
 tcl("set ::clock_tree_built 1")
 tcl("read_constraints flow/constraints/func.sdc")
 tcl("time_scan_ports")
@@ -80,6 +84,22 @@ def filler_area(regions):
     return area
 
 
+def fill_and_write(regions):
+    tcl("""set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers""")
+    tcl("global_connect")
+    tcl("check_placement -verbose")
+    free_after = filler_area(regions)
+    for name in regions:
+        print(f"eco_route: free after the ECO, {name}: {free_after[name]:.1f} um2")
+    tcl("write_stage 2_route")
+
+
 def cell_area(insts, regions):
     area = collections.Counter()
     for inst in insts:
@@ -96,6 +116,9 @@ def cell_area(insts, regions):
 
 
 regions = translation_regions()
+if routed_db:
+    fill_and_write(regions)
+    sys.exit(0)
 free_before = filler_area(regions)
 site = block.getRows()[0].getSite()
 site_area = site.getWidth() * site.getHeight() / scale / scale
@@ -141,21 +164,14 @@ tcl(f"global_route -end_incremental -congestion_report_file {logs}/2_congestion.
 # timing are repaired after the route, from extracted parasitics, in the repair stage.
 names = {net.getName() for net in touched}
 zones = [eco_hold.widened(inst.getBBox(), int(0.2 * scale)) for inst in created]
-message = eco_hold.route(design, block, names, f"{logs}/2_route_drc.rpt", zones)
+threads = int(os.environ["NUM_CORES"])
+message, routed = eco_hold.route(design, block, names, f"{logs}/2_route_drc.rpt", zones,
+                                 os.path.join(build, "route_rounds"), threads)
 if message is not None:
     sys.exit(f"eco_route: detailed route of the touched nets: {message}")
 print(f"eco_route: {len(names)} touched nets routed, every other wire held", flush=True)
+code = subprocess.run(["openroad", "-python", "-threads", str(threads), "-exit", os.path.abspath(__file__)],
+                      env=dict(os.environ, ECO_ROUTE_ROUTED=routed)).returncode
+if code != 0:
+    sys.exit(f"eco_route: fill and write of {routed} ended with exit code {code}")
 
-tcl("""set fillers {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers""")
-tcl("global_connect")
-tcl("check_placement -verbose")
-free_after = filler_area(regions)
-for name in regions:
-    print(f"eco_route: free after the ECO, {name}: {free_after[name]:.1f} um2")
-tcl("write_stage 2_route")
