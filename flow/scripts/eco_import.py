@@ -26,6 +26,13 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def db_name(name):
+    """The database's name of a netlist's escaped identifier, as OpenROAD's Verilog reader writes it: brackets
+    inside the name are escaped, so that they are not read as a bus index. A new register named otherwise
+    is not found by its parasitics (STA-1648 and STA-1650 on reading the ECO's SPEF)."""
+    return plain(name).replace("[", "\\[").replace("]", "\\]")
+
+
 def function_of(master_name):
     match = re.match(r"^([A-Z]+\d*?)(x\d\w*|xp\d+\w*)?_ASAP7_75t_\w+$", master_name)
     if not match:
@@ -439,7 +446,7 @@ def patch(db, block, module, report_dir, scope):
             return new_registers[name]
         cell = cells[name]
         neighbour = neighbour_of(name)
-        inst = odb.dbInst_create(block, master_named(scan_master(cell["type"])), plain(name))
+        inst = odb.dbInst_create(block, master_named(scan_master(cell["type"])), db_name(name))
         created_insts.append(inst)
         new_registers[name] = inst
         output = make_net()
@@ -460,7 +467,7 @@ def patch(db, block, module, report_dir, scope):
             sys.exit(f"eco_import: {neighbour.getName()} ends a chain at {successor[1].getName()}; choose another")
         inst.findITerm("SI").connect(link)
         stitch_nets.append(link.getName())
-        stitched.append((plain(name), neighbour.getName(), successor[1].getInst().getName()))
+        stitched.append((inst.getName(), neighbour.getName(), successor[1].getInst().getName()))
         return inst
 
 

@@ -26,5 +26,6 @@ if mode == "destroy":
 if mode == "clear":
     for inst in block.getInsts():
         for it in inst.getITerms(): it.clearPrefAccessPoints()
-msg = eco_hold.route(design, block, names, out + "_drc.rpt", [], rounds=1)
+msg, routed = eco_hold.route(design, block, names, out + "_drc.rpt", [], out + "_rounds",
+                             int(os.environ["NUM_CORES"]), rounds=1)
 print("RESULT", mode, msg, flush=True)

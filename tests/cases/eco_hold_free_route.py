@@ -19,5 +19,6 @@ names = {n.getName() for n in nets}
 eco_hold.free(block, names)
 print("GUIDES", sum(len(list(n.getGuides())) for n in nets), flush=True)
 # zones: none; route with the freed nets
-msg = eco_hold.route(design, block, names, os.environ["FLOW_BUILD"] + "/gtest5_drc.rpt", [], rounds=1)
+msg, routed = eco_hold.route(design, block, names, os.environ["FLOW_BUILD"] + "/gtest5_drc.rpt", [],
+                             os.environ["FLOW_BUILD"] + "/gtest5_rounds", int(os.environ["NUM_CORES"]), rounds=1)
 print("RESULT", msg, flush=True)
