@@ -28,11 +28,15 @@ model:
 # layout picture for the README, from the final database unless PICTURE_DB names another
 PICTURE_DB ?= $(BUILD)/flow/final/safflower_its.odb
 PICTURE_PNG ?= doc/images/routed.png
+# PICTURE_MARK_CELLS names reports whose "added" cells are marked in red (make eco-picture)
+PICTURE_MARK_CELLS ?=
 picture: $(PICTURE_DB)
 	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_DEF=$(abspath $(BUILD))/picture.def \
-	  openroad -no_init -exit flow/scripts/write_def.tcl > $(BUILD)/picture.log 2>&1
-	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 $(or $(PYTHON_EXE),python3) flow/scripts/picture.py \
-	  $(BUILD)/picture.def $(PICTURE_PNG) >> $(BUILD)/picture.log 2>&1
+	  PICTURE_MARK_CELLS="$(PICTURE_MARK_CELLS)" PICTURE_MARK_BOXES=$(abspath $(BUILD))/picture_marks.txt \
+	  openroad -no_init -exit flow/scripts/write_def.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
+	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 $(if $(PICTURE_MARK_CELLS),PICTURE_MARK_BOXES=$(abspath $(BUILD))/picture_marks.txt) \
+	  $(or $(PYTHON_EXE),python3) flow/scripts/picture.py \
+	  $(BUILD)/picture.def $(PICTURE_PNG) >> $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 
 # the floorplan, scan and layout targets that sign-off does not measure, on the final database
 targets: $(FLOW_FINAL).odb
@@ -67,12 +71,15 @@ signoff: flow-final
 	echo "== block (from $(BUILD)/signoff-block.log)"; cat $(BUILD)/signoff-block.log; \
 	exit $$status
 
-# the block's part of make signoff
+# the block's part of make signoff. The hand-off views are written three sessions at a time: each session, one
+# mode at one corner, times every port at 13 transitions and 13 loads for its early and late view, about 500 s
+HANDOFF_JOBS ?= 3
 signoff-block: flow-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k targets scan-shift four-state netlist-faults ir-assumed stage-slack \
-	  stage-slack-faults eco-import-check handoff || status=1; \
+	  stage-slack-faults eco-import-check || status=1; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff HANDOFF_THREADS=2 || status=1; \
 	exit $$status
 
 clean:

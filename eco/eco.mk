@@ -3,7 +3,7 @@ ECO_SRC   := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_FROZEN  := design.json $(shell find rtl tb model macros -type f | sort)
 
-.PHONY: eco-frozen-except eco-frozen-check eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check signoff-eco ECO_FORCE
+.PHONY: eco-picture eco-frozen-except eco-frozen-check eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check signoff-eco ECO_FORCE
 ECO_FORCE:
 
 # the frozen sources and the patches by content, so that the copy is made again only when one of them changes
@@ -137,6 +137,11 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb
 	  -rd tech_file=$(ECO_BUILD)/final/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/5_gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/5_gds.log; rm -f $@; exit 1; }
 
+# the picture of the ECO's final database, with the cells that the import and the repair added in red
+eco-picture: $(ECO_FINAL).odb
+	$(MAKE) --no-print-directory picture PICTURE_DB=$(ECO_FINAL).odb PICTURE_PNG=doc/images/eco.png \
+	  PICTURE_MARK_CELLS="$(abspath $(ECO_BUILD))/reports/eco_cells.txt $(abspath $(ECO_BUILD))/reports/eco_repair_cells.txt"
+
 eco-route: $(ECO_BUILD)/2_route.odb
 eco-repair: $(ECO_BUILD)/3_repair.odb
 eco-final: $(ECO_FINAL).gds
@@ -180,24 +185,25 @@ eco-import-check:
 	  else echo "planted gate: reported as a change, as it must be"; fi
 
 # the [frozen] table of the ECO's sign-off configuration, from the start cells that the ECO stages report removing or
-# moving, and the check that the committed table agrees with the reports (not yet part of signoff-eco: the table
-# replaces the one in signoff/safflower_its_eco.toml once the repair stage has run)
+# moving, and the check that the committed table agrees with the reports (part of signoff-eco)
 ECO_FROZEN_TABLE := signoff/safflower_its_eco.frozen.toml
 eco-frozen-except: eco-final
 	python3 eco/frozen_except.py $(ECO_BUILD)/reports $(ECO_FROZEN_TABLE)
 
 eco-frozen-check: eco-final
 	python3 eco/frozen_except.py $(ECO_BUILD)/reports $(ECO_FROZEN_TABLE) --check
-	@sed '/^  .FILLER_\*.,$$/d' $(ECO_FROZEN_TABLE) > $(ECO_BUILD)/frozen_planted.toml
+	@sed '0,/^  ._[0-9]*_.,$$/{//d}' $(ECO_FROZEN_TABLE) > $(ECO_BUILD)/frozen_planted.toml
+	@cmp -s $(ECO_FROZEN_TABLE) $(ECO_BUILD)/frozen_planted.toml && { echo "no removed cell to take out of the planted table"; exit 1; } || true
 	@if python3 eco/frozen_except.py $(ECO_BUILD)/reports $(ECO_BUILD)/frozen_planted.toml --check > /dev/null 2>&1; then \
-	  echo "a table without the fill entry was taken as agreeing"; exit 1; \
-	else echo "planted table without the fill entry: reported as differing, as it must be"; fi
+	  echo "a table without its first removed cell was taken as agreeing"; exit 1; \
+	else echo "planted table without its first removed cell: reported as differing, as it must be"; fi
 
 # the ECO to GDS, its sign-off run with the same limits, the project's own checks and its hand-off views
 signoff-eco: eco-final
 	status=0; \
+	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
 	signoff run $(ECO_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k eco-targets eco-netsim eco-stage-slack eco-ir-assumed || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_FINAL).odb HANDOFF_BUILD=$(ECO_BUILD)/handoff \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff HANDOFF_THREADS=2 HANDOFF_DB=$(ECO_FINAL).odb HANDOFF_BUILD=$(ECO_BUILD)/handoff \
 	  HANDOFF_SPEF=$(ECO_FINAL).spef HANDOFF_GDS=$(ECO_FINAL).gds || status=1; \
 	exit $$status

@@ -1,16 +1,12 @@
-include = "signoff/safflower_its.limits.toml"
+include = ["signoff/safflower_its.limits.toml", "signoff/safflower_its_eco.frozen.toml"]
 design = "build/eco/src/design.json"
 
 # about 65,000 cells flat, so every tool gets twice its time
 patience = 2
 
-# the closed database of the frozen design, on which the parity ECO is made. Once the ECO's repair stage has run,
-# make eco-frozen-except writes this table from the ECO's reports into signoff/safflower_its_eco.frozen.toml,
-# with the placement kept and every removed or moved start cell listed under except, and this file includes it
-[frozen]
-start = "build/flow/final/safflower_its.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the parity ECO keeps the block's outline, pins and pin order for the quadrant"
+# the [frozen] table (the closed database of the frozen design, on which the parity ECO is made, and what the ECO
+# may change in it) is written by make eco-frozen-except from the ECO stages' own reports into
+# signoff/safflower_its_eco.frozen.toml, which make eco-frozen-check holds to those reports
 
 [files]
 synth = "build/eco/synth/safflower_its.v"

@@ -203,9 +203,20 @@ def violations(report):
     return found
 
 
+def is_clock(net):
+    """A net of a clock tree: its sinks are clock pins, or the tree builder named it. Such nets stay held unless
+    the patch touched them: in run 019 the first round freed 188 of them beside new cells, the root and
+    trunks among them, and their new wires moved the clock arrivals of untouched registers by a few
+    picoseconds, enough to break hold at FF (2 endpoints in shift, 1 in func)."""
+    if net.getSigType() == "CLOCK" or net.getName().startswith(("clknet_", "clk_regs")):
+        return True
+    return any(iterm.getMTerm().getSigType() == "CLOCK" or iterm.getMTerm().getName() in ("CLK", "clk")
+               for iterm in net.getITerms() if iterm.isInputSignal())
+
+
 def nets_near(block, zones, skip, layers=("M1", "M2", "M3"), grid_um=5.0):
     """Names of the routed signal nets outside skip with a wire or via on the given layers that meets one of the
-    zones (boxes in database units)."""
+    zones (boxes in database units). Clock nets are left out (is_clock)."""
     grid = int(grid_um * block.getDbUnitsPerMicron())
     index = {}
     for zone in zones:
@@ -224,7 +235,7 @@ def nets_near(block, zones, skip, layers=("M1", "M2", "M3"), grid_um=5.0):
     found = set()
     for net in block.getNets():
         name = net.getName()
-        if net.isSpecial() or name in skip or net.getWire() is None:
+        if net.isSpecial() or name in skip or net.getWire() is None or is_clock(net):
             continue
         rects, vias = wire_shapes(net.getWire())
         if any(layer.getName() in layers and meets(x1, y1, x2, y2) for layer, x1, y1, x2, y2 in rects) or any(

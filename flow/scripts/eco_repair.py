@@ -71,12 +71,14 @@ tcl("remove_fillers")
 tcl("global_route -start_incremental")
 
 # with the routed block's own parasitics this session's slack agreed with sign-off's within 0.1 ps in the frozen
-# flow (run 013), so only real violations are repaired: no setup or hold margin. Hold cells are the kit's delay
-# cells, which the flow otherwise keeps out.
+# flow (run 013). Here the nets of the changed cells and those beside them are routed again after the repair,
+# which moved hold by up to 1.6 ps at sign-off in run 019 (repaired to +0.6 ps, signed off at -1.0 ps), so
+# setup and hold are repaired to a margin of 3 ps. Hold cells are the kit's delay cells, which the flow
+# otherwise keeps out.
 tcl("repair_design")
-tcl("repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose")
+tcl("repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose")
 tcl("unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]")
-tcl("repair_timing -hold -hold_margin 0 -max_buffer_percent 5 -verbose")
+tcl("repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -verbose")
 tcl("set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]")
 
 changed, locked = [], []
