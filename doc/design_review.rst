@@ -241,7 +241,9 @@ specification's Translation-cache parity rules.
        translation-cache channels are counted on the closed database before the ECO is
        placed, and each tree starts at its macro's pins.
      - runs/017_parity_eco_route.rst: 1,683 um2 free in the middle band and 230 to
-       294 um2 in each channel, 1,255 cells added and 609 removed.
+       294 um2 in each channel, 1,255 cells added and 609 removed; run 019: 1,284 cells
+       added in all after the repair, 79 um2 of the middle band and 0.1 to 15 um2 of each
+       channel taken (runs/019_eco_to_gds.rst).
    * - E2
      - Hold closes at +2.5 ps (FF, shift) and +2.8 ps (FF, func) on the closed database. The
        ECO loads about 500 macro output nets and adds clock sinks and scan links, and a
@@ -252,8 +254,10 @@ specification's Translation-cache parity rules.
        delay cells on new and resized cells only, the touched nets are routed again and
        extracted before fill and GDS. New flops take the clock leaf of their chain
        neighbour.
-     - The ECO's sign-off ``slack`` in both modes at every corner, not run yet: the
-       ECO's route had not finished (runs/017_parity_eco_route.rst).
+     - The ECO's sign-off ``slack`` in both modes at every corner. Run 019 failed it at
+       FF (-1.0 ps in ``func``, -2.7 ps in ``shift``): the repair worked to 0 ps, and the
+       route had freed clock trunks. Clock nets now stay held and the repair works to
+       3 ps; not yet run again (runs/019_eco_to_gds.rst).
    * - E3
      - A message dropped for an event out of range still reads the translation cache. With
        a bad way in its set it was counted twice, and the plan called it a miss with a walk

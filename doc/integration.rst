@@ -406,3 +406,22 @@ and a step of the effective capacitance that begins and ends between two samples
 The insertion delays at the clock pins are taken at an ideal clock transition, and no arc uses
 them. The probe has no clock uncertainty, which the chip adds. Paths that start or end at a macro
 rest on the typical-only macro views, so their figures at SS and FF are estimates.
+
+
+Parity ECO
+----------
+
+The block with translation-cache parity (Interface specification, Translation-cache parity)
+is the same hard block after an ECO on its closed database. Its outline, pins, pin order,
+keep-out and supply pins are the frozen design's, which sign-off's frozen check holds, so the
+pin table and keep-out above serve both. Inside, it adds 1,284 cells beside the translation
+macros and removes 609, and the ``ID`` register reads revision 0x02. Its hand-off views come
+from ``make signoff-eco``, under ``build/eco/handoff``, with the same targets and read-back as
+the block's.
+
+No ECO database has been signed off yet, and its hand-off views have not been built to the
+end, so this note gives no timing of the ECO at its ports and does not compare it with the
+block's. Port timing does move with the ECO: in its one run to GDS (run 019) a hold miss in
+``shift`` mode at FF was on the path from ``scan_in[12]``, after the route had moved clock
+trunks. That miss, another hold miss at FF inside the block and the corner-spacing errors
+beside held wires are open.

@@ -874,20 +874,28 @@ Route and repair
 
 Every net of a new cell and every net that lost a load is routed again inside one
 incremental global route. The detailed router then routes those nets and the nets whose
-wires on M1 to M3 cross a new cell, with every other routed net held as special wiring for
-the route (``flow/scripts/eco_hold.py``), so that its work follows the size of the patch and
-no other wire moves. Nets left in violations, and the nets beside them, are routed again
-the same way, for at most four rounds. The ECO is then extracted, repaired like the flow's
-repair stage (slew, setup, then hold with delay cells, only new and resized cells moving),
-routed again in the same way and extracted before fill and GDS, because hold closes at only
-+2.5 ps on the closed database.
+wires on M1 to M3 cross a new cell, clock nets excepted, with every other routed net held as
+special wiring for the route (``flow/scripts/eco_hold.py``), so that its work follows the size
+of the patch and no other wire moves. Clock nets stay held unless the patch touched them,
+because new wires on a trunk or a leaf move the clock arrivals of untouched registers. Nets
+left in violations, and the nets beside them, are routed again the same way, for at most four
+rounds, each in a session of its own. The detailed router does not judge corner spacing
+against special wiring, so the route ends with a seam round: every net routed so far and
+every net with a wire within 50 nm of theirs on the same layer are routed again as ordinary
+nets, starting from their own wires, with every other net held. The ECO is then extracted and
+repaired like the flow's repair stage (slew, setup, then hold with delay cells, only new and
+resized cells moving), to 3 ps of setup and hold margin because the repaired cells' nets are
+then routed again in the same way, before fill and GDS. Hold closes at only +2.5 ps on the
+closed database.
 
 Frozen items
 ~~~~~~~~~~~~
 
 The ECO's ``[frozen]`` table starts from the closed database and keeps the ports, the pins
-and their order, and the outline. Once the repair stage has run, the table is written from
-the ECO's own lists of the start cells that it removes or moves (``make eco-frozen-except``)
-and keeps the placement as well, so that sign-off shows that no other start cell moved. The ECO's own goals are the cells added, the cells moved
-and the edge-6 slack, each with its reason in the configuration.
+and their order, the outline and the placement. It is written from the ECO's own lists of
+the start cells that it removes or moves (``make eco-frozen-except``) into
+``signoff/safflower_its_eco.frozen.toml``, which the ECO's configuration includes, and
+``make eco-frozen-check`` holds the committed table to those lists. Fill and decap cells are
+not listed, since sign-off does not count them as placement. The ECO's own goals are the
+cells added, the cells moved and the edge-6 slack, each with its reason in the configuration.
 

@@ -198,3 +198,14 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 8,698 then 1,372, 12 after 13 iterations (first round)
      - 1,255 cells added, 609 removed (import of run 017)
      - :doc:`018_eco_held_route`
+   * - 019
+     - 5f27fcc (ECO stages), 3bdefba (block sign-off)
+     - parity ECO to GDS (route rounds in sessions of their own, repair, final); ECO sign-off FAIL (hold at FF,
+       corner spacing beside held wires, fill entry, IR, record); block sign-off OPEN (ir only)
+     - +3.2 (ECO)
+     - 0
+     - -2.7 (ECO, FF, shift), -1.0 (ECO, FF, func)
+     -
+     - router 0 (8,698 to 12, then 0 in round 2); sign-off 772 corner-spacing pairs
+     - 1,284 cells added, 609 removed
+     - :doc:`019_eco_to_gds`

@@ -246,6 +246,49 @@ def nets_near(block, zones, skip, layers=("M1", "M2", "M3"), grid_um=5.0):
     return found
 
 
+def _layer_boxes(rects, vias):
+    """(layer name, box) of each wire rectangle, and of each via on both of its layers (its whole outline)."""
+    boxes = [(layer.getName(), (x1, y1, x2, y2)) for layer, x1, y1, x2, y2 in rects]
+    for via, x, y in vias:
+        box = via.getBBox()
+        outline = (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+        boxes += [(via.getBottomLayer().getName(), outline), (via.getTopLayer().getName(), outline)]
+    return boxes
+
+
+def nets_beside(block, names, margin_um=0.05, grid_um=5.0):
+    """Names of the routed signal nets, clock nets among them, outside names with a wire or via within the
+    margin of a wire or via of a net in names on the same layer. The detailed router does not judge corner
+    spacing against special wiring, so wires that a round routed beside held ones broke the M2 and M3
+    corner-to-corner rule at sign-off (772 pairs in run 019) while the router counted none; the seam round
+    routes these nets as ordinary nets on their own wires, so that the router sees both sides."""
+    scale = block.getDbUnitsPerMicron()
+    grid = int(grid_um * scale)
+    margin = int(margin_um * scale)
+    index = {}
+    for name in names:
+        wire = block.findNet(name).getWire()
+        if wire is None:
+            continue
+        for layer, (x1, y1, x2, y2) in _layer_boxes(*wire_shapes(wire)):
+            zone = (x1 - margin, y1 - margin, x2 + margin, y2 + margin)
+            for gx in range(zone[0] // grid, zone[2] // grid + 1):
+                for gy in range(zone[1] // grid, zone[3] // grid + 1):
+                    index.setdefault((layer, gx, gy), []).append(zone)
+    found = set()
+    for net in block.getNets():
+        name = net.getName()
+        if net.isSpecial() or name in names or net.getWire() is None:
+            continue
+        for layer, (x1, y1, x2, y2) in _layer_boxes(*wire_shapes(net.getWire())):
+            if any(x1 <= zx2 and zx1 <= x2 and y1 <= zy2 and zy1 <= y2
+                   for gx in range(x1 // grid, x2 // grid + 1) for gy in range(y1 // grid, y2 // grid + 1)
+                   for zx1, zy1, zx2, zy2 in index.get((layer, gx, gy), ())):
+                found.add(name)
+                break
+    return found
+
+
 def widened(box, margin):
     return (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
 
@@ -337,7 +380,9 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=4, end_
     on M1 to M3 meet a zone (the new or changed cells) are routed too, so that the router can move them aside
     for the new pins. Where violations remain, the signal nets named in them and the nets on M1 to M3 at the
     violations and at those nets' pins are routed again, again with every other net held; the last round runs
-    the router's full schedule.
+    the router's full schedule. Once a round ends with no violation, a seam round routes every net routed so
+    far and every net beside them (nets_beside) on their own wires, with the router's full schedule, since
+    the router does not judge corner spacing against held wiring.
 
     Each round runs in an OpenROAD process of its own (round_main below), from the database that the round
     before it wrote: a second detailed_route in one session stopped on the router's own state (DRT-0218 on
@@ -354,10 +399,13 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=4, end_
     message = _tcl(design, f"write_db {start}")
     if message is not None:
         return f"write_db {start}: {message}", None
-    state = {"first_round": sorted(to_route), "to_route": sorted(to_route), "free": [], "in": start}
+    state = {"first_round": sorted(to_route), "to_route": sorted(to_route), "free": [], "in": start,
+             "routed_all": sorted(to_route), "seam": False}
     routed = None
-    for round_number in range(1, rounds + 1):
-        last = round_number == rounds
+    for round_number in range(1, rounds + 2):
+        last = round_number == rounds or state["seam"]
+        if round_number > rounds and not state["seam"]:
+            break
         state.update(round=round_number, end_iter=None if last else end_iter,
                      out=os.path.join(work, f"round{round_number}.odb"),
                      report=drc_report if last else f"{drc_report}.round{round_number}",
@@ -385,11 +433,18 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=4, end_
         if result["error"] is not None:
             return f"round {round_number}: {result['error']} (log {log})", routed
         routed = state["out"]
+        if state["seam"]:
+            if result["violations"] == 0:
+                return None, routed
+            return f"seam round {round_number}: {result['violations']} violations, see {state['report']}", routed
         if result["violations"] == 0:
-            return None, routed
+            # the seam round: the nets routed so far and every net beside them, on their own wires
+            state.update(seam=True, to_route=result["seam"], free=[], **{"in": routed})
+            continue
         if result["next"] is None:
             return f"round {round_number}: {result['violations']} violations, {result['message']}", routed
-        state.update(to_route=result["next"], free=result["next"], **{"in": routed})
+        state.update(to_route=result["next"], free=result["next"], **{"in": routed},
+                     routed_all=sorted(set(state["routed_all"]) | set(result["next"])))
     return f"{result['violations']} violations after {rounds} rounds, see {drc_report}", routed
 
 
@@ -401,7 +456,7 @@ def round_main():
 
     with open(os.environ["ECO_HOLD_STATE"]) as handle:
         state = json.load(handle)
-    result = {"error": None, "violations": None, "next": None, "message": None}
+    result = {"error": None, "violations": None, "next": None, "message": None, "seam": None}
 
     def finish(error=None):
         result["error"] = error
@@ -453,6 +508,12 @@ def round_main():
         finish(str(error))
     result["violations"] = len(found)
     print(f"eco_hold: round {state['round']}: {len(found)} violations", flush=True)
+    if not found and not state["seam"]:
+        routed_all = set(state["routed_all"])
+        beside = nets_beside(block, routed_all)
+        result["seam"] = sorted(routed_all | beside)
+        print(f"eco_hold: round {state['round']}: seam round next, the {len(routed_all)} nets routed so far and "
+              f"{len(beside)} beside them on their own wires", flush=True)
     if found:
         names, message = next_nets(block, found, state["report"], set(state["first_round"]))
         if names is None:

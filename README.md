@@ -20,7 +20,10 @@ macros toward the east, the message queue beside the south-west keep-out, under 
 The RTL is frozen at `TRACKER_DEPTH` 32 with the outline below. The design is not signed off: run 015, one
 `make signoff` from a clean checkout at 83ab0b5 (synthesis to GDS, the repair stage, sign-off and the own
 scripts), ends in `SIGNOFF OPEN`, 26 of sign-off's checks passed and only `ir` open, under its two `tool:` rows
-in signoff/pending. Run 015 repeats run 014 (a65f886, the same flow scripts) figure for figure.
+in signoff/pending. Run 015 repeats run 014 (a65f886, the same flow scripts) figure for figure. In run 019,
+sign-off alone on run 015's database at 3bdefba (`make signoff-block`) gave `SIGNOFF OPEN` again, 28 checks
+passed (the lock and record checks now apply) and only `ir` open, and the own scripts and hand-off views all
+passed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,6 +55,8 @@ comparison came in later commits (9ddf68d, cab2bc7) and ran with `make handoff` 
 
 ## Parity ECO
 
+![Parity ECO on the closed block, added cells in red](doc/images/eco.png)
+
 The translation cache gains parity on every way as an ECO on run 015's closed database (Interface
 specification, Translation-cache parity; Implementation plan, Parity ECO). The RTL and testbench changes are
 eco/rtl.patch and eco/bench.patch, which `make eco-sources` applies to a copy, so the frozen design still
@@ -59,16 +64,30 @@ rebuilds unchanged. On the patched copy the testbench passes all twelve runs, wi
 `test=caches`, and the mutants reach 29 of 30 and 19 of 20 (`make eco-check`, in CI). Hit latency stays at 9
 cycles and both rates at 100%.
 
-The ECO is not signed off, and has no routed database yet. Its import copies 1,255 cells into the closed
-database and removes 609, of which about 700 are the eight parity trees, and legalizes them with every other
-cell locked (runs/017_parity_eco_route.rst). A route of the whole block costs about 26 min an iteration, so the
-detailed route now covers only the 2,540 touched nets and the 3,833 nets whose low wires cross a new cell,
-with every other net held as special wiring (flow/scripts/eco_hold.py). Its first round went from 8,698 to 12
-violations in 31 min at a peak of 23 GB, with no untouched wire moved; the second round, which frees the nets
-at the twelve violations and those beside them, stopped on DRT-0218 for five untouched nets, and once those were
-left held, on an internal error of the router (DRT-0053; runs/018_eco_held_route.rst). The ECO's repair stage, final database, GDS, sign-off run
-(signoff/safflower_its_eco.toml) and hand-off views come next, and release 1.0 waits for one clean
-`make signoff` that builds both.
+The ECO is not signed off. Run 019 (runs/019_eco_to_gds.rst; scripts of 5f27fcc) took it to a final database
+and GDS in 65 min: 1,255 cells imported and 609 removed, a route of 6,373 nets in two rounds with every other
+net held as special wiring (flow/scripts/eco_hold.py, each round in a session of its own), and a repair of 30
+cells whose 328 nets were routed again the same way. The picture above is that database, with the 1,284
+added cells in red: the eight parity trees at the mouths of the translation macros' channels and in the
+middle band between the two rows. Its sign-off run ends in `SIGNOFF FAIL`, 24 checks passed:
+
+| Target | Specification | ECO, run 019 |
+|---|---|---|
+| clk setup | 850 MHz at SS | +3.2 ps at SS, +174 ps at TT, +265 ps at FF (estimates) |
+| Hold | every mode and corner | missed at FF: -1.0 ps in `func` (1 endpoint), -2.7 ps in `shift` (2 endpoints) |
+| Layers and routing | no router violation | 772 corner-spacing pairs on M2 to M5 (`routing`), 290 in the sampled DRC windows (`drc`) |
+| Static IR drop | at most 3% | 10.895% as sign-off counts it, the block's `tool:` reason (pending rows) |
+| Cells added, moved | at most 2,000 and 200 (the ECO's goals) | 1,284 and 0 |
+| Hit latency, rates | 10 cycles, one a cycle | 9 cycles, 100% and 100% |
+| Frozen start | outline, pins, pin order, placement but the listed cells | failed only on the fill entry, which the table no longer lists; passes with the table written again (`--only frozen`) |
+| Equivalence, LVS, gate simulation, coverage, mutants | pass | pass |
+
+The causes are known and fixed in the scripts, but no ECO database with the fixes has been signed off: the
+detailed router does not judge corner spacing against special wiring, so the held route now ends with a
+seam round that routes the routed nets and every net within 50 nm of them as ordinary nets on their own
+wires (not yet run in the stage); the first round had freed 188 clock nets, the root and trunks among them,
+which now stay held; and the repair now works to 3 ps of setup and hold margin, since its own route moves
+the timing again. Release 1.0 waits for one clean `make signoff` that builds and signs off both.
 
 ## What is closed and what is open
 
@@ -97,8 +116,9 @@ observe. Hold closes with little margin at FF (+2.5 ps in `shift`, +2.8 ps in `f
 windows that sign-off samples, and the hand-off SDC files name each budget's reference register at TT.
 Detailed routing took 2 h 11 min on 12 threads in run 015 (peak 31.5 GB), and the whole `make signoff` took
 193 min. `make signoff` now runs the block's checks and views beside the ECO, so that one run that builds both
-may fit in six hours; it has not run in that form. The ECO's held route does not yet pass its second round
-(DRT-0218 on five untouched nets, then DRT-0053; run 018).
+may fit in six hours; it has not run in that form. The block's part alone (`make signoff-block`, 6 threads)
+took 102 min on run 015's database in run 019, 50 min of it in the hand-off views, which are now written three
+at a time. The ECO is not signed off (above).
 
 The hand-off Liberty views come in early and late pairs for each mode and corner, written from the block's own
 derated port timing, and `make handoff-compare` fails when any port of a view is more than 0.5 ps optimistic
