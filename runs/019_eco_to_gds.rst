@@ -145,6 +145,27 @@ six early and late view pairs more than 0.5 ps optimistic. Each of the six view 
 (13 transitions and 13 loads at each port), 50 min in all, so ``make signoff`` now writes them three at a
 time.
 
+Release bars on the block
+-------------------------
+
+``signoff run signoff/safflower_its.toml --release -j 6`` on run 015's database at ff496d8 (1,431 s)::
+
+   SIGNOFF FAIL safflower_its (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At release the pending rows do not stand, so the two IR rows with their ``tool:`` reason fail the run; every
+other check passes, ``record`` among them (18 of 18). Release 1.0 cannot be signed off with ``SIGNOFF PASS``
+while sign-off counts the fakeram views' own power on top of the specified macro power.
+
+Seam round probe
+----------------
+
+A seam round was run by hand on this run's repaired database (before fill), with the 6,319 nets routed by
+the route and the repair and the 16,681 nets beside them (23,000 in all) as ordinary nets on their own wires
+and 43,009 nets held, 8 threads. The router counted 4,452 violations after its first iteration (27 min,
+28.8 GB) and 4,448 after its second (10 min), where the probe of the 1,259 nets of the pairs alone had counted
+948 and 946. The seam round therefore costs far more than the route's own rounds, and whether it ends at
+0 violations, and at no corner-spacing pair at sign-off, was not known when this record was written.
+
 Not run
 -------
 

@@ -87,7 +87,13 @@ detailed router does not judge corner spacing against special wiring, so the hel
 seam round that routes the routed nets and every net within 50 nm of them as ordinary nets on their own
 wires (not yet run in the stage); the first round had freed 188 clock nets, the root and trunks among them,
 which now stay held; and the repair now works to 3 ps of setup and hold margin, since its own route moves
-the timing again. Release 1.0 waits for one clean `make signoff` that builds and signs off both.
+the timing again. A probe of the seam round on run 019's database, with 23,000 nets on their own wires, took
+27 min for its first iteration and had not converged when this was written (runs/019_eco_to_gds.rst), so
+the seam round is the slowest step of the ECO as it stands. Release 1.0 waits for one clean `make signoff`
+that builds and signs off both. `signoff run --release` on the block (run 015's database, ff496d8) ends in
+`SIGNOFF FAIL`, 28 passed and only `ir` failed: at release the pending `tool:` rows do not stand, so no
+release of this block can reach `SIGNOFF PASS` while sign-off counts the fakeram views' own power on top of
+the specified macro power.
 
 ## What is closed and what is open
 
