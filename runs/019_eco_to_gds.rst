@@ -163,8 +163,14 @@ A seam round was run by hand on this run's repaired database (before fill), with
 the route and the repair and the 16,681 nets beside them (23,000 in all) as ordinary nets on their own wires
 and 43,009 nets held, 8 threads. The router counted 4,452 violations after its first iteration (27 min,
 28.8 GB) and 4,448 after its second (10 min), where the probe of the 1,259 nets of the pairs alone had counted
-948 and 946. The seam round therefore costs far more than the route's own rounds, and whether it ends at
-0 violations, and at no corner-spacing pair at sign-off, was not known when this record was written.
+948 and 946. In its third iteration, 6 min in, the router stopped::
+
+   [ERROR DRT-1231] Pin u_walker.owner\[1\]$_DFF_P_/SE does not have access point
+
+as the route of the whole block stopped in run 017 on two other scan pins, here on the scan-enable net,
+which the seam round routes on its own wires. The closing notes of sign-off advise destroying the wires of the
+nets on such pins and running again; the held route does not do that yet. The seam round is therefore slow
+and not proven: as committed it would stop the same way.
 
 Not run
 -------

@@ -88,8 +88,9 @@ seam round that routes the routed nets and every net within 50 nm of them as ord
 wires (not yet run in the stage); the first round had freed 188 clock nets, the root and trunks among them,
 which now stay held; and the repair now works to 3 ps of setup and hold margin, since its own route moves
 the timing again. A probe of the seam round on run 019's database, with 23,000 nets on their own wires, took
-27 min for its first iteration and had not converged when this was written (runs/019_eco_to_gds.rst), so
-the seam round is the slowest step of the ECO as it stands. Release 1.0 waits for one clean `make signoff`
+27 min for its first iteration, still counted 4,448 violations after its second and stopped in its third on
+DRT-1231 at a scan-enable pin, as the whole-block route of run 017 did (runs/019_eco_to_gds.rst). The seam
+round is therefore slow and not proven, and as committed it would stop the same way. Release 1.0 waits for one clean `make signoff`
 that builds and signs off both. `signoff run --release` on the block (run 015's database, ff496d8) ends in
 `SIGNOFF FAIL`, 28 passed and only `ir` failed: at release the pending `tool:` rows do not stand, so no
 release of this block can reach `SIGNOFF PASS` while sign-off counts the fakeram views' own power on top of
