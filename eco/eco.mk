@@ -150,7 +150,8 @@ eco-final: $(ECO_FINAL).gds
 # simulation, the edge-6 stage (held to positive slack, since the check now sits in it) and the drop by region
 ECO_SIGNOFF := $(BUILD)/signoff/safflower_its_eco
 eco-netsim: $(ECO_FINAL).odb
-	$(MAKE) --no-print-directory scan-shift four-state NETLIST_DB=$(ECO_FINAL).odb NETSIM_BUILD=$(ECO_BUILD)/netsim
+	$(MAKE) --no-print-directory scan-shift four-state NETLIST_DB=$(ECO_FINAL).odb NETSIM_BUILD=$(ECO_BUILD)/netsim \
+	  NETSIM_FOUR_STATE_ARGS=+expected_id=5af12002
 
 eco-stage-slack: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory stage-slack STAGE_DB=$(ECO_FINAL).odb STAGE_PARASITICS=$(ECO_SIGNOFF)/parasitics \

@@ -145,6 +145,27 @@ six early and late view pairs more than 0.5 ps optimistic. Each of the six view 
 (13 transitions and 13 loads at each port), 50 min in all, so ``make signoff`` now writes them three at a
 time.
 
+The ECO's own checks
+--------------------
+
+Run afterwards on this run's final database with the targets that ``make signoff-eco`` calls, named
+directly (``scan-shift``, ``four-state``, ``stage-slack``, ``ir-assumed`` and the floorplan check with the ECO's
+database, parasitics and configuration), so that make did not build the ECO again:
+
+- Scan shift: PASS, all 16 chains flush on the ECO's netlist, the six new flops in them.
+- Four-state simulation: the netlist bench held the ``ID`` register to the frozen design's 0x5af12001 and
+  failed on the ECO's 0x5af12002, which the specification asks for. The bench now takes the expected value
+  as ``+expected_id`` (the frozen design's by default, and ``make eco-netsim`` passes the ECO's). With it,
+  PASS at all three ``cfg_clk`` phases; without it the ECO's netlist fails with ``FAIL identity: ID read
+  0x5af12002, expected 0x5af12001``, and the block's netlist still passes with the default.
+- Edge-6 stage at SS with sign-off's parasitics: ``u_tc.lookup_hit`` +220.5 ps, ``lookup_intid`` +219.4,
+  ``lookup_collection`` +224.7 and the new ``lookup_bad`` +188.4 (the plan kept 150 ps for the check); the
+  registers that the check also reaches: ``update_way`` +45.2, ``update_bad`` +351.5, ``victim`` +3.2 (the
+  block's worst setup path at SS) and ``sweep_match`` +85.1. All positive at TT and FF.
+- ``ir-assumed`` (the macros at the specified power alone): 2.782% on VDD at pending bank 2, 0.218 points
+  under 3%, and 2.450% on VSS.
+- Floorplan and target check: clean; 8,019 of 65,278 standard cells SLVT (12.3%), utilization 56.20%.
+
 Release bars on the block
 -------------------------
 
@@ -175,7 +196,7 @@ and not proven: as committed it would stop the same way.
 Not run
 -------
 
-The ECO's own checks (scan shift, four-state, edge-6 stage, ``ir-assumed``, targets) and its hand-off views
-on this run's database were not run to the end: ``make signoff-eco`` starts them after its sign-off run, and
-because the route's script had changed by then, make started the ECO's stages again instead. No ECO
+The ECO's hand-off views on this run's database were not built: ``make signoff-eco`` starts its own checks
+and the views after its sign-off run, and because the route's script had changed by then, make started the
+ECO's stages again instead; that was stopped, and the own checks were then run by name (above). No ECO
 database with the fixes above has been signed off, and release 1.0 has not been declared.

@@ -305,6 +305,12 @@ module four_state_tb;
   integer timeout_cycles = 4000;
   real reset_ns;
   reg [31:0] identity = 32'd0;
+  // the ID register's value: revision 0x01 for the frozen design, 0x02 with the parity ECO (+expected_id=HEX)
+  reg [31:0] expected_identity = 32'h5AF1_2001;
+  initial begin
+    if ($value$plusargs("expected_id=%h", expected_identity))
+      $display("expected ID 0x%08h", expected_identity);
+  end
   reg traffic_done = 1'b0;
 
   initial begin
@@ -365,8 +371,8 @@ module four_state_tb;
       end
       $display("constant AXI fields: %0d samples with X or Z", constant_unknown);
       $display("payload while valid or acknowledged: %0d samples with X or Z", payload_unknown);
-      $display("traffic: %0d csr accesses, ID 0x%08h (0x5af12001 expected), %0d of %0d messages accepted, %0d reads, %0d deliveries to core %0d, %0d to other cores",
-        csr_accesses, identity, accepted, MESSAGES, reads, deliveries, CORE, wrong_core);
+      $display("traffic: %0d csr accesses, ID 0x%08h (0x%08h expected), %0d of %0d messages accepted, %0d reads, %0d deliveries to core %0d, %0d to other cores",
+        csr_accesses, identity, expected_identity, accepted, MESSAGES, reads, deliveries, CORE, wrong_core);
       if (constant_unknown > 0) begin
         $display("FAIL constants: X or Z on a constant AXI field");
         failures = failures + 1;
@@ -375,8 +381,12 @@ module four_state_tb;
         $display("FAIL payload: X or Z on a payload while its valid or acknowledge was high");
         failures = failures + 1;
       end
-      if (!traffic_done || wrong_core > 0 || identity !== 32'h5AF1_2001) begin
+      if (!traffic_done || wrong_core > 0) begin
         $display("FAIL traffic: the accesses and messages did not complete, so the handshakes were not all exercised");
+        failures = failures + 1;
+      end
+      if (identity !== expected_identity) begin
+        $display("FAIL identity: ID read 0x%08h, expected 0x%08h", identity, expected_identity);
         failures = failures + 1;
       end
       if (failures > 0) begin
