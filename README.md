@@ -81,7 +81,7 @@ middle band between the two rows. Its sign-off run ends in `SIGNOFF FAIL`, 24 ch
 | Hit latency, rates | 10 cycles, one a cycle | 9 cycles, 100% and 100% |
 | Frozen start | outline, pins, pin order, placement but the listed cells | failed only on the fill entry, which the table no longer lists; passes with the table written again (`--only frozen`) |
 | Equivalence, LVS, gate simulation, coverage, mutants | pass | pass |
-| Edge-6 stage | positive setup at every corner (the ECO's goal) | +188.4 ps at SS into the new `lookup_bad`, +219.4 ps at the hit path (own `stage-slack`) |
+| Edge-6 stage | positive setup at every corner (the ECO's goal) | +188.4 ps at SS into the new `lookup_bad`, +220.5 ps into `lookup_hit` (own `stage-slack`) |
 | IR at the specified power | at most 3% | 2.782% VDD, 2.450% VSS (own `ir-assumed`, estimate) |
 | Scan shift, four-state | every chain flushes, no unknown control output | pass, 16 chains; pass at three `cfg_clk` phases |
 | SLVT share, keep-out, floorplan | at most 25%, held | 12.3%, own floorplan check clean |
