@@ -3,7 +3,7 @@ ECO_SRC   := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_FROZEN  := design.json $(shell find rtl tb model macros -type f | sort)
 
-.PHONY: eco-picture eco-frozen-except eco-frozen-check eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check signoff-eco ECO_FORCE
+.PHONY: eco-handoff-diff eco-picture eco-frozen-except eco-frozen-check eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check signoff-eco ECO_FORCE
 ECO_FORCE:
 
 # the frozen sources and the patches by content, so that the copy is made again only when one of them changes
@@ -199,6 +199,17 @@ eco-frozen-check: eco-final
 	  echo "a table without its first removed cell was taken as agreeing"; exit 1; \
 	else echo "planted table without its first removed cell: reported as differing, as it must be"; fi
 
+# the ECO's port timing against the block's, from the flat comparisons of both hand-off builds
+# (doc/integration.rst, Parity ECO), and a planted comparison without one port, which must be reported
+eco-handoff-diff:
+	python3 flow/scripts/handoff_diff.py $(BUILD)/handoff $(ECO_BUILD)/handoff
+	@rm -rf $(ECO_BUILD)/handoff_diff_planted && mkdir -p $(ECO_BUILD)/handoff_diff_planted
+	@cp $(ECO_BUILD)/handoff/compare_*_flat.csv $(ECO_BUILD)/handoff_diff_planted/
+	@sed -i '/^m_axi_arready,/d' $(ECO_BUILD)/handoff_diff_planted/compare_func_TT_flat.csv
+	@if python3 flow/scripts/handoff_diff.py $(BUILD)/handoff $(ECO_BUILD)/handoff_diff_planted > /dev/null; then \
+	  echo "a comparison without m_axi_arready was taken"; exit 1; \
+	else echo "planted comparison without m_axi_arready: reported, as it must be"; fi
+
 # the ECO to GDS, its sign-off run with the same limits, the project's own checks and its hand-off views
 signoff-eco: eco-final
 	status=0; \
@@ -207,4 +218,5 @@ signoff-eco: eco-final
 	$(MAKE) --no-print-directory -k eco-targets eco-netsim eco-stage-slack eco-ir-assumed || status=1; \
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff HANDOFF_THREADS=2 HANDOFF_DB=$(ECO_FINAL).odb HANDOFF_BUILD=$(ECO_BUILD)/handoff \
 	  HANDOFF_SPEF=$(ECO_FINAL).spef HANDOFF_GDS=$(ECO_FINAL).gds || status=1; \
+	$(MAKE) --no-print-directory eco-handoff-diff || status=1; \
 	exit $$status
