@@ -419,9 +419,42 @@ macros and removes 609, and the ``ID`` register reads revision 0x02. Its hand-of
 from ``make signoff-eco``, under ``build/eco/handoff``, with the same targets and read-back as
 the block's.
 
-No ECO database has been signed off yet, and its hand-off views have not been built to the
-end, so this note gives no timing of the ECO at its ports and does not compare it with the
-block's. Port timing does move with the ECO: in its one run to GDS (run 019) a hold miss in
-``shift`` mode at FF was on the path from ``scan_in[12]``, after the route had moved clock
-trunks. That miss, another hold miss at FF inside the block and the corner-spacing errors
-beside held wires are open.
+No ECO database has been signed off yet. The hand-off views of its one database to GDS (run
+019) were built and read back (``make handoff`` on that database): both netlists read back
+clean with the LEF, pin list, keep-out and every Liberty view, the GDS read-back is clean,
+every planted fault is reported, and no port of the six early and late view pairs is more
+than 0.5 ps optimistic against that database's own timing. Those views belong to a database
+that misses hold at FF inside the block and breaks corner spacing beside held wires, so they
+show the ECO's port timing but are not for sign-off.
+
+Port timing moves with the ECO, so the block's views do not serve it. ``make
+eco-handoff-diff`` compares both builds' flat timing at every port under the probe
+constraints (run 019's ECO against run 015's block), as the change of slack from the block
+to the ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode at SS
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - ``func``
+     - -14.8 (``csr_addr[6]``) to +26.5
+     - -21.8 (``csr_wdata[10]``) to +8.5
+     - -43.1 (``m_axi_araddr[38]``) to +0.8
+     - +0.6 to +37.9
+   * - ``shift``
+     - -50.7 (``scan_en``) to +26.5
+     - -21.8 (``csr_wdata[10]``) to +8.5
+     - -120.3 (``scan_out[7]``) to +0.8
+     - +0.6 to +93.7
+
+Figures are in ps; TT and FF move less. The largest changes are at the scan outputs, whose
+chains gained the new flops, and at outputs whose launching registers' clock arrivals moved
+when the route freed clock trunks (since fixed: clock nets now stay held). Why
+``m_axi_araddr[38]`` lost 43 ps has not been traced further. An integrator of the ECO uses
+the ECO's own views, and the budgets of the Interface specification still hold at its
+ports only once the ECO is signed off.

@@ -166,6 +166,17 @@ database, parasitics and configuration), so that make did not build the ECO agai
   under 3%, and 2.450% on VSS.
 - Floorplan and target check: clean; 8,019 of 65,278 standard cells SLVT (12.3%), utilization 56.20%.
 
+The ECO's hand-off views
+------------------------
+
+``make -j3 handoff`` with the ECO's database, SPEF and GDS (1,349 s): both read-backs and the GDS
+read-back clean, every planted fault reported, and no port of the six early and late view pairs more than
+0.5 ps optimistic against the ECO's own timing. ``make eco-handoff-diff`` then compared the flat port
+timing of the ECO with the block's (run 015): at SS in ``func`` the setup slack of the outputs changed by
+-43.1 ps (``m_axi_araddr[38]``) to +0.8 ps, of the inputs by -14.8 to +26.5 ps, and in ``shift`` by down to
+-120.3 ps at ``scan_out[7]``, whose chain gained new flops; the planted comparison without
+``m_axi_arready`` was reported. doc/integration.rst gives the table.
+
 Release bars on the block
 -------------------------
 
@@ -196,7 +207,7 @@ and not proven: as committed it would stop the same way.
 Not run
 -------
 
-The ECO's hand-off views on this run's database were not built: ``make signoff-eco`` starts its own checks
-and the views after its sign-off run, and because the route's script had changed by then, make started the
-ECO's stages again instead; that was stopped, and the own checks were then run by name (above). No ECO
+``make signoff-eco`` starts its own checks and the hand-off views after its sign-off run, and because the
+route's script had changed by then, make started the ECO's stages again instead; that was stopped, and the
+own checks and views were then run by name (above). No ECO
 database with the fixes above has been signed off, and release 1.0 has not been declared.

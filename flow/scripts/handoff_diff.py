@@ -71,7 +71,7 @@ def main():
                               f"one build only")
                         errors += 1
                     elif old is not None:
-                        changes.append(((new - old) * 1000.0, key[0], key[1]))
+                        changes.append((new - old, key[0], key[1]))
                 if not changes:
                     print(f"ERROR {mode} {corner} {check}: no timed port")
                     errors += 1

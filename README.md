@@ -85,6 +85,7 @@ middle band between the two rows. Its sign-off run ends in `SIGNOFF FAIL`, 24 ch
 | IR at the specified power | at most 3% | 2.782% VDD, 2.450% VSS (own `ir-assumed`, estimate) |
 | Scan shift, four-state | every chain flushes, no unknown control output | pass, 16 chains; pass at three `cfg_clk` phases |
 | SLVT share, keep-out, floorplan | at most 25%, held | 12.3%, own floorplan check clean |
+| Hand-off views | built and read back, safe at every port | built, read back, none more than 0.5 ps optimistic; port timing moved against the block's by up to -43 ps (`func`) and -120 ps (`shift`, `scan_out[7]`) at SS (doc/integration.rst) |
 
 The causes are known and fixed in the scripts, but no ECO database with the fixes has been signed off: the
 detailed router does not judge corner spacing against special wiring, so the held route now ends with a
