@@ -161,6 +161,9 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 | `make ir-assumed` | sign-off's `power` and `ir` with the macros at the specified power alone, standing in for the pending IR rows |
 | `make eco-sources`, `make eco-check` | the parity ECO's patched copy of the RTL, testbench and models under `build/eco/src`, and sign-off's source checks on it (in CI) |
 | `make eco-synth` to `make eco-final` | the parity ECO on the final database: synthesis of the patched RTL, the patch copied into the closed database (`eco-import` alone writes `build/eco/1_import.odb`), legalization and a route of the touched nets with every other net held, repair, final database and GDS under `build/eco/` |
+| `make eco-frozen-except`, `make eco-frozen-check` | the ECO's `[frozen]` table written from its stages' reports, and the check that the committed table agrees (with a planted table that must not) |
+| `make eco-handoff-diff` | the ECO's port timing against the block's, from both hand-off builds, with a planted case |
+| `make eco-picture` | doc/images/eco.png, the ECO's final database with the added cells in red |
 | `make eco-import-check` | the import on known input: the frozen netlist changes nothing, one planted gate is found |
 | `make stage-slack` | setup slack into the edge-6 registers at SS, TT and FF with sign-off's parasitics |
 | `make handoff` | LEF, Liberty for each mode at SS, TT and FF, netlists, SPEF, resolved SDC, pin list and keep-out view under `build/handoff/`, each read back (the GDS in KLayout), and the early and late Liberty views of both modes compared with the flat block at every port (`make handoff-compare`, which fails on a view more than 0.5 ps optimistic) |
