@@ -4,6 +4,7 @@
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -256,39 +257,6 @@ def _layer_boxes(rects, vias):
     return boxes
 
 
-def nets_beside(block, names, margin_um=0.05, grid_um=5.0):
-    """Names of the routed signal nets, clock nets among them, outside names with a wire or via within the
-    margin of a wire or via of a net in names on the same layer. The detailed router does not judge corner
-    spacing against special wiring, so wires that a round routed beside held ones broke the M2 and M3
-    corner-to-corner rule at sign-off (772 pairs in run 019) while the router counted none; the seam round
-    routes these nets as ordinary nets on their own wires, so that the router sees both sides."""
-    scale = block.getDbUnitsPerMicron()
-    grid = int(grid_um * scale)
-    margin = int(margin_um * scale)
-    index = {}
-    for name in names:
-        wire = block.findNet(name).getWire()
-        if wire is None:
-            continue
-        for layer, (x1, y1, x2, y2) in _layer_boxes(*wire_shapes(wire)):
-            zone = (x1 - margin, y1 - margin, x2 + margin, y2 + margin)
-            for gx in range(zone[0] // grid, zone[2] // grid + 1):
-                for gy in range(zone[1] // grid, zone[3] // grid + 1):
-                    index.setdefault((layer, gx, gy), []).append(zone)
-    found = set()
-    for net in block.getNets():
-        name = net.getName()
-        if net.isSpecial() or name in names or net.getWire() is None:
-            continue
-        for layer, (x1, y1, x2, y2) in _layer_boxes(*wire_shapes(net.getWire())):
-            if any(x1 <= zx2 and zx1 <= x2 and y1 <= zy2 and zy1 <= y2
-                   for gx in range(x1 // grid, x2 // grid + 1) for gy in range(y1 // grid, y2 // grid + 1)
-                   for zx1, zy1, zx2, zy2 in index.get((layer, gx, gy), ())):
-                found.add(name)
-                break
-    return found
-
-
 def widened(box, margin):
     return (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
 
@@ -375,20 +343,75 @@ def _tcl(design, command):
     return design.evalTclString("set ::eco_message") if failed else None
 
 
-def route(design, block, names, drc_report, zones, work, threads, rounds=4, end_iter=12):
+def corner_nets(block, found, routed_all):
+    """The nets to route again for corner-spacing markers: of each marker's signal nets, those that the ECO has
+    routed, else those that are not clock nets, else all of them, so that untouched clock wiring stays held
+    where it can."""
+    names = set()
+    for _, nets, _ in found:
+        signal = [name for name in nets if block.findNet(name) is not None and not block.findNet(name).isSpecial()
+                  and block.findNet(name).getSigType() not in ("POWER", "GROUND")]
+        plain = [name for name in signal if not is_clock(block.findNet(name))]
+        routed = [name for name in plain if name in routed_all]
+        names |= set(routed or plain or signal)
+    return names
+
+
+def pin_without_access(log):
+    """The pin named by the router's DRT-1231 stop in a round's log, or None."""
+    with open(log) as handle:
+        for line in handle:
+            match = re.search(r"DRT-1231\] Pin (\S+) does not have access point", line)
+            if match:
+                return match.group(1)
+    return None
+
+
+def pin_net(block, pin):
+    """The signal net on an instance pin named as the router names it (instance/pin)."""
+    inst_name, _, term_name = pin.rpartition("/")
+    inst = block.findInst(inst_name) or block.findInst(inst_name.replace("\\", ""))
+    if inst is None:
+        return None
+    iterm = inst.findITerm(term_name)
+    if iterm is None or iterm.getNet() is None or iterm.getNet().isSpecial():
+        return None
+    return iterm.getNet().getName()
+
+
+def _session(path, log, threads):
+    with open(log, "w") as handle:
+        code = subprocess.run(["openroad", "-python", "-threads", str(threads), "-exit", os.path.abspath(__file__)],
+                              env=dict(os.environ, ECO_HOLD_STATE=path, NUM_CORES=str(threads)),
+                              stdout=handle, stderr=subprocess.STDOUT).returncode
+    with open(log) as handle:
+        for line in handle:
+            if line.startswith("eco_hold:"):
+                print(line.rstrip(), flush=True)
+    return code
+
+
+def route(design, block, names, drc_report, zones, work, threads, rounds=8, end_iter=12, retries=3):
     """Detailed route of the nets named in names, with every other routed signal net held. The nets whose wires
     on M1 to M3 meet a zone (the new or changed cells) are routed too, so that the router can move them aside
     for the new pins. Where violations remain, the signal nets named in them and the nets on M1 to M3 at the
-    violations and at those nets' pins are routed again, again with every other net held; the last round runs
-    the router's full schedule. Once a round ends with no violation, a seam round routes every net routed so
-    far and every net beside them (nets_beside) on their own wires, with the router's full schedule, since
-    the router does not judge corner spacing against held wiring.
+    violations and at those nets' pins are routed again, again with every other net held.
+
+    A round that ends with no violation is followed by a check of the whole routed block with the router's
+    own checker (check_main below). The router does not count corner-to-corner spacing between the wires that
+    it routes and held wiring: run 019 ended its route with no violation counted and 772 such pairs at
+    sign-off, which the checker finds on the routed database as well. The nets in corner-spacing markers are
+    routed again in a round of their own, until the checker finds none. Rounds stop after end_iter
+    iterations but the last, which runs the router's full schedule.
+
+    A round that stops on DRT-1231 (a pin without access point, on an untouched net, as in run 017) is run
+    again with that pin's net freed too, as the sign-off closing notes advise.
 
     Each round runs in an OpenROAD process of its own (round_main below), from the database that the round
     before it wrote: a second detailed_route in one session stopped on the router's own state (DRT-0218 on
     nets that it had held, then DRT-0053, run 018). The session that calls this keeps the block as it was
-    before the route. Returns (message, database): message is None when the route ends with no violation,
-    and database is the routed database of the last round that ran."""
+    before the route. Returns (message, database): message is None when the route ends with no violation and
+    no corner-spacing marker, and database is the routed database of the last round that ran."""
     os.makedirs(work, exist_ok=True)
     to_route = set(names)
     neighbours = nets_near(block, zones, to_route)
@@ -400,32 +423,34 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=4, end_
     if message is not None:
         return f"write_db {start}: {message}", None
     state = {"first_round": sorted(to_route), "to_route": sorted(to_route), "free": [], "in": start,
-             "routed_all": sorted(to_route), "seam": False}
+             "routed_all": sorted(to_route), "check": False}
     routed = None
-    for round_number in range(1, rounds + 2):
-        last = round_number == rounds or state["seam"]
-        if round_number > rounds and not state["seam"]:
-            break
-        state.update(round=round_number, end_iter=None if last else end_iter,
+    for round_number in range(1, rounds + 1):
+        state.update(round=round_number, end_iter=None if round_number == rounds else end_iter, check=False,
                      out=os.path.join(work, f"round{round_number}.odb"),
-                     report=drc_report if last else f"{drc_report}.round{round_number}",
+                     report=f"{drc_report}.round{round_number}",
                      result=os.path.join(work, f"round{round_number}.json"))
         path = os.path.join(work, f"round{round_number}_state.json")
-        with open(path, "w") as handle:
-            json.dump(state, handle)
-        for stale in (state["out"], state["result"], state["report"]):
-            if os.path.exists(stale):
-                os.remove(stale)
         log = os.path.join(work, f"round{round_number}.log")
-        print(f"eco_hold: round {round_number}: {len(state['to_route'])} nets to route, log {log}", flush=True)
-        with open(log, "w") as handle:
-            code = subprocess.run(["openroad", "-python", "-threads", str(threads), "-exit", os.path.abspath(__file__)],
-                                  env=dict(os.environ, ECO_HOLD_STATE=path, NUM_CORES=str(threads)),
-                                  stdout=handle, stderr=subprocess.STDOUT).returncode
-        with open(log) as handle:
-            for line in handle:
-                if line.startswith("eco_hold:"):
-                    print(line.rstrip(), flush=True)
+        for attempt in range(retries + 1):
+            with open(path, "w") as handle:
+                json.dump(state, handle)
+            for stale in (state["out"], state["result"], state["report"]):
+                if os.path.exists(stale):
+                    os.remove(stale)
+            print(f"eco_hold: round {round_number}: {len(state['to_route'])} nets to route, log {log}", flush=True)
+            code = _session(path, log, threads)
+            pin = pin_without_access(log)
+            if pin is None or attempt == retries:
+                break
+            net = pin_net(block, pin)
+            if net is None:
+                return f"round {round_number}: DRT-1231 on {pin}, whose net is not a signal net (log {log})", routed
+            print(f"eco_hold: round {round_number}: DRT-1231 on {pin}; its net {net} is freed and the round runs "
+                  f"again", flush=True)
+            shutil.copyfile(log, f"{log}.stop{attempt + 1}")
+            state.update(to_route=sorted(set(state["to_route"]) | {net}), free=sorted(set(state["free"]) | {net}),
+                         routed_all=sorted(set(state["routed_all"]) | {net}))
         if code != 0 or not os.path.exists(state["result"]):
             return f"round {round_number} ended with exit code {code} and no result, see {log}", routed
         with open(state["result"]) as handle:
@@ -433,19 +458,92 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=4, end_
         if result["error"] is not None:
             return f"round {round_number}: {result['error']} (log {log})", routed
         routed = state["out"]
-        if state["seam"]:
-            if result["violations"] == 0:
-                return None, routed
-            return f"seam round {round_number}: {result['violations']} violations, see {state['report']}", routed
-        if result["violations"] == 0:
-            # the seam round: the nets routed so far and every net beside them, on their own wires
-            state.update(seam=True, to_route=result["seam"], free=[], **{"in": routed})
+        shutil.copyfile(state["report"], drc_report)
+        if result["violations"] > 0:
+            if result["next"] is None:
+                return f"round {round_number}: {result['violations']} violations, {result['message']}", routed
+            state.update(to_route=result["next"], free=result["next"], **{"in": routed},
+                         routed_all=sorted(set(state["routed_all"]) | set(result["next"])))
             continue
-        if result["next"] is None:
-            return f"round {round_number}: {result['violations']} violations, {result['message']}", routed
+
+        # the router counts no violation: the whole block is checked for corner spacing
+        check = dict(state, check=True, report=f"{drc_report}.check{round_number}",
+                     result=os.path.join(work, f"check{round_number}.json"), **{"in": routed})
+        check_path = os.path.join(work, f"check{round_number}_state.json")
+        check_log = os.path.join(work, f"check{round_number}.log")
+        with open(check_path, "w") as handle:
+            json.dump(check, handle)
+        if os.path.exists(check["result"]):
+            os.remove(check["result"])
+        code = _session(check_path, check_log, threads)
+        if code != 0 or not os.path.exists(check["result"]):
+            return f"check after round {round_number} ended with exit code {code} and no result, see {check_log}", \
+                routed
+        with open(check["result"]) as handle:
+            result = json.load(handle)
+        if result["error"] is not None:
+            return f"check after round {round_number}: {result['error']} (log {check_log})", routed
+        if result["violations"] == 0:
+            return None, routed
+        if not result["next"]:
+            return f"check after round {round_number}: {result['violations']} corner-spacing markers between special " \
+                   f"nets only, see {check['report']}", routed
         state.update(to_route=result["next"], free=result["next"], **{"in": routed},
                      routed_all=sorted(set(state["routed_all"]) | set(result["next"])))
-    return f"{result['violations']} violations after {rounds} rounds, see {drc_report}", routed
+    return f"corner-spacing markers or violations remain after {rounds} rounds, see {drc_report}", routed
+
+
+def check_main(state, finish, result):
+    """The check after a round with no violation, in a session of its own: the router's checker on the whole
+    routed block, in vertical strips that overlap by a micron, since one check of the whole block took 39 GB.
+    The nets in corner-spacing markers are the next round's (corner_nets). The checker also reports markers
+    on single nets (end-of-line keep-out, spacing and width within one net's own wires) on the block's own
+    routed database, which sign-off, reading the wires back from DEF, does not report; only corner spacing
+    between nets decides a round here."""
+    from openroad import Design, Tech
+
+    tech = Tech()
+    design = Design(tech)
+    for command in ("source flow/scripts/kit.tcl", f"read_db {state['in']}"):
+        message = _tcl(design, command)
+        if message is not None:
+            finish(f"{command}: {message}")
+    block = design.getBlock()
+    scale = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    strips = 8
+    overlap = scale
+    step = (die.dx() + strips - 1) // strips
+    found = {}
+    for number in range(strips):
+        x1 = max(die.xMin(), die.xMin() + number * step - overlap)
+        x2 = min(die.xMax(), die.xMin() + (number + 1) * step + overlap)
+        report = f"{state['report']}.{number}"
+        if os.path.exists(report):
+            os.remove(report)
+        message = _tcl(design, f"drt::check_drc -box {{{x1} {die.yMin()} {x2} {die.yMax()}}} -output_file {report}")
+        if message is not None:
+            finish(f"check_drc on strip {number}: {message}")
+        if not os.path.exists(report):
+            finish(f"check_drc wrote no report {report}")
+        try:
+            markers = violations(report)
+        except ValueError as error:
+            finish(str(error))
+        for kind, nets, place in markers:
+            found[(kind, tuple(sorted(nets)), place)] = (kind, nets, place)
+    corner = [marker for marker in found.values() if marker[0] == "Corner Spacing" and len(set(marker[1])) > 1]
+    with open(state["report"], "w") as handle:
+        for kind, nets, place in sorted(corner, key=lambda marker: marker[2]):
+            handle.write(f"violation type: {kind}\n\tsrcs: {' '.join('net:' + name for name in nets)}\n\t{place}\n")
+    kinds = {}
+    for kind, _, _ in found.values():
+        kinds[kind] = kinds.get(kind, 0) + 1
+    result["violations"] = len(corner)
+    result["next"] = sorted(corner_nets(block, corner, set(state["routed_all"])))
+    print(f"eco_hold: check after round {state['round']}: {len(corner)} corner-spacing markers between nets, "
+          f"{len(result['next'])} nets to route again; all markers by type: {kinds}", flush=True)
+    finish()
 
 
 def round_main():
@@ -456,7 +554,7 @@ def round_main():
 
     with open(os.environ["ECO_HOLD_STATE"]) as handle:
         state = json.load(handle)
-    result = {"error": None, "violations": None, "next": None, "message": None, "seam": None}
+    result = {"error": None, "violations": None, "next": None, "message": None}
 
     def finish(error=None):
         result["error"] = error
@@ -464,6 +562,8 @@ def round_main():
             json.dump(result, handle)
         sys.exit(0)
 
+    if state["check"]:
+        check_main(state, finish, result)
     # the Tech object must outlive the design, or the first command ends in a segmentation fault
     tech = Tech()
     design = Design(tech)
@@ -508,12 +608,6 @@ def round_main():
         finish(str(error))
     result["violations"] = len(found)
     print(f"eco_hold: round {state['round']}: {len(found)} violations", flush=True)
-    if not found and not state["seam"]:
-        routed_all = set(state["routed_all"])
-        beside = nets_beside(block, routed_all)
-        result["seam"] = sorted(routed_all | beside)
-        print(f"eco_hold: round {state['round']}: seam round next, the {len(routed_all)} nets routed so far and "
-              f"{len(beside)} beside them on their own wires", flush=True)
     if found:
         names, message = next_nets(block, found, state["report"], set(state["first_round"]))
         if names is None:
