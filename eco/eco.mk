@@ -210,13 +210,18 @@ eco-handoff-diff:
 	  echo "a comparison without m_axi_arready was taken"; exit 1; \
 	else echo "planted comparison without m_axi_arready: reported, as it must be"; fi
 
-# the ECO to GDS, its sign-off run with the same limits, the project's own checks and its hand-off views
+# the ECO to GDS, its sign-off run with the same limits, the project's own checks and its hand-off views. The
+# sign-off run goes beside the own checks and the hand-off views, which read the flow's own parasitics; the
+# edge-6 stage reads sign-off's and follows it
 signoff-eco: eco-final
 	status=0; \
 	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
-	signoff run $(ECO_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k eco-targets eco-netsim eco-stage-slack eco-ir-assumed || status=1; \
+	signoff run $(ECO_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) > $(ECO_BUILD)/signoff-run.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -k eco-targets eco-netsim eco-ir-assumed || status=1; \
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff HANDOFF_THREADS=2 HANDOFF_DB=$(ECO_FINAL).odb HANDOFF_BUILD=$(ECO_BUILD)/handoff \
 	  HANDOFF_SPEF=$(ECO_FINAL).spef HANDOFF_GDS=$(ECO_FINAL).gds || status=1; \
+	wait $$run || status=1; \
+	echo "== ECO sign-off run (from $(ECO_BUILD)/signoff-run.log)"; cat $(ECO_BUILD)/signoff-run.log; \
+	$(MAKE) --no-print-directory eco-stage-slack || status=1; \
 	$(MAKE) --no-print-directory eco-handoff-diff || status=1; \
 	exit $$status

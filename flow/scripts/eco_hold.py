@@ -493,13 +493,30 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=8, end_
     return f"corner-spacing markers or violations remain after {rounds} rounds, see {drc_report}", routed
 
 
+def _markers_near(first, second, tolerance):
+    """The markers of first that second also has: the same type, nets and layer, and a box within the
+    tolerance."""
+    index = {}
+    for kind, nets, place, box in second:
+        index.setdefault((kind, tuple(sorted(nets)), place.split("on Layer")[-1]), []).append(box)
+    kept = []
+    for kind, nets, place, box in first:
+        for other in index.get((kind, tuple(sorted(nets)), place.split("on Layer")[-1]), ()):
+            if all(abs(a - b) <= tolerance for a, b in zip(box, other)):
+                kept.append((kind, nets, place, box))
+                break
+    return kept
+
+
 def check_main(state, finish, result):
     """The check after a round with no violation, in a session of its own: the router's checker on the whole
     routed block, in vertical strips that overlap by a micron, since one check of the whole block took 39 GB.
-    The nets in corner-spacing markers are the next round's (corner_nets). The checker also reports markers
-    on single nets (end-of-line keep-out, spacing and width within one net's own wires) on the block's own
-    routed database, which sign-off, reading the wires back from DEF, does not report; only corner spacing
-    between nets decides a round here."""
+    The checker also reports false markers where its tiles cut a wire: on the block's closed database, which
+    sign-off's routing check passes, one pass found 76 corner-spacing markers between nets. The block is
+    therefore checked twice, the second time with its gcell grid moved by half a tile, and only a marker that
+    both passes report counts. The nets in corner-spacing markers between nets are the next round's
+    (corner_nets). Markers on single nets (end-of-line keep-out, spacing and width within one net's own
+    wires), which the checker also reports on the closed database, decide nothing here."""
     from openroad import Design, Tech
 
     tech = Tech()
@@ -511,38 +528,60 @@ def check_main(state, finish, result):
     block = design.getBlock()
     scale = block.getDbUnitsPerMicron()
     die = block.getDieArea()
+    grid = block.getGCellGrid()
+    if grid is None:
+        finish(f"{state['in']} has no gcell grid")
+    xs, ys = grid.getGridX(), grid.getGridY()
+    step_x, step_y = xs[1] - xs[0], ys[1] - ys[0]
     strips = 8
     overlap = scale
-    step = (die.dx() + strips - 1) // strips
-    found = {}
-    for number in range(strips):
-        x1 = max(die.xMin(), die.xMin() + number * step - overlap)
-        x2 = min(die.xMax(), die.xMin() + (number + 1) * step + overlap)
-        report = f"{state['report']}.{number}"
-        if os.path.exists(report):
-            os.remove(report)
-        message = _tcl(design, f"drt::check_drc -box {{{x1} {die.yMin()} {x2} {die.yMax()}}} -output_file {report}")
-        if message is not None:
-            finish(f"check_drc on strip {number}: {message}")
-        if not os.path.exists(report):
-            finish(f"check_drc wrote no report {report}")
-        try:
-            markers = violations(report)
-        except ValueError as error:
-            finish(str(error))
-        for kind, nets, place in markers:
-            found[(kind, tuple(sorted(nets)), place)] = (kind, nets, place)
-    corner = [marker for marker in found.values() if marker[0] == "Corner Spacing" and len(set(marker[1])) > 1]
+    width = (die.dx() + strips - 1) // strips
+    passes = []
+    for number, shift in enumerate((0, 7 * step_x // 2)):
+        if shift:
+            # the checker's tiles are seven gcells on a side
+            shift_y = 7 * step_y // 2
+            grid.resetGrid()
+            grid.addGridPatternX(die.xMin() + shift, (die.dx() - shift) // step_x, step_x)
+            grid.addGridPatternY(die.yMin() + shift_y, (die.dy() - shift_y) // step_y, step_y)
+        found = {}
+        for strip in range(strips):
+            x1 = max(die.xMin(), die.xMin() + strip * width - overlap)
+            x2 = min(die.xMax(), die.xMin() + (strip + 1) * width + overlap)
+            report = f"{state['report']}.{number}.{strip}"
+            if os.path.exists(report):
+                os.remove(report)
+            message = _tcl(design, f"drt::check_drc -box {{{x1} {die.yMin()} {x2} {die.yMax()}}} "
+                                   f"-output_file {report}")
+            if message is not None:
+                finish(f"check_drc on strip {strip} of pass {number}: {message}")
+            if not os.path.exists(report):
+                finish(f"check_drc wrote no report {report}")
+            try:
+                markers = violations(report)
+            except ValueError as error:
+                finish(str(error))
+            for kind, nets, place in markers:
+                numbers = re.findall(r"-?\d+\.?\d*", place.split("on Layer")[0])
+                if len(numbers) != 4:
+                    finish(f"{report}: marker place not read: {place}")
+                box = tuple(int(round(float(value) * scale)) for value in numbers)
+                found[(kind, tuple(sorted(nets)), place)] = (kind, nets, place, box)
+        passes.append(list(found.values()))
+        kinds = {}
+        for kind, _, _, _ in found.values():
+            kinds[kind] = kinds.get(kind, 0) + 1
+        print(f"eco_hold: check after round {state['round']}, pass {number + 1}: markers by type {kinds}", flush=True)
+    kept = _markers_near(passes[0], passes[1], int(0.01 * scale))
+    corner = [(kind, nets, place) for kind, nets, place, _ in kept
+              if kind == "Corner Spacing" and len(set(nets)) > 1]
     with open(state["report"], "w") as handle:
         for kind, nets, place in sorted(corner, key=lambda marker: marker[2]):
             handle.write(f"violation type: {kind}\n\tsrcs: {' '.join('net:' + name for name in nets)}\n\t{place}\n")
-    kinds = {}
-    for kind, _, _ in found.values():
-        kinds[kind] = kinds.get(kind, 0) + 1
     result["violations"] = len(corner)
     result["next"] = sorted(corner_nets(block, corner, set(state["routed_all"])))
-    print(f"eco_hold: check after round {state['round']}: {len(corner)} corner-spacing markers between nets, "
-          f"{len(result['next'])} nets to route again; all markers by type: {kinds}", flush=True)
+    print(f"eco_hold: check after round {state['round']}: {len(corner)} corner-spacing markers between nets in "
+          f"both passes, {len(result['next'])} nets to route again", flush=True)
     finish()
 
 
