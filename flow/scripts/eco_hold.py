@@ -391,7 +391,7 @@ def _session(path, log, threads):
     return code
 
 
-def route(design, block, names, drc_report, zones, work, threads, rounds=8, end_iter=12, retries=3):
+def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_iter=12, retries=3, corner_rounds=1):
     """Detailed route of the nets named in names, with every other routed signal net held. The nets whose wires
     on M1 to M3 meet a zone (the new or changed cells) are routed too, so that the router can move them aside
     for the new pins. Where violations remain, the signal nets named in them and the nets on M1 to M3 at the
@@ -401,8 +401,11 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=8, end_
     own checker (check_main below). The router does not count corner-to-corner spacing between the wires that
     it routes and held wiring: run 019 ended its route with no violation counted and 772 such pairs at
     sign-off, which the checker finds on the routed database as well. The nets in corner-spacing markers are
-    routed again in a round of their own, until the checker finds none. Rounds stop after end_iter
-    iterations but the last, which runs the router's full schedule.
+    routed again in a round of their own, at most corner_rounds times. That does not converge: in run 020 one
+    such round and its follow-up took 724 markers to 558, 213 of them the same pairs at the same places,
+    because the router again does not see the held side. The markers left are reported and left to
+    sign-off's routing check. Rounds stop after end_iter iterations but the last, which runs the router's
+    full schedule.
 
     A round that stops on DRT-1231 (a pin without access point, on an untouched net, as in run 017) is run
     again with that pin's net freed too, as the sign-off closing notes advise.
@@ -410,8 +413,9 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=8, end_
     Each round runs in an OpenROAD process of its own (round_main below), from the database that the round
     before it wrote: a second detailed_route in one session stopped on the router's own state (DRT-0218 on
     nets that it had held, then DRT-0053, run 018). The session that calls this keeps the block as it was
-    before the route. Returns (message, database): message is None when the route ends with no violation and
-    no corner-spacing marker, and database is the routed database of the last round that ran."""
+    before the route. Returns (message, database, markers): message is None when the route ends with no
+    violation, database is the routed database of the last round that ran, and markers is the number of
+    corner-spacing markers that the last check found on it."""
     os.makedirs(work, exist_ok=True)
     to_route = set(names)
     neighbours = nets_near(block, zones, to_route)
@@ -421,10 +425,11 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=8, end_
     start = os.path.join(work, "round0.odb")
     message = _tcl(design, f"write_db {start}")
     if message is not None:
-        return f"write_db {start}: {message}", None
+        return f"write_db {start}: {message}", None, None
     state = {"first_round": sorted(to_route), "to_route": sorted(to_route), "free": [], "in": start,
              "routed_all": sorted(to_route), "check": False}
     routed = None
+    corners_done = 0
     for round_number in range(1, rounds + 1):
         state.update(round=round_number, end_iter=None if round_number == rounds else end_iter, check=False,
                      out=os.path.join(work, f"round{round_number}.odb"),
@@ -445,23 +450,23 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=8, end_
                 break
             net = pin_net(block, pin)
             if net is None:
-                return f"round {round_number}: DRT-1231 on {pin}, whose net is not a signal net (log {log})", routed
+                return f"round {round_number}: DRT-1231 on {pin}, whose net is not a signal net (log {log})", routed, None
             print(f"eco_hold: round {round_number}: DRT-1231 on {pin}; its net {net} is freed and the round runs "
                   f"again", flush=True)
             shutil.copyfile(log, f"{log}.stop{attempt + 1}")
             state.update(to_route=sorted(set(state["to_route"]) | {net}), free=sorted(set(state["free"]) | {net}),
                          routed_all=sorted(set(state["routed_all"]) | {net}))
         if code != 0 or not os.path.exists(state["result"]):
-            return f"round {round_number} ended with exit code {code} and no result, see {log}", routed
+            return f"round {round_number} ended with exit code {code} and no result, see {log}", routed, None
         with open(state["result"]) as handle:
             result = json.load(handle)
         if result["error"] is not None:
-            return f"round {round_number}: {result['error']} (log {log})", routed
+            return f"round {round_number}: {result['error']} (log {log})", routed, None
         routed = state["out"]
         shutil.copyfile(state["report"], drc_report)
         if result["violations"] > 0:
             if result["next"] is None:
-                return f"round {round_number}: {result['violations']} violations, {result['message']}", routed
+                return f"round {round_number}: {result['violations']} violations, {result['message']}", routed, None
             state.update(to_route=result["next"], free=result["next"], **{"in": routed},
                          routed_all=sorted(set(state["routed_all"]) | set(result["next"])))
             continue
@@ -478,19 +483,22 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=8, end_
         code = _session(check_path, check_log, threads)
         if code != 0 or not os.path.exists(check["result"]):
             return f"check after round {round_number} ended with exit code {code} and no result, see {check_log}", \
-                routed
+                routed, None
         with open(check["result"]) as handle:
             result = json.load(handle)
         if result["error"] is not None:
-            return f"check after round {round_number}: {result['error']} (log {check_log})", routed
-        if result["violations"] == 0:
-            return None, routed
+            return f"check after round {round_number}: {result['error']} (log {check_log})", routed, None
+        if result["violations"] == 0 or corners_done == corner_rounds:
+            print(f"eco_hold: {result['violations']} corner-spacing markers left after {corners_done} corner rounds, "
+                  f"see {check['report']}", flush=True)
+            return None, routed, result["violations"]
+        corners_done += 1
         if not result["next"]:
             return f"check after round {round_number}: {result['violations']} corner-spacing markers between special " \
-                   f"nets only, see {check['report']}", routed
+                   f"nets only, see {check['report']}", routed, None
         state.update(to_route=result["next"], free=result["next"], **{"in": routed},
                      routed_all=sorted(set(state["routed_all"]) | set(result["next"])))
-    return f"corner-spacing markers or violations remain after {rounds} rounds, see {drc_report}", routed
+    return f"violations remain after {rounds} rounds, see {drc_report}", routed, None
 
 
 def _markers_near(first, second, tolerance):

@@ -126,10 +126,12 @@ tcl(f"global_route -end_incremental -congestion_report_file {logs}/3_congestion.
 scale = block.getDbUnitsPerMicron()
 zones = [eco_hold.widened(inst.getBBox(), int(0.2 * scale)) for inst in changed]
 threads = int(os.environ["NUM_CORES"])
-message, routed_path = eco_hold.route(design, block, names, f"{logs}/3_repair_drc.rpt", zones,
-                                 os.path.join(build, "repair_rounds"), threads)
+message, routed_path, markers = eco_hold.route(design, block, names, f"{logs}/3_repair_drc.rpt", zones,
+                                               os.path.join(build, "repair_rounds"), threads)
 if message is not None:
     sys.exit(f"eco_repair: detailed route of the repaired nets: {message}")
+print(f"eco_repair: {len(names)} nets routed again; {markers} corner-spacing markers left for sign-off's routing "
+      f"check", flush=True)
 code = subprocess.run(["openroad", "-python", "-threads", str(threads), "-exit", os.path.abspath(__file__)],
                       env=dict(os.environ, ECO_REPAIR_ROUTED=routed_path)).returncode
 if code != 0:
