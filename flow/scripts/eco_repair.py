@@ -126,8 +126,10 @@ tcl(f"global_route -end_incremental -congestion_report_file {logs}/3_congestion.
 scale = block.getDbUnitsPerMicron()
 zones = [eco_hold.widened(inst.getBBox(), int(0.2 * scale)) for inst in changed]
 threads = int(os.environ["NUM_CORES"])
+# no corner round here: it would route untouched nets again after the timing repair (829 in run 020), and the
+# corner rounds do not converge; the check still reports the markers
 message, routed_path, markers = eco_hold.route(design, block, names, f"{logs}/3_repair_drc.rpt", zones,
-                                               os.path.join(build, "repair_rounds"), threads)
+                                               os.path.join(build, "repair_rounds"), threads, corner_rounds=0)
 if message is not None:
     sys.exit(f"eco_repair: detailed route of the repaired nets: {message}")
 print(f"eco_repair: {len(names)} nets routed again; {markers} corner-spacing markers left for sign-off's routing "
