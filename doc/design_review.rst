@@ -257,7 +257,9 @@ specification's Translation-cache parity rules.
      - The ECO's sign-off ``slack`` in both modes at every corner. Run 019 failed it at
        FF (-1.0 ps in ``func``, -2.7 ps in ``shift``): the repair worked to 0 ps, and the
        route had freed clock trunks. Clock nets now stay held and the repair works to
-       3 ps; not yet run again (runs/019_eco_to_gds.rst).
+       3 ps. Run 020 met ``scan_in[12]`` and missed FF by 2.1 ps at one endpoint in both
+       modes, on a net that the repair's own route moved after the repair
+       (runs/020_eco_corner_check.rst); no hold repair follows that route yet.
    * - E3
      - A message dropped for an event out of range still reads the translation cache. With
        a bad way in its set it was counted twice, and the plan called it a miss with a walk

@@ -414,22 +414,22 @@ Parity ECO
 The block with translation-cache parity (Interface specification, Translation-cache parity)
 is the same hard block after an ECO on its closed database. Its outline, pins, pin order,
 keep-out and supply pins are the frozen design's, which sign-off's frozen check holds, so the
-pin table and keep-out above serve both. Inside, it adds 1,284 cells beside the translation
+pin table and keep-out above serve both. Inside, it adds 1,283 cells beside the translation
 macros and removes 609, and the ``ID`` register reads revision 0x02. Its hand-off views come
 from ``make signoff-eco``, under ``build/eco/handoff``, with the same targets and read-back as
 the block's.
 
-No ECO database has been signed off yet. The hand-off views of its one database to GDS (run
-019) were built and read back (``make handoff`` on that database): both netlists read back
-clean with the LEF, pin list, keep-out and every Liberty view, the GDS read-back is clean,
-every planted fault is reported, and no port of the six early and late view pairs is more
-than 0.5 ps optimistic against that database's own timing. Those views belong to a database
-that misses hold at FF inside the block and breaks corner spacing beside held wires, so they
-show the ECO's port timing but are not for sign-off.
+No ECO database has been signed off yet. The hand-off views of its latest database (run 020)
+were built and read back by ``make signoff-eco``: both netlists read back clean with the LEF,
+pin list, keep-out and every Liberty view, the GDS read-back is clean, every planted fault is
+reported, and no port of the six early and late view pairs is more than 0.01 ps optimistic
+against that database's own timing (at most 10.2 ps pessimistic). That database misses hold at
+FF by 2.1 ps at one endpoint inside the block and breaks corner spacing beside held wires, so
+the views show the ECO's port timing but are not for sign-off.
 
 Port timing moves with the ECO, so the block's views do not serve it. ``make
 eco-handoff-diff`` compares both builds' flat timing at every port under the probe
-constraints (run 019's ECO against run 015's block), as the change of slack from the block
+constraints (run 020's ECO against run 015's block), as the change of slack from the block
 to the ECO:
 
 .. list-table::
@@ -442,19 +442,19 @@ to the ECO:
      - Output setup
      - Output hold
    * - ``func``
-     - -14.8 (``csr_addr[6]``) to +26.5
-     - -21.8 (``csr_wdata[10]``) to +8.5
-     - -43.1 (``m_axi_araddr[38]``) to +0.8
-     - +0.6 to +37.9
+     - -14.7 (``csr_addr[6]``) to +27.3
+     - -23.1 (``csr_wdata[10]``) to +8.6
+     - -44.3 (``m_axi_araddr[12]``) to -7.1
+     - +5.7 to +36.8
    * - ``shift``
-     - -50.7 (``scan_en``) to +26.5
-     - -21.8 (``csr_wdata[10]``) to +8.5
-     - -120.3 (``scan_out[7]``) to +0.8
-     - +0.6 to +93.7
+     - -117.9 (``scan_in[12]``) to +27.3
+     - -23.1 (``csr_wdata[10]``) to +101.6
+     - -128.0 (``scan_out[7]``) to -7.1
+     - +5.7 to +100.6
 
-Figures are in ps; TT and FF move less. The largest changes are at the scan outputs, whose
-chains gained the new flops, and at outputs whose launching registers' clock arrivals moved
-when the route freed clock trunks (since fixed: clock nets now stay held). Why
-``m_axi_araddr[38]`` lost 43 ps has not been traced further. An integrator of the ECO uses
+Figures are in ps; TT and FF move less. The largest changes are at ``scan_in[12]``, whose link
+took one of the repair's two delay cells, at ``scan_out[7]``, whose chain gained new flops, and
+at the AXI read-address outputs. Why
+``m_axi_araddr[12]`` lost 44 ps has not been traced. An integrator of the ECO uses
 the ECO's own views, and the budgets of the Interface specification still hold at its
 ports only once the ECO is signed off.

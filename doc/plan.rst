@@ -878,18 +878,20 @@ wires on M1 to M3 cross a new cell, clock nets excepted, with every other routed
 special wiring for the route (``flow/scripts/eco_hold.py``), so that its work follows the size
 of the patch and no other wire moves. Clock nets stay held unless the patch touched them,
 because new wires on a trunk or a leaf move the clock arrivals of untouched registers. Nets
-left in violations, and the nets beside them, are routed again the same way, in at most eight
+left in violations, and the nets beside them, are routed again the same way, in at most six
 rounds in all, each in a session of its own. The detailed router does not count corner-to-corner
-spacing between its own wires and held wiring, so a round that ends with no violation is
+spacing between its own wires and held wiring, so a route that ends with no violation is
 followed by a check of the whole routed block with the router's checker, in eight vertical
-strips. The nets in its corner-spacing markers, the ECO's own side of each pair where it has
-one and clock nets only where no other net is named, are routed again in a round of their
-own, until the check finds none. A round that stops because a pin has no access point
-(DRT-1231, on an untouched net) is run again with that pin's net routed too. The ECO is then
-extracted and repaired like the flow's repair stage (slew, setup, then hold with delay cells, only new and
+strips and in two passes, the second with the gcell grid moved by half a tile, keeping only
+the markers that both passes report, since the checker also marks its own tile edges. The
+nets in the corner-spacing markers, the ECO's own side of each pair where it has one and clock
+nets only where no other net is named, are routed again once, and the markers left are
+reported for sign-off. A round that stops because a pin has no access point (DRT-1231, on an
+untouched net) is run again with that pin's net routed too. The ECO is then extracted and
+repaired like the flow's repair stage (slew, setup, then hold with delay cells, only new and
 resized cells moving), to 3 ps of setup and hold margin because the repaired cells' nets are
-then routed again in the same way, before fill and GDS. Hold closes at only +2.5 ps on the
-closed database.
+then routed again in the same way, with the check but without a corner round, before fill
+and GDS. Hold closes at only +2.5 ps on the closed database.
 
 Frozen items
 ~~~~~~~~~~~~

@@ -209,3 +209,15 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - router 0 (8,698 to 12, then 0 in round 2); sign-off 772 corner-spacing pairs
      - 1,284 cells added, 609 removed
      - :doc:`019_eco_to_gds`
+   * - 020
+     - dbc1c4b (route), c2debc1 (repair)
+     - parity ECO to GDS with a corner-spacing check after the held route and one round over its markers;
+       ECO sign-off FAIL (corner spacing beside held wires, hold at FF by 2.1 ps at one endpoint), IR open
+     - +13.1 (ECO)
+     - 0
+     - -2.1 (ECO, FF, both modes)
+     -
+     - router 0; check 724, then 558 after the corner round, 593 after the repair's route; sign-off 593
+       corner-spacing pairs, 254 in the sampled DRC windows
+     - 1,283 cells added, 609 removed
+     - :doc:`020_eco_corner_check`

@@ -64,39 +64,41 @@ rebuilds unchanged. On the patched copy the testbench passes all twelve runs, wi
 `test=caches`, and the mutants reach 29 of 30 and 19 of 20 (`make eco-check`, in CI). Hit latency stays at 9
 cycles and both rates at 100%.
 
-The ECO is not signed off. Run 019 (runs/019_eco_to_gds.rst; scripts of 5f27fcc) took it to a final database
-and GDS in 65 min: 1,255 cells imported and 609 removed, a route of 6,373 nets in two rounds with every other
-net held as special wiring (flow/scripts/eco_hold.py, each round in a session of its own), and a repair of 30
-cells whose 328 nets were routed again the same way. The picture above is that database, with the 1,284
-added cells in red: the eight parity trees at the mouths of the translation macros' channels and in the
-middle band between the two rows. Its sign-off run ends in `SIGNOFF FAIL`, 24 checks passed:
+The ECO is not signed off. Run 020 (runs/020_eco_corner_check.rst; route rounds at dbc1c4b, the rest at c2debc1) took it to a final
+database and GDS: 1,255 cells imported and 609 removed, a route of 6,188 nets with every other net held as
+special wiring, clock nets among them (flow/scripts/eco_hold.py, each round in a session of its own), a check
+of the routed block for corner spacing and one round over the nets it named, and a repair of 29 cells whose
+312 nets were routed again the same way. The picture above is that database, with the 1,283 added cells in
+red: the eight parity trees at the mouths of the translation macros' channels and in the middle band between
+the two rows. Its sign-off run (`make signoff-eco CHECK_THREADS=8 SIGNOFF_ARGS=--record`) ends in
+`SIGNOFF FAIL`, 25 checks passed, `routing`, `drc` and `slack` failed and `ir` open:
 
-| Target | Specification | ECO, run 019 |
+| Target | Specification | ECO, run 020 |
 |---|---|---|
-| clk setup | 850 MHz at SS | +3.2 ps at SS, +174 ps at TT, +265 ps at FF (estimates) |
-| Hold | every mode and corner | missed at FF: -1.0 ps in `func` (1 endpoint), -2.7 ps in `shift` (2 endpoints) |
-| Layers and routing | no router violation | 772 corner-spacing pairs on M2 to M5 (`routing`), 290 in the sampled DRC windows (`drc`) |
+| clk setup | 850 MHz at SS | +13.1 ps at SS, +178 ps at TT, +269 ps at FF (estimates) |
+| Hold | every mode and corner | missed at FF by 2.1 ps at 1 endpoint in both modes (`u_tc.update_way[1]` to translation macro 2); +5.1 ps at SS, +4.7 ps at TT |
+| Layers and routing | no router violation | 593 corner-spacing pairs on M2 to M5 (`routing`), 254 in the sampled DRC windows (`drc`); the held route's own check found the same 593 |
 | Static IR drop | at most 3% | 10.895% as sign-off counts it, the block's `tool:` reason (pending rows) |
-| Cells added, moved | at most 2,000 and 200 (the ECO's goals) | 1,284 and 0 |
+| Cells added, moved | at most 2,000 and 200 (the ECO's goals) | 1,283 and 0 |
 | Hit latency, rates | 10 cycles, one a cycle | 9 cycles, 100% and 100% |
-| Frozen start | outline, pins, pin order, placement but the listed cells | failed only on the fill entry, which the table no longer lists; passes with the table written again (`--only frozen`) |
-| Equivalence, LVS, gate simulation, coverage, mutants | pass | pass |
-| Edge-6 stage | positive setup at every corner (the ECO's goal) | +188.4 ps at SS into the new `lookup_bad`, +220.5 ps into `lookup_hit` (own `stage-slack`) |
+| Frozen start | outline, pins, pin order, placement but the listed cells | pass (6 of 6, 609 removed cells listed) |
+| Equivalence, LVS, gate simulation, coverage, mutants | pass | pass; coverage 99.8% and 99.8%, mutants 96.7% |
+| Edge-6 stage | positive setup at every corner (the ECO's goal) | +193.1 ps at SS into the new `lookup_bad`, +220.7 ps into `lookup_hit` (own `stage-slack`) |
 | IR at the specified power | at most 3% | 2.782% VDD, 2.450% VSS (own `ir-assumed`, estimate) |
 | Scan shift, four-state | every chain flushes, no unknown control output | pass, 16 chains; pass at three `cfg_clk` phases |
-| SLVT share, keep-out, floorplan | at most 25%, held | 12.3%, own floorplan check clean |
-| Hand-off views | built and read back, safe at every port | built, read back, none more than 0.5 ps optimistic; port timing moved against the block's by up to -43 ps (`func`) and -120 ps (`shift`, `scan_out[7]`) at SS (doc/integration.rst) |
+| SLVT share, keep-out, floorplan | at most 25%, held | 12.3%, own floorplan check clean, utilization 56.20% |
+| Hand-off views | built and read back, safe at every port | built, read back, none more than 0.01 ps optimistic; port timing moved against the block's by up to -44 ps (`func`, `m_axi_araddr[12]`) and -128 ps (`shift`, `scan_out[7]`) at SS (doc/integration.rst) |
 
-The causes are known and fixed in the scripts, but no ECO database with the fixes has been signed off: the
-detailed router does not judge corner spacing against special wiring, so the held route now ends with a
-seam round that routes the routed nets and every net within 50 nm of them as ordinary nets on their own
-wires (not yet run in the stage); the first round had freed 188 clock nets, the root and trunks among them,
-which now stay held; and the repair now works to 3 ps of setup and hold margin, since its own route moves
-the timing again. A probe of the seam round on run 019's database, with 23,000 nets on their own wires, took
-27 min for its first iteration, still counted 4,448 violations after its second and stopped in its third on
-DRT-1231 at a scan-enable pin, as the whole-block route of run 017 did (runs/019_eco_to_gds.rst). The seam
-round is therefore slow and not proven, and as committed it would stop the same way. Release 1.0 waits for one clean `make signoff`
-that builds and signs off both. `signoff run --release` on the block (run 015's database, ff496d8) ends in
+The router counts no corner spacing between its wires and held wiring, while its checker finds every pair on
+the routed block. The held route therefore checks the whole routed block twice, with the gcell grid moved by
+half a tile between the passes so that the checker's false markers at its tile edges drop out (0 on the
+closed block, 772 on run 019's ECO, as sign-off counts). One round over the ECO's side of the 724 pairs that
+it found left 558, 213 of them the same pairs at the same places, so the loop does not converge and runs once;
+the repair stage only reports. The corner-spacing rows are in signoff/pending after three routes that missed
+(runs 017, 019 and 020). Clock nets now stay held, which cleared run 019's hold miss at `scan_in[12]`; the
+miss left is on two nets that the repair's own route routed again after the repair, and no hold repair
+follows that route yet (pending rows with the figure). Release 1.0 waits for one clean `make signoff` that builds both.
+`signoff run --release` on the block (run 015's database, ff496d8) ends in
 `SIGNOFF FAIL`, 28 passed and only `ir` failed: at release the pending `tool:` rows do not stand, so no
 release of this block can reach `SIGNOFF PASS` while sign-off counts the fakeram views' own power on top of
 the specified macro power.
@@ -113,7 +115,7 @@ at SS, TT and FF, and DRC, LVS, equivalence, crossings, gate simulation and cove
 Open, each in signoff/pending with its figure:
 
 - Static IR drop, 10.9% on VDD and 9.4% on VSS as sign-off counts it (runs 013 to 015, signoff 1.6d; the same
-  again in run 018 on run 015's database). Sign-off
+  again in runs 018 and 020 on run 015's database). Sign-off
   adds the specification's macro power (1.8 or 0.6 mW a macro, 22.2 mW in all) to the internal and leakage power
   that the fakeram Liberty views already carry (68.8 mW at SS), so the macros count 91.0 mW. The pending rows start with `tool:` for this
   reason. `make ir-assumed` stands in for the check: it runs sign-off's `power` and `ir` with run-time copies of
