@@ -890,8 +890,21 @@ reported for sign-off. A round that stops because a pin has no access point (DRT
 untouched net) is run again with that pin's net routed too. The ECO is then extracted and
 repaired like the flow's repair stage (slew, setup, then hold with delay cells, only new and
 resized cells moving), to 3 ps of setup and hold margin because the repaired cells' nets are
-then routed again in the same way, with the check but without a corner round, before fill
-and GDS. Hold closes at only +2.5 ps on the closed database.
+then routed again in the same way, with the check but without a corner round. Hold closes at
+only +2.5 ps on the closed database.
+
+A reroute stage follows (``flow/scripts/eco_reroute.py``). The repaired database is extracted
+again and its hold repaired once more with delay cells, only new cells moving, because the
+repair's own route moves the nets that it repaired. Then, with every net an ordinary net on
+its own wires and global routes, the detailed router's first iteration runs over the whole
+block: it checks every wire and routes again only the nets in its markers, and since it then
+sees both wires of each corner-spacing pair, it clears the pairs that the held route leaves.
+Only that first iteration runs, because the router also counts markers at the clock nets'
+non-default spacing that it cannot clear and that sign-off does not report. The held route's
+check follows each pass, until no pair is left or three passes ran. A short that the router
+leaves stays through further passes, so the nets of any short are routed in one held round,
+and one more pass follows if that round leaves corner-spacing pairs. The stage then fills the
+block for the final database and GDS.
 
 Frozen items
 ~~~~~~~~~~~~

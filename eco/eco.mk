@@ -3,7 +3,7 @@ ECO_SRC   := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_FROZEN  := design.json $(shell find rtl tb model macros -type f | sort)
 
-.PHONY: eco-handoff-diff eco-picture eco-frozen-except eco-frozen-check eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check signoff-eco ECO_FORCE
+.PHONY: eco-handoff-diff eco-picture eco-frozen-except eco-frozen-check eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-reroute eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check signoff-eco ECO_FORCE
 ECO_FORCE:
 
 # the frozen sources and the patches by content, so that the copy is made again only when one of them changes
@@ -75,6 +75,19 @@ define eco_openroad
 	echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
 
+# $(call eco_python,SCRIPT,LOG,PREFIX): a stage script under openroad -python on the route's threads, then its
+# own lines and the held route's from the log
+define eco_python
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "openroad -python $(1) > $(ECO_BUILD)/logs/$(2).log"
+	@start=$$(date +%s); \
+	$(ECO_ENV) NUM_CORES=$(ECO_ROUTE_THREADS) \
+	  openroad -python -threads $(ECO_ROUTE_THREADS) -exit $(1) > $(ECO_BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -40 $(ECO_BUILD)/logs/$(2).log; echo "$(2) failed, see $(ECO_BUILD)/logs/$(2).log"; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s"
+	@grep '^$(3):\|^eco_hold:' $(ECO_BUILD)/logs/$(2).log
+endef
+
 # cones of the changed registers and macro inputs copied into the closed database, dead gates removed
 $(ECO_BUILD)/stamps/import.sum: ECO_FORCE | $(ECO_BUILD)/stamps/synth.sum
 	$(call flow_stamp,$(ECO_BUILD)/stamps/synth.sum $(FLOW_STAMPS)/final.sum flow/scripts/eco_import.py,$(ECO_START))
@@ -111,22 +124,24 @@ $(ECO_BUILD)/stamps/repair.sum: ECO_FORCE | $(ECO_BUILD)/stamps/route.sum
 
 $(ECO_BUILD)/3_repair.odb: $(ECO_BUILD)/stamps/repair.sum | $(ECO_BUILD)/2_route.odb
 	$(call eco_openroad,flow/scripts/extract.tcl,2_extract,EXTRACT_DB=$(abspath $(ECO_BUILD)/2_route.odb) EXTRACT_SPEF=$(abspath $(ECO_BUILD)/2_route.spef))
-	@echo "openroad -python flow/scripts/eco_repair.py > $(ECO_BUILD)/logs/3_repair.log"
-	@start=$$(date +%s); \
-	$(ECO_ENV) NUM_CORES=$(ECO_ROUTE_THREADS) \
-	  openroad -python -threads $(ECO_ROUTE_THREADS) -exit flow/scripts/eco_repair.py > $(ECO_BUILD)/logs/3_repair.log 2>&1 \
-	  || { tail -40 $(ECO_BUILD)/logs/3_repair.log; echo "3_repair failed, see $(ECO_BUILD)/logs/3_repair.log"; exit 1; }; \
-	echo "3_repair: $$(( $$(date +%s) - start )) s"
-	@grep '^eco_repair:\|^eco_hold:' $(ECO_BUILD)/logs/3_repair.log
+	$(call eco_python,flow/scripts/eco_repair.py,3_repair,eco_repair)
+
+# one detailed route of the whole block with every net ordinary, on the global routes that the database keeps,
+# so that the router judges corner spacing between all wires (flow/scripts/eco_reroute.py gives the reason)
+$(ECO_BUILD)/stamps/reroute.sum: ECO_FORCE | $(ECO_BUILD)/stamps/repair.sum
+	$(call flow_stamp,$(ECO_BUILD)/stamps/repair.sum $(FLOW_KIT) flow/scripts/extract.tcl flow/scripts/eco_reroute.py flow/scripts/eco_hold.py flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
+
+$(ECO_BUILD)/3_reroute.odb: $(ECO_BUILD)/stamps/reroute.sum | $(ECO_BUILD)/3_repair.odb
+	$(call eco_python,flow/scripts/eco_reroute.py,3_reroute,eco_reroute)
 
 # final database, DEF, parasitics and GDS, written by the flow's own final stage and stream
 ECO_FINAL := $(ECO_BUILD)/final/safflower_its
 
-$(ECO_BUILD)/stamps/final.sum: ECO_FORCE | $(ECO_BUILD)/stamps/repair.sum
-	$(call flow_stamp,$(ECO_BUILD)/stamps/repair.sum $(FLOW_KIT) flow/scripts/final.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
+$(ECO_BUILD)/stamps/final.sum: ECO_FORCE | $(ECO_BUILD)/stamps/reroute.sum
+	$(call flow_stamp,$(ECO_BUILD)/stamps/reroute.sum $(FLOW_KIT) flow/scripts/final.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
 
-$(ECO_FINAL).odb: $(ECO_BUILD)/stamps/final.sum | $(ECO_BUILD)/3_repair.odb
-	$(call eco_openroad,flow/scripts/final.tcl,4_final,FLOW_FINAL_FROM=3_repair)
+$(ECO_FINAL).odb: $(ECO_BUILD)/stamps/final.sum | $(ECO_BUILD)/3_reroute.odb
+	$(call eco_openroad,flow/scripts/final.tcl,4_final,FLOW_FINAL_FROM=3_reroute)
 
 $(ECO_FINAL).gds: $(ECO_FINAL).odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
@@ -140,10 +155,11 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb
 # the picture of the ECO's final database, with the cells that the import and the repair added in red
 eco-picture: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory picture PICTURE_DB=$(ECO_FINAL).odb PICTURE_PNG=doc/images/eco.png \
-	  PICTURE_MARK_CELLS="$(abspath $(ECO_BUILD))/reports/eco_cells.txt $(abspath $(ECO_BUILD))/reports/eco_repair_cells.txt"
+	  PICTURE_MARK_CELLS="$(abspath $(ECO_BUILD))/reports/eco_cells.txt $(abspath $(ECO_BUILD))/reports/eco_repair_cells.txt $(abspath $(ECO_BUILD))/reports/eco_reroute_cells.txt"
 
 eco-route: $(ECO_BUILD)/2_route.odb
 eco-repair: $(ECO_BUILD)/3_repair.odb
+eco-reroute: $(ECO_BUILD)/3_reroute.odb
 eco-final: $(ECO_FINAL).gds
 
 # the project's own checks on the ECO's final database: scan shift through every chain, the four-state

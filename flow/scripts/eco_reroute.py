@@ -1,0 +1,302 @@
+# Reroute stage of the parity ECO, run under openroad -python on the repaired database (flow/scripts/eco_repair.py):
+# a hold repair with the parasitics extracted from that database; then passes of the detailed router's first
+# iteration over the whole block with every net an ordinary net, each followed by the corner-spacing check of the
+# held route (flow/scripts/eco_hold.py, check_main), until the check finds no pair or three passes ran; a held
+# round over the nets of any short that the router left, followed by one more pass if that round leaves pairs;
+# and fill.
+#
+# The hold repair comes first because the repair stage repairs hold with the parasitics of the route before it,
+# and its own route of the repaired nets then moves them: run 020 repaired to +3 ps and was signed off at -2.1 ps
+# at FF (u_tc.update_way[1] to write data bit 0 of translation macro 2); the flow's own timing on the extracted
+# repaired database gives the same -2.07 ps (run 021). The hold cells' nets are routed by the first pass.
+#
+# The passes: the held route routes only the nets that the patch and the repair need, with every other net held
+# as special wiring, and the router counts no corner-to-corner spacing between its own wires and held ones. Run
+# 020 ended its held route and repair with 593 such pairs, the same 593 that sign-off's routing check found. With
+# every net ordinary, the router's first iteration on the routed block checks every wire and routes again only
+# the nets in its markers: on run 020's repaired database it routed 558 nets again, all of them nets of the 593
+# pairs, and left one pair (run 021). Only the first iteration runs (-droute_end_iter 0), because the router also
+# counts about 2,700 markers that it cannot clear and that sign-off does not report: 2,461 of 2,721 join a clock
+# net to a supply rail or another net, most of them 18 to 32 nm apart, which the default spacing allows and the
+# clock nets' non-default rule does not. The one examined is the frozen flow's own wire, unchanged from the closed
+# database, whose sign-off routing and DRC checks pass. The router's next iteration took as long again (22 min on
+# 8 threads) and cleared one marker. Each pass runs in an OpenROAD process of its own, as the held route's rounds
+# do.
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+import odb
+
+sys.path.insert(0, "flow/scripts")
+import eco_hold  # noqa: E402
+
+build = os.environ["ECO_BUILD"]
+logs = os.path.join(build, "logs")
+threads = int(os.environ["NUM_CORES"])
+source = os.path.join(build, "3_repair.odb")
+target = os.path.join(build, "3_reroute.odb")
+work = os.path.join(build, "reroute")
+passes = 3
+os.makedirs(work, exist_ok=True)
+
+
+def fail(message):
+    sys.exit(f"eco_reroute: {message}")
+
+
+def check_source():
+    """Every signal net of the repaired database is an ordinary net with a global route: the held route gives
+    each held net its wire and guides back, and the repair's incremental global route gives the repaired nets
+    theirs."""
+    database = odb.dbDatabase.create()
+    odb.read_db(database, source)
+    block = database.getChip().getBlock()
+    special = [net.getName() for net in block.getNets()
+               if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")]
+    if special:
+        fail(f"{len(special)} signal nets of {source} are special, first {special[0]}")
+    nets = [net for net in block.getNets() if net.getITermCount() + net.getBTermCount() > 1
+            and net.getSigType() not in ("POWER", "GROUND")]
+    unguided = [net.getName() for net in nets if len(list(net.getGuides())) == 0]
+    if unguided:
+        fail(f"{len(unguided)} nets of {source} have no global route, first {unguided[0]}")
+    print(f"eco_reroute: {len(nets)} nets, every one ordinary and with a global route", flush=True)
+    database.destroy(database)
+
+
+def openroad_tcl(script, log):
+    path = os.path.join(work, os.path.basename(log).replace(".log", ".tcl"))
+    with open(path, "w") as handle:
+        handle.write(script)
+    with open(log, "w") as handle:
+        return subprocess.run(["openroad", "-no_init", "-threads", str(threads), "-exit", path],
+                              env=dict(os.environ, NUM_CORES=str(threads)), stdout=handle,
+                              stderr=subprocess.STDOUT).returncode
+
+
+
+def hold_main():
+    """The hold repair, in a session of its own: the repaired database with its extracted parasitics, the flow's
+    hold repair at the repair stage's margin with the kit's delay cells, only the new cells moving, and their
+    nets' wires removed and given global routes for the first pass."""
+    from openroad import Design, Tech
+
+    tech = Tech()
+    design = Design(tech)
+
+    def tcl(command):
+        design.evalTclString("set ::eco_failed [catch {" + command + "} ::eco_message]")
+        if design.evalTclString("set ::eco_failed") != "0":
+            fail(f"hold repair: {command.splitlines()[0]}: {design.evalTclString('set ::eco_message')}")
+        return design.evalTclString("set ::eco_message")
+
+    for command in ("source flow/scripts/kit.tcl", "source flow/scripts/corners.tcl", f"read_db {source}",
+                    "set ::clock_tree_built 1", "read_constraints flow/constraints/func.sdc", "time_scan_ports",
+                    "set_routing_layers -signal $signal_layers -clock $clock_layers",
+                    f"read_spef -corner ss {spef}", f"read_spef -corner ff {spef}", "report_corners"):
+        tcl(command)
+    block = design.getBlock()
+    before = {inst.getName() for inst in block.getInsts()}
+    tcl("remove_fillers")
+    tcl("global_route -start_incremental")
+    tcl("unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]")
+    tcl("repair_timing -hold -hold_margin 3 -max_buffer_percent 1 -verbose")
+    tcl("set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]")
+    added = [inst for inst in block.getInsts() if inst.getName() not in before]
+    locked = []
+    for inst in block.getInsts():
+        if inst.getName() in before and inst.getPlacementStatus() == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+            locked.append(inst)
+    tcl("detailed_placement")
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+    names = set()
+    for inst in added:
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and not net.isSpecial() and net.getName() not in names:
+                names.add(net.getName())
+                if net.getWire() is not None:
+                    odb.dbWire_destroy(net.getWire())
+    tcl(f"global_route -end_incremental -congestion_report_file {logs}/3_reroute_congestion.rpt")
+    tcl("report_worst_slack -min")
+    with open(os.path.join(build, "reports", "eco_reroute_cells.txt"), "w") as handle:
+        handle.write("# cells that the reroute stage's hold repair added (flow/scripts/eco_reroute.py)\n")
+        for inst in added:
+            handle.write(f"added {inst.getName()} {inst.getMaster().getName()}\n")
+    print(f"eco_reroute: hold repair added {len(added)} cells, {len(names)} nets to route", flush=True)
+    tcl(f"write_db {held}")
+    sys.exit(0)
+
+
+spef = os.path.join(work, "3_repair.spef")
+held = os.path.join(work, "hold.odb")
+if os.environ.get("ECO_REROUTE_HOLD"):
+    hold_main()
+
+# ECO_REROUTE_RESUME=N starts after pass N of an earlier run of this stage, from its database, report and check
+resume_held = os.environ.get("ECO_REROUTE_RESUME") == "held"
+resume = passes if resume_held else int(os.environ.get("ECO_REROUTE_RESUME", "0"))
+if not resume:
+    for stale in os.listdir(work):
+        os.remove(os.path.join(work, stale))
+    check_source()
+if os.path.exists(target):
+    os.remove(target)
+
+if not resume:
+    # parasitics of the repaired database, extracted in a session of their own as in the repair stage, then the hold
+    # repair in a session of its own
+    log = os.path.join(logs, "3_reroute_extract.log")
+    with open(log, "w") as handle:
+        code = subprocess.run(["openroad", "-no_init", "-threads", str(threads), "-exit", "flow/scripts/extract.tcl"],
+                              env=dict(os.environ, EXTRACT_DB=source, EXTRACT_SPEF=spef), stdout=handle,
+                              stderr=subprocess.STDOUT).returncode
+    if code != 0 or not os.path.exists(spef):
+        fail(f"extraction ended with exit code {code}, see {log}")
+    log = os.path.join(logs, "3_reroute_hold.log")
+    with open(log, "w") as handle:
+        code = subprocess.run(["openroad", "-python", "-threads", str(threads), "-exit", os.path.abspath(__file__)],
+                              env=dict(os.environ, ECO_REROUTE_HOLD="1"), stdout=handle,
+                              stderr=subprocess.STDOUT).returncode
+    with open(log) as handle:
+        for line in handle:
+            if line.startswith("eco_reroute:"):
+                print(line.rstrip(), flush=True)
+    if code != 0 or not os.path.exists(held):
+        fail(f"hold repair ended with exit code {code}, see {log}")
+
+
+def regular_pass(number, start):
+    """One pass: the router's first iteration with every net ordinary, then the corner-spacing check. Returns
+    the routed database, the router's markers and the number of corner-spacing markers between nets."""
+    routed = os.path.join(work, f"pass{number}.odb")
+    report = os.path.join(logs, f"3_reroute_drc.rpt.pass{number}")
+    log = os.path.join(logs, f"3_reroute_pass{number}.log")
+    # the hold repair took the fillers out, and they are placed again at the end
+    # the access points that an earlier route wrote are removed, so that the router computes every pin's again:
+    # run 021's second pass, with them kept, stopped on DRT-1231 at a translation macro's output pin whose net
+    # it routed again. A pass that stops on DRT-1231 all the same runs again with that pin's net unrouted, as the
+    # sign-off closing notes advise, at most twice.
+    pins = []
+    for attempt in range(3):
+        free = "\n".join(f"free_pin {{{pin}}}" for pin in pins)
+        code = openroad_tcl(f"""source flow/scripts/kit.tcl
+read_db {start}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+foreach point [$block getAccessPoints] {{ odb::dbAccessPoint_destroy $point }}
+proc free_pin {{pin}} {{
+  set split [string last / $pin]
+  set inst [$::block findInst [string range $pin 0 [expr {{$split - 1}}]]]
+  set net [[$inst findITerm [string range $pin [expr {{$split + 1}}] end]] getNet]
+  if {{[$net getWire] ne "NULL"}} {{ odb::dbWire_destroy [$net getWire] }}
+  puts "eco_reroute: [$net getName] unrouted for its pin $pin"
+}}
+{free}
+detailed_route -output_drc {report} -verbose 1 -droute_end_iter 0
+write_db {routed}
+""", log)
+        pin = eco_hold.pin_without_access(log)
+        if pin is None or pin in pins:
+            break
+        shutil.copyfile(log, f"{log}.stop{attempt + 1}")
+        print(f"eco_reroute: pass {number}: DRT-1231 on {pin}; the pass runs again with its net unrouted", flush=True)
+        pins.append(pin)
+    if code != 0 or not os.path.exists(routed) or not os.path.exists(report):
+        fail(f"pass {number}: the route ended with exit code {code}, see {log}")
+    found = eco_hold.violations(report)
+    kinds = {}
+    for kind, names, _ in found:
+        key = f"{kind}, clock net" if any(name.startswith("clknet") for name in names) else kind
+        kinds[key] = kinds.get(key, 0) + 1
+    print(f"eco_reroute: pass {number}: the router's first iteration counts {len(found)} markers, by type {kinds}",
+          flush=True)
+
+    state = {"check": True, "in": routed, "report": f"{report}.check", "result": os.path.join(work, f"check{number}.json"),
+             "round": f"reroute pass {number}", "routed_all": []}
+    path = os.path.join(work, f"check{number}_state.json")
+    with open(path, "w") as handle:
+        json.dump(state, handle)
+    code = eco_hold._session(path, os.path.join(logs, f"3_reroute_check{number}.log"), threads)
+    if code != 0 or not os.path.exists(state["result"]):
+        fail(f"pass {number}: the corner-spacing check ended with exit code {code} and no result")
+    with open(state["result"]) as handle:
+        result = json.load(handle)
+    if result["error"] is not None:
+        fail(f"pass {number}: the corner-spacing check: {result['error']}")
+    markers = result["violations"]
+    print(f"eco_reroute: pass {number}: {markers} corner-spacing markers between nets, see {state['report']}",
+          flush=True)
+    return routed, found, result["violations"]
+
+
+fillers = "foreach vt {R L SL} { foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} " \
+          "{ lappend fillers ${cell}_ASAP7_75t_$vt } }"
+markers = None
+start = held
+if resume and not resume_held:
+    start = os.path.join(work, f"pass{resume}.odb")
+    with open(os.path.join(work, f"check{resume}.json")) as handle:
+        markers = json.load(handle)["violations"]
+    found = eco_hold.violations(os.path.join(logs, f"3_reroute_drc.rpt.pass{resume}"))
+    print(f"eco_reroute: resumed after pass {resume}, {markers} corner-spacing markers", flush=True)
+for number in range(resume + 1, passes + 1 if not resume or markers else resume + 1) if not resume_held else ():
+    start, found, markers = regular_pass(number, start)
+    if markers == 0:
+        break
+
+# A short that the router counts in its first iteration stays there in the next pass too: run 021's first and
+# second passes both left the new hold cell's net across an untouched net's wire on M3. The nets of such
+# shorts are routed in one held round (flow/scripts/eco_hold.py), which the router takes through its whole
+# schedule, with both nets ordinary and every other net held, and which ends with the corner-spacing check.
+shorts = [] if resume_held else sorted({name for kind, names, _ in found if kind == "Short" and len(set(names)) > 1
+                                        for name in names if not name.startswith(("VDD", "VSS"))})
+if shorts and not resume_held:
+    from openroad import Design, Tech
+
+    tech = Tech()
+    design = Design(tech)
+    for command in ("source flow/scripts/kit.tcl", f"read_db {start}",
+                    "set_routing_layers -signal $signal_layers -clock $clock_layers"):
+        design.evalTclString("set ::eco_failed [catch {" + command + "} ::eco_message]")
+        if design.evalTclString("set ::eco_failed") != "0":
+            fail(f"held round: {command}: {design.evalTclString('set ::eco_message')}")
+    block = design.getBlock()
+    eco_hold.free(block, shorts)
+    print(f"eco_reroute: the nets of the shorts left, {' '.join(shorts)}, are routed in a held round", flush=True)
+    message, start, markers = eco_hold.route(design, block, shorts, f"{logs}/3_reroute_drc.rpt.held", [],
+                                             os.path.join(work, "held"), threads, corner_rounds=0)
+    if message is not None:
+        fail(f"held round: {message}")
+    found = eco_hold.violations(f"{logs}/3_reroute_drc.rpt.held")
+if resume_held:
+    start = os.path.join(work, "held", "round1.odb")
+    with open(os.path.join(work, "held", "check1.json")) as handle:
+        markers = json.load(handle)["violations"]
+    found = eco_hold.violations(f"{logs}/3_reroute_drc.rpt.held")
+    print(f"eco_reroute: resumed after the held round, {markers} corner-spacing markers", flush=True)
+# the held round's new wires can meet held ones corner to corner, which it does not see (4 pairs in run 021), so
+# one more pass with every net ordinary follows
+if (shorts or resume_held) and markers:
+    start, found, markers = regular_pass(passes + 1, start)
+shorts = [names for kind, names, _ in found if kind == "Short" and len(set(names)) > 1]
+
+code = openroad_tcl(f"""source flow/scripts/kit.tcl
+read_db {start}
+set fillers {{}}
+{fillers}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+write_db {target}
+""", os.path.join(logs, "3_reroute_fill.log"))
+if code != 0 or not os.path.exists(target):
+    fail(f"fill and write ended with exit code {code}, see {logs}/3_reroute_fill.log")
+# markers left are reported here and judged by sign-off's routing check
+print(f"eco_reroute: wrote {target}; {markers} corner-spacing markers and {len(shorts)} shorts between nets left",
+      flush=True)
