@@ -259,7 +259,10 @@ specification's Translation-cache parity rules.
        route had freed clock trunks. Clock nets now stay held and the repair works to
        3 ps. Run 020 met ``scan_in[12]`` and missed FF by 2.1 ps at one endpoint in both
        modes, on a net that the repair's own route moved after the repair
-       (runs/020_eco_corner_check.rst); no hold repair follows that route yet.
+       (runs/020_eco_corner_check.rst). The reroute stage now repairs hold again on the
+       extracted repaired database (one delay cell, -2.07 to +3.03 ps in the flow's
+       timing), and run 021 met hold in both modes at every corner, worst +1.5 ps at FF
+       (runs/021_eco_reroute.rst).
    * - E3
      - A message dropped for an event out of range still reads the translation cache. With
        a bad way in its set it was counted twice, and the plan called it a miss with a walk

@@ -419,18 +419,18 @@ macros and removes 609, and the ``ID`` register reads revision 0x02. Its hand-of
 from ``make signoff-eco``, under ``build/eco/handoff``, with the same targets and read-back as
 the block's.
 
-No ECO database has been signed off yet. The hand-off views of its latest database (run 020)
-were built and read back by ``make signoff-eco``: both netlists read back clean with the LEF,
-pin list, keep-out and every Liberty view, the GDS read-back is clean, every planted fault is
-reported, and no port of the six early and late view pairs is more than 0.01 ps optimistic
-against that database's own timing (at most 10.2 ps pessimistic). That database misses hold at
-FF by 2.1 ps at one endpoint inside the block and breaks corner spacing beside held wires, so
-the views show the ECO's port timing but are not for sign-off.
+No ECO database has been signed off yet. The hand-off views of its latest database (run 021)
+were built and read back by ``make signoff-eco``: both netlists and the GDS read back clean and
+every planted fault is reported. On run 020's database no port of the six early and late view
+pairs was more than 0.01 ps optimistic against that database's own timing (at most 10.2 ps
+pessimistic); the same figure for run 021 was not read out. Run 021's database meets hold and
+setup at every corner but breaks four end-of-line rules between one pair of nets on M2, so the
+views show the ECO's port timing but are not for sign-off.
 
 Port timing moves with the ECO, so the block's views do not serve it. ``make
 eco-handoff-diff`` compares both builds' flat timing at every port under the probe
-constraints (run 020's ECO against run 015's block), as the change of slack from the block
-to the ECO:
+constraints (run 020's ECO against run 015's block; run 021's figures are within 0.2 ps of
+these at SS), as the change of slack from the block to the ECO:
 
 .. list-table::
    :header-rows: 1

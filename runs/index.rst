@@ -221,3 +221,15 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
        corner-spacing pairs, 254 in the sampled DRC windows
      - 1,283 cells added, 609 removed
      - :doc:`020_eco_corner_check`
+   * - 021
+     - a2419f9 and this record's commit (reroute stage, on run 020's repaired database)
+     - parity ECO: hold repaired again, then the router's first iteration with every net ordinary (two
+       passes, a held round over one short, one more pass); ECO sign-off FAIL on 4 end-of-line markers
+       between one pair of nets and on stale pending rows, IR open
+     - +13.1 (ECO)
+     - 0
+     - +1.5 (ECO, FF)
+     -
+     - check 1 then 0 corner-spacing pairs; sign-off 0 corner-spacing pairs, 4 end-of-line markers on M2
+     - 1,284 cells added, 609 removed
+     - :doc:`021_eco_reroute`

@@ -64,41 +64,41 @@ rebuilds unchanged. On the patched copy the testbench passes all twelve runs, wi
 `test=caches`, and the mutants reach 29 of 30 and 19 of 20 (`make eco-check`, in CI). Hit latency stays at 9
 cycles and both rates at 100%.
 
-The ECO is not signed off. Run 020 (runs/020_eco_corner_check.rst; route rounds at dbc1c4b, the rest at c2debc1) took it to a final
-database and GDS: 1,255 cells imported and 609 removed, a route of 6,188 nets with every other net held as
-special wiring, clock nets among them (flow/scripts/eco_hold.py, each round in a session of its own), a check
-of the routed block for corner spacing and one round over the nets it named, and a repair of 29 cells whose
-312 nets were routed again the same way. The picture above is that database, with the 1,283 added cells in
-red: the eight parity trees at the mouths of the translation macros' channels and in the middle band between
-the two rows. Its sign-off run (`make signoff-eco CHECK_THREADS=8 SIGNOFF_ARGS=--record`) ends in
-`SIGNOFF FAIL`, 25 checks passed, `routing`, `drc` and `slack` failed and `ir` open:
+The ECO is not signed off. Run 021 (runs/021_eco_reroute.rst) took run 020's repaired database (import,
+held route and repair of dbc1c4b and c2debc1: 1,255 cells imported and 609 removed, 6,188 nets routed with every
+other net held as special wiring, 29 repair cells) through the new reroute stage (flow/scripts/eco_reroute.py,
+a2419f9 and the commit of the run record): one more hold repair on the extracted repaired database (one delay
+cell), then passes of the detailed router's first iteration over the whole block with every net ordinary, which
+sees both wires of each corner-spacing pair, with one held round over the two nets of a short between them. The
+picture above is its final database, with the 1,284 added cells in red: the eight parity trees at the mouths of
+the translation macros' channels and in the middle band between the two rows. Its sign-off run (`make
+signoff-eco CHECK_THREADS=8 SIGNOFF_ARGS=--record`) ends in `SIGNOFF FAIL`: `routing` fails on 4 end-of-line
+markers between one pair of nets, `ir` is open, and `slack`, `drc` and `routing` also failed on pending rows of
+run 020 under which nothing failed any more (hold, corner spacing, M2.S.6 and M3.S.6), which are now removed:
 
-| Target | Specification | ECO, run 020 |
+| Target | Specification | ECO, run 021 (run 020) |
 |---|---|---|
-| clk setup | 850 MHz at SS | +13.1 ps at SS, +178 ps at TT, +269 ps at FF (estimates) |
-| Hold | every mode and corner | missed at FF by 2.1 ps at 1 endpoint in both modes (`u_tc.update_way[1]` to translation macro 2); +5.1 ps at SS, +4.7 ps at TT |
-| Layers and routing | no router violation | 593 corner-spacing pairs on M2 to M5 (`routing`), 254 in the sampled DRC windows (`drc`); the held route's own check found the same 593 |
+| clk setup | 850 MHz at SS | +13.1 ps at SS, +178 ps at TT, +269 ps at FF (estimates, typical-only SRAM views) |
+| Hold | every mode and corner | met in both modes at every corner, worst +1.5 ps at FF, +4.3 ps at TT, +5.3 ps at SS (run 020: -2.1 ps at FF at one endpoint) |
+| Layers and routing | no router violation | 3 end-of-line keep-out and 1 end-of-line spacing marker on M2, all between `_21681_` and `_21984_` (pending rows); 0 corner-spacing pairs (run 020: 593) |
+| DRC | no class of error beyond a stock block's | pass in the sampled windows (run 020: 254 M2.S.6 and M3.S.6) |
 | Static IR drop | at most 3% | 10.895% as sign-off counts it, the block's `tool:` reason (pending rows) |
-| Cells added, moved | at most 2,000 and 200 (the ECO's goals) | 1,283 and 0 |
+| Cells added, moved | at most 2,000 and 200 (the ECO's goals) | 1,284 and 0 |
 | Hit latency, rates | 10 cycles, one a cycle | 9 cycles, 100% and 100% |
 | Frozen start | outline, pins, pin order, placement but the listed cells | pass (6 of 6, 609 removed cells listed) |
-| Equivalence, LVS, gate simulation, coverage, mutants | pass | pass; coverage 99.8% and 99.8%, mutants 96.7% |
-| Edge-6 stage | positive setup at every corner (the ECO's goal) | +193.1 ps at SS into the new `lookup_bad`, +220.7 ps into `lookup_hit` (own `stage-slack`) |
-| IR at the specified power | at most 3% | 2.782% VDD, 2.450% VSS (own `ir-assumed`, estimate) |
-| Scan shift, four-state | every chain flushes, no unknown control output | pass, 16 chains; pass at three `cfg_clk` phases |
-| SLVT share, keep-out, floorplan | at most 25%, held | 12.3%, own floorplan check clean, utilization 56.20% |
-| Hand-off views | built and read back, safe at every port | built, read back, none more than 0.01 ps optimistic; port timing moved against the block's by up to -44 ps (`func`, `m_axi_araddr[12]`) and -128 ps (`shift`, `scan_out[7]`) at SS (doc/integration.rst) |
+| Equivalence, LVS, gate simulation, coverage, mutants | pass | pass; mutant survivors 7 and 106 as in run 020 |
+| Scan shift, floorplan | every chain flushes, held | pass, 16 chains; own floorplan check clean |
 
-The router counts no corner spacing between its wires and held wiring, while its checker finds every pair on
-the routed block. The held route therefore checks the whole routed block twice, with the gcell grid moved by
-half a tile between the passes so that the checker's false markers at its tile edges drop out (0 on the
-closed block, 772 on run 019's ECO, as sign-off counts). One round over the ECO's side of the 724 pairs that
-it found left 558, 213 of them the same pairs at the same places, so the loop does not converge and runs once;
-the repair stage only reports. The corner-spacing rows are in signoff/pending after three routes that missed
-(runs 017, 019 and 020). Clock nets now stay held, which cleared run 019's hold miss at `scan_in[12]`; the
-miss left is on two nets that the repair's own route routed again after the repair, and no hold repair
-follows that route yet (pending rows with the figure). Release 1.0 waits for one clean `make signoff` that builds both.
-`signoff run --release` on the block (run 015's database, ff496d8) ends in
+The router counts no corner spacing between its wires and held wiring, so the held route left 593 pairs in
+run 020, and rerouting one side of each with the other held did not converge. With every net ordinary, the
+router's first iteration on the routed block routes again only the nets of its markers (558 nets on run 020's
+database, all of them nets of the pairs) and took the pairs to 1, and a second pass to 0. Only that first
+iteration runs, because the router also counts about 2,700 markers at the clock nets' non-default spacing that
+it cannot clear and that sign-off, which holds those nets to the LEF's spacing, does not report. The first pass
+also made the 4 end-of-line markers that sign-off now reports, which the stage does not yet route again (it
+routes only corner-spacing pairs and shorts). The repair stage's hold miss at FF came from its own route after
+the repair; the hold repair at the start of the reroute stage mends it. Release 1.0 waits for one clean `make
+signoff` that builds both. `signoff run --release` on the block (run 015's database, ff496d8) ends in
 `SIGNOFF FAIL`, 28 passed and only `ir` failed: at release the pending `tool:` rows do not stand, so no
 release of this block can reach `SIGNOFF PASS` while sign-off counts the fakeram views' own power on top of
 the specified macro power.
@@ -162,7 +162,7 @@ The test command is `make ci`. It runs sign-off's source checks (`lock`, `design
 | `make signoff` | every stage to GDS, then side by side `make signoff-block` (the whole sign-off run, the own target, scan-shift, four-state, planted-fault, `ir-assumed` and edge-6 checks, and the hand-off views; output in `build/signoff-block.log`) and `make signoff-eco` (the ECO to GDS, its sign-off run, own checks and hand-off views) |
 | `make ir-assumed` | sign-off's `power` and `ir` with the macros at the specified power alone, standing in for the pending IR rows |
 | `make eco-sources`, `make eco-check` | the parity ECO's patched copy of the RTL, testbench and models under `build/eco/src`, and sign-off's source checks on it (in CI) |
-| `make eco-synth` to `make eco-final` | the parity ECO on the final database: synthesis of the patched RTL, the patch copied into the closed database (`eco-import` alone writes `build/eco/1_import.odb`), legalization and a route of the touched nets with every other net held, repair, final database and GDS under `build/eco/` |
+| `make eco-synth` to `make eco-final` | the parity ECO on the final database: synthesis of the patched RTL, the patch copied into the closed database (`eco-import` alone writes `build/eco/1_import.odb`), legalization and a route of the touched nets with every other net held, repair, the reroute stage (`eco-reroute`: hold repaired again, then the router's first iteration with every net ordinary), final database and GDS under `build/eco/` |
 | `make eco-frozen-except`, `make eco-frozen-check` | the ECO's `[frozen]` table written from its stages' reports, and the check that the committed table agrees (with a planted table that must not) |
 | `make eco-handoff-diff` | the ECO's port timing against the block's, from both hand-off builds, with a planted case |
 | `make eco-picture` | doc/images/eco.png, the ECO's final database with the added cells in red |
