@@ -391,7 +391,8 @@ def _session(path, log, threads):
     return code
 
 
-def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_iter=12, retries=3, corner_rounds=1):
+def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_iter=12, retries=3, corner_rounds=1,
+          check=True):
     """Detailed route of the nets named in names, with every other routed signal net held. The nets whose wires
     on M1 to M3 meet a zone (the new or changed cells) are routed too, so that the router can move them aside
     for the new pins. Where violations remain, the signal nets named in them and the nets on M1 to M3 at the
@@ -404,8 +405,10 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_
     routed again in a round of their own, at most corner_rounds times. That does not converge: in run 020 one
     such round and its follow-up took 724 markers to 558, 213 of them the same pairs at the same places,
     because the router again does not see the held side. The markers left are reported and left to
-    sign-off's routing check. Rounds stop after end_iter iterations but the last, which runs the router's
-    full schedule.
+    sign-off's routing check. With check False the route ends at the first round with no violation, unchecked:
+    the route and repair stages leave corner spacing to the reroute stage (flow/scripts/eco_reroute.py), whose
+    passes see both sides of each pair, and their checks took about 15 minutes of each stage in run 020. Rounds
+    stop after end_iter iterations but the last, which runs the router's full schedule.
 
     A round that stops on DRT-1231 (a pin without access point, on an untouched net, as in run 017) is run
     again with that pin's net freed too, as the sign-off closing notes advise.
@@ -415,7 +418,7 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_
     nets that it had held, then DRT-0053, run 018). The session that calls this keeps the block as it was
     before the route. Returns (message, database, markers): message is None when the route ends with no
     violation, database is the routed database of the last round that ran, and markers is the number of
-    corner-spacing markers that the last check found on it."""
+    corner-spacing markers that the last check found on it, or None when check is False."""
     os.makedirs(work, exist_ok=True)
     to_route = set(names)
     neighbours = nets_near(block, zones, to_route)
@@ -471,6 +474,8 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_
                          routed_all=sorted(set(state["routed_all"]) | set(result["next"])))
             continue
 
+        if not check:
+            return None, routed, None
         # the router counts no violation: the whole block is checked for corner spacing
         check = dict(state, check=True, report=f"{drc_report}.check{round_number}",
                      result=os.path.join(work, f"check{round_number}.json"), **{"in": routed})

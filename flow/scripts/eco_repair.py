@@ -126,14 +126,13 @@ tcl(f"global_route -end_incremental -congestion_report_file {logs}/3_congestion.
 scale = block.getDbUnitsPerMicron()
 zones = [eco_hold.widened(inst.getBBox(), int(0.2 * scale)) for inst in changed]
 threads = int(os.environ["NUM_CORES"])
-# no corner round here: it would route untouched nets again after the timing repair (829 in run 020), and the
-# corner rounds do not converge; the check still reports the markers
-message, routed_path, markers = eco_hold.route(design, block, names, f"{logs}/3_repair_drc.rpt", zones,
-                                               os.path.join(build, "repair_rounds"), threads, corner_rounds=0)
+# no corner check or round here: corner spacing against held wires is checked and routed again in the reroute
+# stage (flow/scripts/eco_reroute.py)
+message, routed_path, _ = eco_hold.route(design, block, names, f"{logs}/3_repair_drc.rpt", zones,
+                                         os.path.join(build, "repair_rounds"), threads, check=False)
 if message is not None:
     sys.exit(f"eco_repair: detailed route of the repaired nets: {message}")
-print(f"eco_repair: {len(names)} nets routed again; {markers} corner-spacing markers left for sign-off's routing "
-      f"check", flush=True)
+print(f"eco_repair: {len(names)} nets routed again; corner spacing is left to the reroute stage", flush=True)
 code = subprocess.run(["openroad", "-python", "-threads", str(threads), "-exit", os.path.abspath(__file__)],
                       env=dict(os.environ, ECO_REPAIR_ROUTED=routed_path)).returncode
 if code != 0:

@@ -2,7 +2,8 @@
 # a hold repair with the parasitics extracted from that database; then passes of the detailed router's first
 # iteration over the whole block with every net an ordinary net, each followed by the corner-spacing check of the
 # held route (flow/scripts/eco_hold.py, check_main), until the check finds no pair or three passes ran; a held
-# round over the nets of any short that the router left, followed by one more pass if that round leaves pairs;
+# round over the nets of every marker that the router left between two nets, clock nets apart (shorts and
+# end-of-line spacing among them), followed by one more pass if that round leaves corner pairs, at most twice;
 # and fill.
 #
 # The hold repair comes first because the repair stage repairs hold with the parasitics of the route before it,
@@ -64,7 +65,27 @@ def check_source():
     if unguided:
         fail(f"{len(unguided)} nets of {source} have no global route, first {unguided[0]}")
     print(f"eco_reroute: {len(nets)} nets, every one ordinary and with a global route", flush=True)
+    clocks = sorted(net.getName() for net in nets if eco_hold.is_clock(net) or net.getNonDefaultRule() is not None)
+    with open(clock_file, "w") as handle:
+        json.dump(clocks, handle)
+    print(f"eco_reroute: {len(clocks)} clock nets or nets with a non-default rule", flush=True)
     database.destroy(database)
+
+
+def between(found):
+    """The router's markers between two different signal nets of which none is a clock net or has a non-default
+    rule. The router counts about 2,700 markers that join a clock net to a rail or another net, 18 to 32 nm
+    apart, against the clock nets' non-default spacing, which sign-off does not report (see above); every other
+    marker between two nets is one that sign-off's routing check also finds, as the 4 end-of-line markers
+    between _21681_ and _21984_ on M2 that run 021's first pass made and its later passes kept."""
+    with open(clock_file) as handle:
+        clocks = set(json.load(handle))
+    kept = []
+    for kind, names, place in found:
+        signal = {name for name in names if not name.startswith(("VDD", "VSS"))}
+        if len(signal) > 1 and not signal & clocks:
+            kept.append((kind, sorted(signal), place))
+    return kept
 
 
 def openroad_tcl(script, log):
@@ -133,17 +154,46 @@ def hold_main():
     sys.exit(0)
 
 
+def held_main():
+    """A held round, in a session of its own: the nets named in the state file lose their wires and are routed
+    through the router's whole schedule with every other net held (flow/scripts/eco_hold.py, route), then the
+    corner-spacing check; the result file gets the round's message, database and corner-spacing markers."""
+    from openroad import Design, Tech
+
+    with open(os.environ["ECO_REROUTE_HELD"]) as handle:
+        state = json.load(handle)
+    tech = Tech()
+    design = Design(tech)
+    for command in ("source flow/scripts/kit.tcl", f"read_db {state['in']}",
+                    "set_routing_layers -signal $signal_layers -clock $clock_layers"):
+        design.evalTclString("set ::eco_failed [catch {" + command + "} ::eco_message]")
+        if design.evalTclString("set ::eco_failed") != "0":
+            fail(f"held round: {command}: {design.evalTclString('set ::eco_message')}")
+    block = design.getBlock()
+    eco_hold.free(block, state["nets"])
+    message, routed, markers = eco_hold.route(design, block, state["nets"], state["report"], [], state["work"],
+                                              threads, corner_rounds=0)
+    with open(state["result"], "w") as handle:
+        json.dump({"message": message, "database": routed, "markers": markers}, handle)
+    sys.exit(0)
+
+
 spef = os.path.join(work, "3_repair.spef")
 held = os.path.join(work, "hold.odb")
+clock_file = os.path.join(work, "clock_nets.json")
 if os.environ.get("ECO_REROUTE_HOLD"):
     hold_main()
+if os.environ.get("ECO_REROUTE_HELD"):
+    held_main()
 
 # ECO_REROUTE_RESUME=N starts after pass N of an earlier run of this stage, from its database, report and check
-resume_held = os.environ.get("ECO_REROUTE_RESUME") == "held"
+# ECO_REROUTE_RESUME=heldK starts after held round K
+resume_held = os.environ.get("ECO_REROUTE_RESUME", "").startswith("held")
 resume = passes if resume_held else int(os.environ.get("ECO_REROUTE_RESUME", "0"))
 if not resume:
     for stale in os.listdir(work):
-        os.remove(os.path.join(work, stale))
+        path = os.path.join(work, stale)
+        shutil.rmtree(path) if os.path.isdir(path) else os.remove(path)
     check_source()
 if os.path.exists(target):
     os.remove(target)
@@ -235,56 +285,81 @@ write_db {routed}
     return routed, found, result["violations"]
 
 
+def held_round(cycle, start, found):
+    """A held round over the nets of the markers between nets (between) in its own session; returns its database,
+    its corner-spacing markers and the router's markers of its last round."""
+    nets = sorted({name for _, names, _ in between(found) for name in names})
+    print(f"eco_reroute: held round {cycle}: the nets of {len(between(found))} markers between nets, "
+          f"{' '.join(nets)}, are routed with every other net held", flush=True)
+    report = f"{logs}/3_reroute_drc.rpt.held{cycle}"
+    state = {"in": start, "nets": nets, "report": report, "work": os.path.join(work, f"held{cycle}"),
+             "result": os.path.join(work, f"held{cycle}.json")}
+    path = os.path.join(work, f"held{cycle}_state.json")
+    with open(path, "w") as handle:
+        json.dump(state, handle)
+    log = os.path.join(logs, f"3_reroute_held{cycle}.log")
+    with open(log, "w") as handle:
+        code = subprocess.run(["openroad", "-python", "-threads", str(threads), "-exit", os.path.abspath(__file__)],
+                              env=dict(os.environ, ECO_REROUTE_HELD=path), stdout=handle,
+                              stderr=subprocess.STDOUT).returncode
+    with open(log) as handle:
+        for line in handle:
+            if line.startswith(("eco_hold:", "eco_reroute:")):
+                print(line.rstrip(), flush=True)
+    if code != 0 or not os.path.exists(state["result"]):
+        fail(f"held round {cycle} ended with exit code {code} and no result, see {log}")
+    return held_result(cycle)
+
+
+def held_result(cycle):
+    with open(os.path.join(work, f"held{cycle}.json")) as handle:
+        result = json.load(handle)
+    if result["message"] is not None:
+        fail(f"held round {cycle}: {result['message']}")
+    return result["database"], result["markers"], eco_hold.violations(f"{logs}/3_reroute_drc.rpt.held{cycle}")
+
+
 fillers = "foreach vt {R L SL} { foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} " \
           "{ lappend fillers ${cell}_ASAP7_75t_$vt } }"
+cycles = 2
 markers = None
 start = held
-if resume and not resume_held:
+first_cycle = 1
+if resume_held:
+    # after held round K of an earlier run: its pass follows if it left corner pairs
+    first_cycle = int(os.environ["ECO_REROUTE_RESUME"][4:])
+    start, markers, found = held_result(first_cycle)
+    print(f"eco_reroute: resumed after held round {first_cycle}, {markers} corner-spacing markers", flush=True)
+    if markers:
+        start, found, markers = regular_pass(passes + first_cycle, start)
+    first_cycle += 1
+elif resume:
     start = os.path.join(work, f"pass{resume}.odb")
     with open(os.path.join(work, f"check{resume}.json")) as handle:
         markers = json.load(handle)["violations"]
     found = eco_hold.violations(os.path.join(logs, f"3_reroute_drc.rpt.pass{resume}"))
     print(f"eco_reroute: resumed after pass {resume}, {markers} corner-spacing markers", flush=True)
-for number in range(resume + 1, passes + 1 if not resume or markers else resume + 1) if not resume_held else ():
-    start, found, markers = regular_pass(number, start)
-    if markers == 0:
+    first_cycle = max(1, resume - passes + 1)
+if not resume_held and (not resume or (resume < passes and markers)):
+    for number in range(resume + 1, passes + 1):
+        start, found, markers = regular_pass(number, start)
+        if markers == 0:
+            break
+
+# A marker that the router counts between two nets in its first iteration stays there in the next pass too:
+# run 021's first and second passes both left a new hold cell's net across an untouched net's wire on M3, and
+# its first, second and fourth passes the 4 end-of-line markers between _21681_ and _21984_ on M2. The nets of such markers are routed in a held
+# round (flow/scripts/eco_hold.py), which the router takes through its whole schedule, with those nets
+# ordinary and every other net held, and which ends with the corner-spacing check. The held round's new wires
+# can meet held ones corner to corner, which it does not see (4 pairs in run 021), so one more pass with every
+# net ordinary follows when the check finds pairs.
+for cycle in range(first_cycle, cycles + 1):
+    if not between(found):
         break
-
-# A short that the router counts in its first iteration stays there in the next pass too: run 021's first and
-# second passes both left the new hold cell's net across an untouched net's wire on M3. The nets of such
-# shorts are routed in one held round (flow/scripts/eco_hold.py), which the router takes through its whole
-# schedule, with both nets ordinary and every other net held, and which ends with the corner-spacing check.
-shorts = [] if resume_held else sorted({name for kind, names, _ in found if kind == "Short" and len(set(names)) > 1
-                                        for name in names if not name.startswith(("VDD", "VSS"))})
-if shorts and not resume_held:
-    from openroad import Design, Tech
-
-    tech = Tech()
-    design = Design(tech)
-    for command in ("source flow/scripts/kit.tcl", f"read_db {start}",
-                    "set_routing_layers -signal $signal_layers -clock $clock_layers"):
-        design.evalTclString("set ::eco_failed [catch {" + command + "} ::eco_message]")
-        if design.evalTclString("set ::eco_failed") != "0":
-            fail(f"held round: {command}: {design.evalTclString('set ::eco_message')}")
-    block = design.getBlock()
-    eco_hold.free(block, shorts)
-    print(f"eco_reroute: the nets of the shorts left, {' '.join(shorts)}, are routed in a held round", flush=True)
-    message, start, markers = eco_hold.route(design, block, shorts, f"{logs}/3_reroute_drc.rpt.held", [],
-                                             os.path.join(work, "held"), threads, corner_rounds=0)
-    if message is not None:
-        fail(f"held round: {message}")
-    found = eco_hold.violations(f"{logs}/3_reroute_drc.rpt.held")
-if resume_held:
-    start = os.path.join(work, "held", "round1.odb")
-    with open(os.path.join(work, "held", "check1.json")) as handle:
-        markers = json.load(handle)["violations"]
-    found = eco_hold.violations(f"{logs}/3_reroute_drc.rpt.held")
-    print(f"eco_reroute: resumed after the held round, {markers} corner-spacing markers", flush=True)
-# the held round's new wires can meet held ones corner to corner, which it does not see (4 pairs in run 021), so
-# one more pass with every net ordinary follows
-if (shorts or resume_held) and markers:
-    start, found, markers = regular_pass(passes + 1, start)
-shorts = [names for kind, names, _ in found if kind == "Short" and len(set(names)) > 1]
+    start, markers, found = held_round(cycle, start, found)
+    if markers:
+        start, found, markers = regular_pass(passes + cycle, start)
+left = between(found)
 
 code = openroad_tcl(f"""source flow/scripts/kit.tcl
 read_db {start}
@@ -298,5 +373,7 @@ write_db {target}
 if code != 0 or not os.path.exists(target):
     fail(f"fill and write ended with exit code {code}, see {logs}/3_reroute_fill.log")
 # markers left are reported here and judged by sign-off's routing check
-print(f"eco_reroute: wrote {target}; {markers} corner-spacing markers and {len(shorts)} shorts between nets left",
-      flush=True)
+print(f"eco_reroute: wrote {target}; {markers} corner-spacing markers and {len(left)} router markers between nets "
+      f"left, clock nets apart", flush=True)
+for kind, names, place in left:
+    print(f"eco_reroute: left: {kind} between {' '.join(names)} at {place}", flush=True)
