@@ -3,7 +3,7 @@ BUILD          := build
 CHECK_THREADS  ?= 8
 SIGNOFF_ARGS   ?=
 
-.PHONY: all ci check model picture targets ir-assumed signoff signoff-block clean
+.PHONY: all ci check model picture targets ir-assumed signoff signoff-block signoff-release clean
 
 all: ci
 
@@ -60,16 +60,39 @@ ir-assumed: $(IR_ASSUMED_DEF)
 	  --ir $(IR_ASSUMED)/signoff/ir >/dev/null 2>&1; then echo "ir_regions passed a DEF without the miss buffer"; exit 1; \
 	  else echo "ir_regions on a DEF without the miss buffer: failed as it must"; fi
 
-# every stage from a clean checkout to gds, then side by side the block's sign-off run, own scripts and hand-off
-# views (6 threads, output in $(BUILD)/signoff-block.log) and the parity ECO on the closed database to its own
-# sign-off, scripts and views (8 threads); each part runs even when another fails, and the target fails if any did
+# every stage from a clean checkout to gds; then the block's part (its sign-off run, own scripts and hand-off
+# views, 4 threads and two view sessions, output in $(BUILD)/signoff-block.log) beside the parity ECO's stages on
+# the closed database (8 threads); then the block's release bars (4 threads, output in $(BUILD)/release-block.log)
+# beside the ECO's sign-off run, own scripts and views (8 threads); then the release bars on the ECO (12
+# threads). Memory sets the order: in run 022 the reroute passes took 27.8 GB, the block's part at 4 threads at
+# most 14 GB (its hand-off views up to date), and the ECO's sign-off with its own scripts and views 25.6 GB, on
+# a 48 GB machine. Each part runs even when another fails. The target fails if any part did, and therefore also
+# while a release run ends in anything but SIGNOFF PASS (README, Status and release)
 signoff: flow-final
 	status=0; \
-	$(MAKE) --no-print-directory signoff-block CHECK_THREADS=6 > $(BUILD)/signoff-block.log 2>&1 & block=$$!; \
-	$(MAKE) --no-print-directory signoff-eco CHECK_THREADS=8 || status=1; \
+	$(MAKE) --no-print-directory signoff-block CHECK_THREADS=4 HANDOFF_JOBS=2 > $(BUILD)/signoff-block.log 2>&1 & block=$$!; \
+	$(MAKE) --no-print-directory eco-final || status=1; \
 	wait $$block || status=1; \
+	$(MAKE) --no-print-directory signoff-release RELEASE_CONFIG=$(SIGNOFF_CONFIG) CHECK_THREADS=4 > $(BUILD)/release-block.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-eco CHECK_THREADS=8 || status=1; \
+	wait $$release || status=1; \
+	$(MAKE) --no-print-directory signoff-release RELEASE_CONFIG=$(ECO_CONFIG) CHECK_THREADS=12 || status=1; \
 	echo "== block (from $(BUILD)/signoff-block.log)"; cat $(BUILD)/signoff-block.log; \
+	echo "== block release bars (from $(BUILD)/release-block.log)"; cat $(BUILD)/release-block.log; \
+	echo "== release verdicts"; tail -qn1 $(RELEASE_OUT)/*.log; \
 	exit $$status
+
+# sign-off's release bars on one configuration (RELEASE_CONFIG), in a folder of its own so that the sign-off run
+# of the same configuration stays; it fails unless the verdict is SIGNOFF PASS
+RELEASE_OUT    ?= $(BUILD)/release
+RELEASE_CONFIG ?= $(SIGNOFF_CONFIG)
+signoff-release:
+	@mkdir -p $(RELEASE_OUT)
+	@name=$(basename $(notdir $(RELEASE_CONFIG))); \
+	echo "signoff run $(RELEASE_CONFIG) --release > $(RELEASE_OUT)/$$name.log"; \
+	signoff run $(RELEASE_CONFIG) --release -j $(CHECK_THREADS) --out $(RELEASE_OUT)/$$name > $(RELEASE_OUT)/$$name.log 2>&1; \
+	grep -E '^ *(FAIL|OPEN) ' $(RELEASE_OUT)/$$name.log; tail -n1 $(RELEASE_OUT)/$$name.log; \
+	tail -n1 $(RELEASE_OUT)/$$name.log | grep -qx 'SIGNOFF PASS'
 
 # the block's part of make signoff. The hand-off views are written three sessions at a time: each session, one
 # mode at one corner, times every port at 13 transitions and 13 loads for its early and late view, about 500 s

@@ -414,23 +414,24 @@ Parity ECO
 The block with translation-cache parity (Interface specification, Translation-cache parity)
 is the same hard block after an ECO on its closed database. Its outline, pins, pin order,
 keep-out and supply pins are the frozen design's, which sign-off's frozen check holds, so the
-pin table and keep-out above serve both. Inside, it adds 1,283 cells beside the translation
+pin table and keep-out above serve both. Inside, it adds 1,284 cells beside the translation
 macros and removes 609, and the ``ID`` register reads revision 0x02. Its hand-off views come
 from ``make signoff-eco``, under ``build/eco/handoff``, with the same targets and read-back as
 the block's.
 
-No ECO database has been signed off yet. The hand-off views of its latest database (run 021)
-were built and read back by ``make signoff-eco``: both netlists and the GDS read back clean and
-every planted fault is reported. On run 020's database no port of the six early and late view
-pairs was more than 0.01 ps optimistic against that database's own timing (at most 10.2 ps
-pessimistic); the same figure for run 021 was not read out. Run 021's database meets hold and
-setup at every corner but breaks four end-of-line rules between one pair of nets on M2, so the
-views show the ECO's port timing but are not for sign-off.
+The ECO's database of run 022 (c48b8d8) ends its sign-off run in ``SIGNOFF OPEN``, with only
+the IR rows open under the block's ``tool:`` reason; it is not signed off, as the block is not.
+Its hand-off views were built and read back by the same ``make signoff-eco``: both netlists and
+the GDS read back clean and every planted fault was reported. No port of the six early and late
+view pairs is more than 0.04 ps optimistic against that database's own timing
+(``csr_wdata[3]``), and the views are at most 10.2 ps pessimistic (``m_axi_arvalid``). Its
+hold margin is thinner than the block's: +2.0 ps at FF, at ``m_axi_rdata[95]`` into the
+walker's read-data register.
 
 Port timing moves with the ECO, so the block's views do not serve it. ``make
 eco-handoff-diff`` compares both builds' flat timing at every port under the probe
-constraints (run 020's ECO against run 015's block; run 021's figures are within 0.2 ps of
-these at SS), as the change of slack from the block to the ECO:
+constraints (run 022's ECO against run 015's block), as the change of slack from the block to
+the ECO:
 
 .. list-table::
    :header-rows: 1
@@ -442,19 +443,19 @@ these at SS), as the change of slack from the block to the ECO:
      - Output setup
      - Output hold
    * - ``func``
-     - -14.7 (``csr_addr[6]``) to +27.3
-     - -23.1 (``csr_wdata[10]``) to +8.6
-     - -44.3 (``m_axi_araddr[12]``) to -7.1
-     - +5.7 to +36.8
+     - -17.3 (``csr_addr[6]``) to +26.4
+     - -22.9 (``msg_valid``) to +11.1
+     - -42.8 (``m_axi_araddr[12]``) to -1.1
+     - +2.2 to +37.4
    * - ``shift``
-     - -117.9 (``scan_in[12]``) to +27.3
-     - -23.1 (``csr_wdata[10]``) to +101.6
-     - -128.0 (``scan_out[7]``) to -7.1
-     - +5.7 to +100.6
+     - -118.4 (``scan_in[12]``) to +26.4
+     - -22.9 (``msg_valid``) to +102.1
+     - -125.0 (``scan_out[7]``) to -1.1
+     - +2.2 to +98.1
 
 Figures are in ps; TT and FF move less. The largest changes are at ``scan_in[12]``, whose link
-took one of the repair's two delay cells, at ``scan_out[7]``, whose chain gained new flops, and
-at the AXI read-address outputs. Why
-``m_axi_araddr[12]`` lost 44 ps has not been traced. An integrator of the ECO uses
+took a delay cell of the repair in run 020 (not traced again for run 022), at ``scan_out[7]``,
+whose chain gained new flops, and at the AXI read-address outputs. Why ``m_axi_araddr[12]``
+lost 43 ps has not been traced. An integrator of the ECO uses
 the ECO's own views, and the budgets of the Interface specification still hold at its
 ports only once the ECO is signed off.

@@ -879,32 +879,33 @@ special wiring for the route (``flow/scripts/eco_hold.py``), so that its work fo
 of the patch and no other wire moves. Clock nets stay held unless the patch touched them,
 because new wires on a trunk or a leaf move the clock arrivals of untouched registers. Nets
 left in violations, and the nets beside them, are routed again the same way, in at most six
-rounds in all, each in a session of its own. The detailed router does not count corner-to-corner
-spacing between its own wires and held wiring, so a route that ends with no violation is
-followed by a check of the whole routed block with the router's checker, in eight vertical
-strips and in two passes, the second with the gcell grid moved by half a tile, keeping only
-the markers that both passes report, since the checker also marks its own tile edges. The
-nets in the corner-spacing markers, the ECO's own side of each pair where it has one and clock
-nets only where no other net is named, are routed again once, and the markers left are
-reported for sign-off. A round that stops because a pin has no access point (DRT-1231, on an
-untouched net) is run again with that pin's net routed too. The ECO is then extracted and
-repaired like the flow's repair stage (slew, setup, then hold with delay cells, only new and
-resized cells moving), to 3 ps of setup and hold margin because the repaired cells' nets are
-then routed again in the same way, with the check but without a corner round. Hold closes at
+rounds in all, each in a session of its own, until a round ends with no violation. A round that
+stops because a pin has no access point (DRT-1231, on an untouched net) is run again with that
+pin's net routed too. The ECO is then extracted and repaired like the flow's repair stage (slew,
+setup, then hold with delay cells, only new and resized cells moving), to 3 ps of setup and hold
+margin because the repaired cells' nets are then routed again in the same way. Hold closes at
 only +2.5 ps on the closed database.
 
-A reroute stage follows (``flow/scripts/eco_reroute.py``). The repaired database is extracted
-again and its hold repaired once more with delay cells, only new cells moving, because the
-repair's own route moves the nets that it repaired. Then, with every net an ordinary net on
+The detailed router does not count corner-to-corner spacing between its own wires and held
+wiring: the held route of run 019 ended with no violation and 772 such pairs at sign-off. A
+reroute stage therefore follows (``flow/scripts/eco_reroute.py``). The repaired database is
+extracted again and its hold repaired once more with delay cells, only new cells moving, because
+the repair's own route moves the nets that it repaired. Then, with every net an ordinary net on
 its own wires and global routes, the detailed router's first iteration runs over the whole
 block: it checks every wire and routes again only the nets in its markers, and since it then
 sees both wires of each corner-spacing pair, it clears the pairs that the held route leaves.
 Only that first iteration runs, because the router also counts markers at the clock nets'
-non-default spacing that it cannot clear and that sign-off does not report. The held route's
-check follows each pass, until no pair is left or three passes ran. A short that the router
-leaves stays through further passes, so the nets of any short are routed in one held round,
-and one more pass follows if that round leaves corner-spacing pairs. The stage then fills the
-block for the final database and GDS.
+non-default spacing that it cannot clear and that sign-off does not report. After each pass the
+whole routed block is checked with the router's checker, in eight vertical strips and in two
+passes, the second with the gcell grid moved by half a tile, keeping only the corner-spacing
+markers between nets that both passes report, since the checker also marks its own tile edges;
+the passes go on until no pair is left or three passes ran. A marker that the router counts
+between two nets in one pass stays there in the next, so the nets of every such marker (shorts
+and end-of-line spacing among them; clock nets and nets with a non-default rule apart) are
+routed through the router's whole schedule in a held round, with every other net held, and one
+more pass follows if that round leaves corner-spacing pairs, at most twice. The stage then fills
+the block for the final database and GDS. The route and repair stages leave corner spacing to
+this stage and run no check of their own.
 
 Frozen items
 ~~~~~~~~~~~~

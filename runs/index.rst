@@ -233,3 +233,14 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - check 1 then 0 corner-spacing pairs; sign-off 0 corner-spacing pairs, 4 end-of-line markers on M2
      - 1,284 cells added, 609 removed
      - :doc:`021_eco_reroute`
+   * - 022
+     - c48b8d8 (ECO stages) and this record's commit (pending rows)
+     - parity ECO in one piece from the import on run 015's database: held route and repair without
+       corner checks, the reroute stage's two passes; ECO sign-off OPEN, only IR open; release bars FAIL on IR
+     - +6.2 (ECO)
+     - 0
+     - +2.0 (ECO, FF)
+     -
+     - check 1 then 0 corner-spacing pairs; sign-off routing 0 violations
+     - 1,284 cells added, 609 removed
+     - :doc:`022_eco_one_piece`

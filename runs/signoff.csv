@@ -18,16 +18,16 @@ safflower_its,wire_length_um,604100
 safflower_its_eco,bench_delivery_rate_pct,100
 safflower_its_eco,bench_hit_latency_cycles,9
 safflower_its_eco,bench_msg_rate_pct,100
-safflower_its_eco,cell_area_um2,9698.38
+safflower_its_eco,cell_area_um2,9698.4
 safflower_its_eco,core_area_um2,35006
 safflower_its_eco,die_area_um2,35869.1
 safflower_its_eco,excepted_endpoints,340
 safflower_its_eco,exceptions,16
-safflower_its_eco,hold_slack_ns,0.001496
+safflower_its_eco,hold_slack_ns,0.002001
 safflower_its_eco,max_delays_ns,1.176
 safflower_its_eco,period_ns,1.176
-safflower_its_eco,power_mw,101.897
-safflower_its_eco,setup_slack_ns,0.013116
+safflower_its_eco,power_mw,101.895
+safflower_its_eco,setup_slack_ns,0.006153
 safflower_its_eco,synth_cells,54896
 safflower_its_eco,timed_endpoints,45776
-safflower_its_eco,wire_length_um,633462
+safflower_its_eco,wire_length_um,633044
