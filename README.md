@@ -140,7 +140,8 @@ measured peaks add up to about 42 GB at most; it has not run in that form.
 The hand-off Liberty views come in early and late pairs for each mode and corner, written from the block's own
 derated port timing, and `make handoff-compare` fails when any port of a view is more than 0.5 ps optimistic
 against the flat block. On run 015's database no port is more than 0.03 ps optimistic, and the views are
-pessimistic by at most 1.1 ps at the inputs and 10.3 ps at the outputs (doc/integration.rst). The encoding
+pessimistic by at most 1.1 ps at the inputs and 10.3 ps at the outputs; on run 022's ECO database no port is
+more than 0.04 ps optimistic and none more than 10.2 ps pessimistic (doc/integration.rst). The encoding
 rests on a slope test for the steps of OpenSTA's effective-capacitance model and on separable clock-transition
 terms, both checked only in the comparison's four cases of transition and load.
 
