@@ -65,10 +65,29 @@ Exit status 0, 1 h 52 min 26 s wall time:
      -
      - 91 s, under a minute
 
-The held round that the stage now has did not run, since the two passes left no marker between nets; it ran
-once before this run, on run 021's pass-4 database from a copy of the stage's folder
-(``ECO_REROUTE_RESUME=4``), and was stopped after 3 minutes, when its process had reached 18.6 GB beside this
-run's route, to keep the machine's memory for this run. So the held round over end-of-line markers is untested.
+The held round that the stage now has did not run, since the two passes left no marker between nets. It ran
+afterwards on run 021's pass-4 database, from a copy of the stage's folder (``ECO_REROUTE_RESUME=4``, 4
+threads; a first start beside this run's route was stopped after 3 minutes at 18.6 GB, to keep the machine's
+memory for the route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - held round over ``_21681_`` and ``_21984_``, the nets of run 021's 4 end-of-line markers
+     - router 0 violations; the check then found 4 corner-spacing pairs, the held route's blind spot
+     - 2 min, check 10 min
+   * - pass 5 (every net ordinary)
+     - 2,718 markers (1,988 and 730 metal spacing), none between two nets that are not clock nets
+     - 46 min at 4 threads
+   * - check 5, fill
+     - 0 corner-spacing pairs, 0 router markers between nets
+     - 11 min
+
+That database was not signed off and is not the ECO's; it shows the stage's held round and the pass after it
+clearing end-of-line markers between two nets.
 
 Sign-off of the ECO
 -------------------

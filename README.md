@@ -91,8 +91,10 @@ the router counts no corner spacing between its wires and held wiring (772 pairs
 run 020's). Only that first iteration runs, because the router also counts about 2,600 markers at the clock
 nets' non-default spacing that it cannot clear and that sign-off, which holds those nets to the LEF's spacing,
 does not report. The nets of any other marker between two nets are routed again in a held round. Run 022 needed
-two passes (1 corner pair, then 0) and no held round; the held round is so far untested on an end-of-line
-marker.
+two passes (1 corner pair, then 0) and no held round. The held round ran on run 021's last pass instead, from a
+copy of the stage's folder: it routed the two nets of that run's 4 end-of-line markers with 0 router
+violations, left 4 corner pairs, and the pass after it left none and no marker between nets (runs/022_eco_one_piece.rst;
+that database was not signed off).
 
 ## What is closed and what is open
 
@@ -125,7 +127,7 @@ must invalidate every device that reaches a rewritten shared ITE, and two mutant
 observe (7 and 106 in the ECO's draw). Hold closes with little margin at FF (block: +2.5 ps in `shift`, +2.8 ps
 in `func`; ECO: +2.0 ps in both), DRC ran on the 76 of 378 windows that sign-off samples, and the hand-off SDC
 files name each budget's reference register at TT. The reroute stage's held round over end-of-line markers has
-not yet run on a database that needs it, and its reading that the router's clock-net markers are not errors
+run only on a copy of run 021's database, which was not signed off, and the stage's reading that the router's clock-net markers are not errors
 rests on one examined wire and on sign-off's note that it holds nets with a non-default rule to the LEF's
 spacing. Why the ECO moved `m_axi_araddr[12]` by 43 ps at SS has not been traced.
 
