@@ -78,10 +78,10 @@ memory for the route):
      - Time
    * - held round over ``_21681_`` and ``_21984_``, the nets of run 021's 4 end-of-line markers
      - router 0 violations; the check then found 4 corner-spacing pairs, the held route's blind spot
-     - 2 min, check 10 min
+     - 13 min with its check
    * - pass 5 (every net ordinary)
      - 2,718 markers (1,988 and 730 metal spacing), none between two nets that are not clock nets
-     - 46 min at 4 threads
+     - 52 min at 4 threads
    * - check 5, fill
      - 0 corner-spacing pairs, 0 router markers between nets
      - 11 min
