@@ -453,9 +453,26 @@ the ECO:
      - -125.0 (``scan_out[7]``) to -1.1
      - +2.2 to +98.1
 
-Figures are in ps; TT and FF move less. The largest changes are at ``scan_in[12]``, whose link
-took a delay cell of the repair in run 020 (not traced again for run 022), at ``scan_out[7]``,
-whose chain gained new flops, and at the AXI read-address outputs. Why ``m_axi_araddr[12]``
-lost 43 ps has not been traced. An integrator of the ECO uses
+Figures are in ps; TT and FF move less. The three largest changes were traced in OpenSTA on
+run 022's ECO database and run 015's block, with sign-off's SS parasitics of each and the
+committed ``func`` and ``shift`` constraints:
+
+- Every ``clk`` register of the ECO is clocked 26 to 28 ps later at SS than in the block (the
+  launch of ``u_walker.ar_address[12]``: 361.7 ps in the block, 389.6 ps in the ECO). The clock
+  nets keep their wires, lengths and layers, but the ECO's wires run beside them at the LEF's
+  spacing, where the tree's non-default rule asks for twice that: the coupling capacitance of
+  the net from the ``clk`` port rises from 4 to 10 fF, and that of ``clknet_0_clk_regs`` from
+  3.3 to 9.5 fF, its largest new neighbours being ECO nets and the translation macros' read
+  data. The held route takes the clock nets as special wiring, which keeps no non-default
+  spacing to new wires.
+- ``m_axi_araddr[12]``: 27.9 ps of that clock, and the inverter after ``ar_address[12]``,
+  whose rerouted net loads it with 15.8 fF in place of 12.2 fF, 21 ps more data delay.
+- ``scan_in[12]``: the link took a hold delay cell of the repair (``HB4xp67``, 103 ps at SS),
+  so its setup falls and its hold rises by the same cell.
+- ``scan_out[7]``: its chain's last flop, ``u_tc.operation_address[17]``, also drives four of
+  the ECO's gates (fanout 6 and 22.9 fF, in place of 3 and 6.3 fF), so its output slews at
+  291 ps and is 83 ps slower, beside 26 ps more clock.
+
+An integrator of the ECO uses
 the ECO's own views, and the budgets of the Interface specification still hold at its
 ports only once the ECO is signed off.

@@ -886,6 +886,17 @@ setup, then hold with delay cells, only new and resized cells moving), to 3 ps o
 margin because the repaired cells' nets are then routed again in the same way. Hold closes at
 only +2.5 ps on the closed database.
 
+Held wiring keeps its place but not the clock tree's non-default spacing: as special wiring it
+asks only for the LEF's spacing, so new and rerouted wires come that close to the clock nets,
+where the tree's rule keeps twice that. On run 022's ECO the clock nets have the block's wires,
+lengths and layers, but two to three times their coupling capacitance (3.3 to 9.5 fF on
+``clknet_0_clk_regs``), and every ``clk`` register is clocked 26 to 28 ps later at SS, which
+moves the ECO's port timing against the block's (Integration notes, Parity ECO). Internal paths
+see the shift at both ends, and the ECO's sign-off slack holds. A remedy that has not been built
+or run: in the route's scratch session, draw the held clock wires on M4 and above wider by the
+rule's extra spacing on each side, so that the router keeps the rule's distance from them, and
+splice back only the routed nets' wiring as now.
+
 The detailed router does not count corner-to-corner spacing between its own wires and held
 wiring: the held route of run 019 ended with no violation and 772 such pairs at sign-off. A
 reroute stage therefore follows (``flow/scripts/eco_reroute.py``). The repaired database is

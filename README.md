@@ -127,9 +127,11 @@ must invalidate every device that reaches a rewritten shared ITE, and two mutant
 observe (7 and 106 in the ECO's draw). Hold closes with little margin at FF (block: +2.5 ps in `shift`, +2.8 ps
 in `func`; ECO: +2.0 ps in both), DRC ran on the 76 of 378 windows that sign-off samples, and the hand-off SDC
 files name each budget's reference register at TT. The reroute stage's held round over end-of-line markers has
-run only on a copy of run 021's database, which was not signed off, and the stage's reading that the router's clock-net markers are not errors
-rests on one examined wire and on sign-off's note that it holds nets with a non-default rule to the LEF's
-spacing. Why the ECO moved `m_axi_araddr[12]` by 43 ps at SS has not been traced.
+run only on a copy of run 021's database, which was not signed off, and the stage's reading that the router's clock-net markers are no
+rule errors rests on one examined wire and on sign-off's note that it holds nets with a non-default rule to
+the LEF's spacing. Wires that close do cost timing: the ECO's route keeps only the LEF's spacing beside the clock tree's
+nets, whose non-default rule asks for twice that (the held route takes them as special wiring), and on run
+022's database their coupling capacitance rises two- to threefold (3.3 to 9.5 fF on `clknet_0_clk_regs`), every `clk` register is clocked 26 to 28 ps later at SS, and that is most of the 43 ps that `m_axi_araddr[12]` lost against the block (doc/integration.rst gives the trace).
 
 Run times on this machine: the block's whole `make signoff` took 193 min in run 015, before the ECO existed
 (detailed routing 2 h 11 min on 12 threads, peak 31.5 GB), the ECO's stages 1 h 52 min and `make signoff-eco` 30 min in
