@@ -264,7 +264,8 @@ specification's Translation-cache parity rules.
        timing), and run 021 met hold in both modes at every corner, worst +1.5 ps at FF
        (runs/021_eco_reroute.rst). Run 022, the ECO's stages in one piece, met hold in
        both modes at every corner, worst +2.0 ps at FF, and setup +6.2 ps at SS
-       (runs/022_eco_one_piece.rst).
+       (runs/022_eco_one_piece.rst), and release 1.0's clean ``make signoff`` repeated it
+       (runs/023_release.rst).
    * - E3
      - A message dropped for an event out of range still reads the translation cache. With
        a bad way in its set it was counted twice, and the plan called it a miss with a walk

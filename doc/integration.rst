@@ -353,7 +353,8 @@ are reported at 416 slacks, every output's hold in every case and the setup of
 The differences below were measured by ``make handoff`` on run 015's final database (the flow
 of commit 83ab0b5), ``build/flow/final/safflower_its.odb`` with its SPEF. Each cell gives the
 most pessimistic difference and the median over every port, clock and case, in ps, as the
-target's lines ``in every case`` print them.
+target's lines ``in every case`` print them. Release 1.0's ``make signoff`` (run 023, on a
+final DEF byte for byte run 015's) printed the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +420,8 @@ macros and removes 609, and the ``ID`` register reads revision 0x02. Its hand-of
 from ``make signoff-eco``, under ``build/eco/handoff``, with the same targets and read-back as
 the block's.
 
-The ECO's database of run 022 (c48b8d8) ends its sign-off run in ``SIGNOFF OPEN``, with only
+The ECO's database of release 1.0 (run 023 at 31468eb, whose DEF is byte for byte that of run
+022) ends its sign-off run in ``SIGNOFF OPEN``, with only
 the IR rows open under the block's ``tool:`` reason; it is not signed off, as the block is not.
 Its hand-off views were built and read back by the same ``make signoff-eco``: both netlists and
 the GDS read back clean and every planted fault was reported. No port of the six early and late

@@ -244,3 +244,15 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - check 1 then 0 corner-spacing pairs; sign-off routing 0 violations
      - 1,284 cells added, 609 removed
      - :doc:`022_eco_one_piece`
+   * - 023
+     - 31468eb (release 1.0)
+     - one clean ``make signoff``: block to GDS (DEF as run 015's), ECO to GDS (DEF as run 022's), both
+       sign-off runs OPEN with only IR open, own scripts and hand-off views passed; release bars FAIL on IR
+       on both
+     - +16.7 (block), +6.2 (ECO)
+     - 0
+     - +2.5 (block, FF), +2.0 (ECO, FF)
+     - 0
+     - 0 router violations on both
+     - block 9,596; ECO 1,284 cells added, 609 removed
+     - :doc:`023_release`

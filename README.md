@@ -11,7 +11,8 @@ cells and 19 SRAM macros.
 
 ![Parity ECO on the closed block, added cells in red](doc/images/eco.png)
 
-The picture is the final database of the parity ECO, run 022 (c48b8d8), on run 015's closed block: the
+The picture is the final database of the parity ECO, run 022 (c48b8d8), which release 1.0's run 023 repeats
+byte for byte in its DEF, on run 015's closed block: the
 device-table macro at the north-west, the eight translation-cache macros in two rows with the ECO's 1,284 added
 cells in red (the eight parity trees at the mouths of the translation macros' channels and in the middle band
 between the rows), the eight pending-bank macros toward the east, the message queue beside the south-west
@@ -19,29 +20,33 @@ keep-out, under the M5 to M9 power grid. `make eco-picture` draws it.
 
 ## Status and release
 
-Release 1.0 is not declared yet. It waits for one clean `make signoff` that builds the block and its ECO
-and signs off both in one command; the stages and sign-off runs below ran separately, at the commits named.
+**Release 1.0 is commit 31468eb.** Run 023 built and judged it with one `make signoff SIGNOFF_ARGS=--record`
+in a fresh clone of that commit with an empty build folder: the block from synthesis to GDS, its sign-off
+run, own scripts and hand-off views, the parity ECO's stages on that database, its sign-off run, own scripts
+and hand-off views, and the release bars of both (runs/023_release.rst). Later commits change only records
+and documents.
 
-- **Block:** run 015, one `make signoff` from a clean checkout at 83ab0b5, ends in `SIGNOFF OPEN`, only `ir`
-  open under its two `tool:` rows in signoff/pending. Sign-off alone on run 015's database at 3bdefba (run 019,
-  `make signoff-block`) gave `SIGNOFF OPEN` again, 28 checks passed, and the own scripts and hand-off views all
-  passed; so did sign-off and the own scripts on the same database with this commit's flow (run 022's record).
-- **Parity ECO:** run 022, `make eco-final` in one piece and `make signoff-eco` at c48b8d8 (with the pending
-  rows of the commit that records it), ends in `SIGNOFF OPEN`, 28 checks passed, only `ir` open under the same `tool:` reason; its own scripts and hand-off views all
-  passed.
-- **Release bars:** `signoff run --release` fails on both, on `ir` alone (block: ff496d8 in run 019, and on
-  the same database with the committed flow in run 022's record; ECO: run 022). At release the pending
-  `tool:` rows do not stand, so neither can reach `SIGNOFF PASS` while sign-off adds the specified macro power
-  to the power that the fakeram views already carry (see Open, below).
+- **Block:** `SIGNOFF OPEN`, 26 checks passed, only `ir` open under its two `tool:` rows in signoff/pending
+  (`lock` and `record` are not applicable in a clone outside the project's folder). The final DEF is byte for
+  byte run 015's, and every figure of the sign-off run is run 015's.
+- **Parity ECO:** `SIGNOFF OPEN`, 27 checks passed, only `ir` open under the same `tool:` reason. Its final
+  DEF is byte for byte run 022's, and so are its figures.
+- **Own scripts and hand-off views:** all passed on both, every planted fault reported; the Liberty views of
+  both are at most 0.04 ps optimistic against their own flat timing at any port.
+- **Release bars:** `signoff run --release` gives `SIGNOFF FAIL` on both, on `ir` alone, so `make signoff`
+  exits 1. At release the pending `tool:` rows do not stand, and neither level can reach `SIGNOFF PASS` while
+  sign-off adds the specified macro power to the power that the fakeram views already carry (see Open,
+  below). `make ir-assumed` stands in: 2.78% on VDD and 2.45% on VSS on both, within the 3% limit.
 
 Nothing here is signed off: only `SIGNOFF PASS` is.
 
 ## Targets and results
 
 The RTL is frozen at `TRACKER_DEPTH` 32 with the outline below; the ECO adds parity to the translation cache on
-the closed database. Run 015 repeats run 014 (a65f886, the same flow scripts) figure for figure.
+the closed database. The figures are release 1.0's, run 023 at 31468eb; the block's are those of runs 014
+and 015 (a65f886, 83ab0b5: the same flow scripts) figure for figure, and the ECO's those of run 022 (c48b8d8).
 
-| Target | Specification | Block: run 015 (83ab0b5) | Parity ECO: run 022 (c48b8d8) |
+| Target | Specification | Block: run 023 (31468eb) | Parity ECO: run 023 (31468eb) |
 |---|---|---|---|
 | clk setup | 850 MHz (1.176 ns) at SS with OCV, 35 ps uncertainty | +16.7 ps WNS at SS, +178 ps at TT, +271 ps at FF | +6.2 ps at SS, +177 ps at TT, +270 ps at FF |
 | Hold | 8 ps uncertainty, every mode and corner | met in both modes at every corner, worst +2.5 ps (FF, shift), +2.8 ps (FF, func) | met in both modes at every corner, worst +2.0 ps (FF), +2.4 ps (SS), +3.1 ps (TT) |
@@ -64,10 +69,12 @@ the closed database. Run 015 repeats run 014 (a65f886, the same flow scripts) fi
 | Power | reported | 101.8 mW at SS, 91.0 mW of it in the macros | 101.9 mW at SS |
 
 Every timing and power figure that crosses an SRAM rests on the kit's typical-only SRAM views and is an
-estimate. Run 015 is `make signoff SIGNOFF_ARGS=--record CHECK_THREADS=10` from a fresh clone of 83ab0b5
-(runs/015_signoff_open.rst); the project's own scripts ran after sign-off in the same command and all passed:
+estimate. Run 023 is `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 31468eb
+(runs/023_release.rst); the project's own scripts ran in the same command and all passed on both levels:
 floorplan and target check, scan shift through all 16 chains, four-state simulation at three `cfg_clk`
-phases, planted netlist faults, `make ir-assumed` and the hand-off views. Run 022 is runs/022_eco_one_piece.rst.
+phases, planted netlist faults, `make ir-assumed`, the edge-6 stage check and the hand-off views. The
+figures that the table shares with runs 015 (runs/015_signoff_open.rst) and 022 (runs/022_eco_one_piece.rst)
+are read again from run 023's reports.
 
 ![Routed block, 267.84 x 133.92 um](doc/images/routed.png)
 
@@ -119,8 +126,6 @@ Open, each in signoff/pending with its figure:
   removed, so that the macros draw exactly the specified power, and gives 2.78% (17.5 mV) on VDD and 2.45% on
   VSS on both databases, within 3% but with little margin at the banks of the south row (0.22 points at bank
   2, 0.31 at bank 3, 0.36 at the south translation macros; runs/016_closure_margins.rst gives every region).
-- Release 1.0: one clean `make signoff` that builds and signs off both has not run with the ECO's current
-  stages (see Status and release).
 
 Known weaknesses, listed in doc/interface.rst and doc/design_review.rst: STATUS reads 0 at the port, software
 must invalidate every device that reaches a rewritten shared ITE, and two mutant survivors that no port can
@@ -133,13 +138,11 @@ the LEF's spacing. Wires that close do cost timing: the ECO's route keeps only t
 nets, whose non-default rule asks for twice that (the held route takes them as special wiring), and on run
 022's database their coupling capacitance rises two- to threefold (3.3 to 9.5 fF on `clknet_0_clk_regs`), every `clk` register is clocked 26 to 28 ps later at SS, and that is most of the 43 ps that `m_axi_araddr[12]` lost against the block (doc/integration.rst gives the trace).
 
-Run times on this machine: the block's whole `make signoff` took 193 min in run 015, before the ECO existed
-(detailed routing 2 h 11 min on 12 threads, peak 31.5 GB), the ECO's stages 1 h 52 min and `make signoff-eco` 30 min in
-run 022 (reroute passes peak 27.8 GB; the sign-off run, own checks and hand-off views together at most 25.6 GB),
-and `signoff run --release` on the ECO 12 min on 12 threads. The block's sign-off run took 23 min on 4
-threads (at most 14 GB with its own scripts). `make signoff` runs the block's part (sign-off run, own scripts,
-hand-off views) beside the ECO's stages and the block's release bars beside the ECO's sign-off, where the
-measured peaks add up to about 42 GB at most; it has not run in that form.
+Run times on this machine, from run 023: the whole `make signoff` took 5 h 14 min 39 s (peak 37.8 GB in use): the block
+to GDS 2 h 19 min (detailed routing 1 h 55 min on 12 threads), then the ECO's stages (2 h 2 min on 8 threads)
+beside the block's sign-off run, own scripts and hand-off views (1 h 14 min on 4 threads and two hand-off
+sessions), then the ECO's sign-off run, own scripts and hand-off views (39 min) beside the block's release
+bars (30 min on 4 threads), and last the ECO's release bars (14 min 25 s on 12 threads).
 
 The hand-off Liberty views come in early and late pairs for each mode and corner, written from the block's own
 derated port timing, and `make handoff-compare` fails when any port of a view is more than 0.5 ps optimistic
