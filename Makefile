@@ -3,7 +3,7 @@ BUILD          := build
 CHECK_THREADS  ?= 8
 SIGNOFF_ARGS   ?=
 
-.PHONY: all ci check model picture targets ir-assumed signoff signoff-block signoff-release clean
+.PHONY: all ci check model picture congestion-picture targets ir-assumed signoff signoff-block signoff-release clean
 
 all: ci
 
@@ -11,6 +11,8 @@ all: ci
 -include flow/handoff.mk
 -include tests/netlist.mk
 -include eco/eco.mk
+-include eco/clocks.mk
+-include flow/markers.mk
 
 # sign-off groups that need only the sources
 check:
@@ -25,18 +27,36 @@ model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model/murphi
 
-# layout picture for the README, from the final database unless PICTURE_DB names another
-PICTURE_DB ?= $(BUILD)/flow/final/safflower_its.odb
-PICTURE_PNG ?= doc/images/routed.png
+# placement picture by unit, without the power grid, from the final database unless PICTURE_DB names another.
 # PICTURE_MARK_CELLS names reports whose "added" cells are marked in red (make eco-picture)
+PICTURE_DB         ?= $(BUILD)/flow/final/safflower_its.odb
+PICTURE_PNG        ?= doc/images/block.png
+PICTURE_SIZE       ?= 1600x800
 PICTURE_MARK_CELLS ?=
+PICTURE_OUT        ?= $(BUILD)/picture
+PICTURE_NAME        = $(PICTURE_OUT)/$(basename $(notdir $(PICTURE_PNG)))
 picture: $(PICTURE_DB)
-	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_DEF=$(abspath $(BUILD))/picture.def \
-	  PICTURE_MARK_CELLS="$(PICTURE_MARK_CELLS)" PICTURE_MARK_BOXES=$(abspath $(BUILD))/picture_marks.txt \
-	  openroad -no_init -exit flow/scripts/write_def.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
-	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 $(if $(PICTURE_MARK_CELLS),PICTURE_MARK_BOXES=$(abspath $(BUILD))/picture_marks.txt) \
-	  $(or $(PYTHON_EXE),python3) flow/scripts/picture.py \
-	  $(BUILD)/picture.def $(PICTURE_PNG) >> $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
+	@mkdir -p $(PICTURE_OUT)
+	@echo "openroad flow/scripts/write_def.tcl > $(PICTURE_NAME).log"
+	@PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_OBJECTS=$(abspath $(PICTURE_NAME)).txt PICTURE_MARK_CELLS="$(PICTURE_MARK_CELLS)" \
+	  openroad -no_init -exit flow/scripts/write_def.tcl > $(PICTURE_NAME).log 2>&1 \
+	  || { tail -5 $(PICTURE_NAME).log; exit 1; }
+	@$(or $(PYTHON_EXE),python3) flow/scripts/picture.py $(PICTURE_NAME).txt $(PICTURE_PNG) $(PICTURE_SIZE) \
+	  >> $(PICTURE_NAME).log 2>&1 || { tail -5 $(PICTURE_NAME).log; exit 1; }
+	@grep '^picture:' $(PICTURE_NAME).log
+
+# congestion map of the block's global route, from the usage and capacity that the router keeps in the database
+CONGESTION_DB  ?= $(BUILD)/flow/5_1_global_route.odb
+CONGESTION_PNG ?= doc/images/block_congestion.png
+congestion-picture: $(CONGESTION_DB)
+	@mkdir -p $(PICTURE_OUT)
+	@echo "openroad flow/scripts/congestion.tcl > $(PICTURE_OUT)/congestion.log"
+	@CONGESTION_DB=$(abspath $(CONGESTION_DB)) PICTURE_OBJECTS=$(abspath $(PICTURE_OUT))/congestion.txt \
+	  openroad -no_init -exit flow/scripts/congestion.tcl > $(PICTURE_OUT)/congestion.log 2>&1 \
+	  || { tail -5 $(PICTURE_OUT)/congestion.log; exit 1; }
+	@$(or $(PYTHON_EXE),python3) flow/scripts/picture.py $(PICTURE_OUT)/congestion.txt $(CONGESTION_PNG) $(PICTURE_SIZE) \
+	  >> $(PICTURE_OUT)/congestion.log 2>&1 || { tail -5 $(PICTURE_OUT)/congestion.log; exit 1; }
+	@grep '^congestion:\|^picture:' $(PICTURE_OUT)/congestion.log
 
 # the floorplan, scan and layout targets that sign-off does not measure, on the final database
 targets: $(FLOW_FINAL).odb
@@ -61,24 +81,24 @@ ir-assumed: $(IR_ASSUMED_DEF)
 	  else echo "ir_regions on a DEF without the miss buffer: failed as it must"; fi
 
 # every stage from a clean checkout to gds; then the block's part (its sign-off run, own scripts and hand-off
-# views, 4 threads and two view sessions, output in $(BUILD)/signoff-block.log) beside the parity ECO's stages on
-# the closed database (8 threads); then the block's release bars (4 threads, output in $(BUILD)/release-block.log)
-# beside the ECO's sign-off run, own scripts and views (8 threads); then the release bars on the ECO (12
-# threads). Memory sets the order: in run 022 the reroute passes took 27.8 GB, the block's part at 4 threads at
-# most 14 GB (its hand-off views up to date), and the ECO's sign-off with its own scripts and views 25.6 GB, on
-# a 48 GB machine. Each part runs even when another fails. The target fails if any part did, and therefore also
-# while a release run ends in anything but SIGNOFF PASS (README, Status and release)
+# views on 4 threads with two view sessions, then its release bars on 4 threads, output in
+# $(BUILD)/signoff-block.log) beside the parity ECO's stages; then the ECO's sign-off run, own scripts and views
+# beside its release bars (4 threads, output in $(BUILD)/release-eco.log). Memory sets the order: the ECO's
+# detailed routes take up to 28 GB, the block's part at most 14 GB, and the ECO's sign-off with its own
+# scripts and views 26 GB, on a 48 GB machine. Each part runs even when another fails. The recipe fails if any
+# part did, and therefore also while a release run ends in anything but SIGNOFF PASS (make then exits with 2)
 signoff: flow-final
 	status=0; \
-	$(MAKE) --no-print-directory signoff-block CHECK_THREADS=4 HANDOFF_JOBS=2 > $(BUILD)/signoff-block.log 2>&1 & block=$$!; \
+	{ $(MAKE) --no-print-directory signoff-block CHECK_THREADS=4 HANDOFF_JOBS=2 || bad=1; \
+	  $(MAKE) --no-print-directory signoff-release RELEASE_CONFIG=$(SIGNOFF_CONFIG) CHECK_THREADS=4 || bad=1; \
+	  exit $${bad:-0}; } > $(BUILD)/signoff-block.log 2>&1 & block=$$!; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
 	wait $$block || status=1; \
-	$(MAKE) --no-print-directory signoff-release RELEASE_CONFIG=$(SIGNOFF_CONFIG) CHECK_THREADS=4 > $(BUILD)/release-block.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-release RELEASE_CONFIG=$(ECO_CONFIG) CHECK_THREADS=4 > $(BUILD)/release-eco.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory signoff-eco CHECK_THREADS=8 || status=1; \
 	wait $$release || status=1; \
-	$(MAKE) --no-print-directory signoff-release RELEASE_CONFIG=$(ECO_CONFIG) CHECK_THREADS=12 || status=1; \
 	echo "== block (from $(BUILD)/signoff-block.log)"; cat $(BUILD)/signoff-block.log; \
-	echo "== block release bars (from $(BUILD)/release-block.log)"; cat $(BUILD)/release-block.log; \
+	echo "== ECO release bars (from $(BUILD)/release-eco.log)"; cat $(BUILD)/release-eco.log; \
 	echo "== release verdicts"; tail -qn1 $(RELEASE_OUT)/*.log; \
 	exit $$status
 

@@ -430,6 +430,13 @@ view pairs is more than 0.04 ps optimistic against that database's own timing
 hold margin is thinner than the block's: +2.0 ps at FF, at ``m_axi_rdata[95]`` into the
 walker's read-data register.
 
+The clock keep-out of the Implementation plan (Parity ECO, Route and repair) is meant to
+remove the clock shift described below. In run 024's route and repair stages only the three
+leaf clock nets that the patch touched had other wires than in the block, and with the flow's
+own parasitics at SS no clock pin of ``clk`` or ``cfg_clk`` moved more than 4.3 ps against the
+block. The ECO with the keep-out has not yet reached a final database, so its port timing and
+views are not yet measured. The figures below are release 1.0's.
+
 Port timing moves with the ECO, so the block's views do not serve it. ``make
 eco-handoff-diff`` compares both builds' flat timing at every port under the probe
 constraints (run 022's ECO against run 015's block), as the change of slack from the block to

@@ -880,33 +880,50 @@ of the patch and no other wire moves. Clock nets stay held unless the patch touc
 because new wires on a trunk or a leaf move the clock arrivals of untouched registers. Nets
 left in violations, and the nets beside them, are routed again the same way, in at most six
 rounds in all, each in a session of its own, until a round ends with no violation. A round that
-stops because a pin has no access point (DRT-1231, on an untouched net) is run again with that
-pin's net routed too. The ECO is then extracted and repaired like the flow's repair stage (slew,
+stops because a pin has no access point (DRT-1231, on an untouched net) is run again, as
+described below for the clock keep-out. The ECO is then extracted and repaired like the flow's repair stage (slew,
 setup, then hold with delay cells, only new and resized cells moving), to 3 ps of setup and hold
 margin because the repaired cells' nets are then routed again in the same way. Hold closes at
 only +2.5 ps on the closed database.
 
-Held wiring keeps its place but not the clock tree's non-default spacing: as special wiring it
-asks only for the LEF's spacing, so new and rerouted wires come that close to the clock nets,
-where the tree's rule keeps twice that. On run 022's ECO the clock nets have the block's wires,
-lengths and layers, but two to three times their coupling capacitance (3.3 to 9.5 fF on
-``clknet_0_clk_regs``), and every ``clk`` register is clocked 26 to 28 ps later at SS, which
-moves the ECO's port timing against the block's (Integration notes, Parity ECO). Internal paths
-see the shift at both ends, and the ECO's sign-off slack holds. A remedy that has not been built
-or run: in the route's scratch session, draw the held clock wires on M4 and above wider by the
-rule's extra spacing on each side, so that the router keeps the rule's distance from them, and
-splice back only the routed nets' wiring as now.
+Held wiring keeps its place, but as special wiring it asks only for the LEF's spacing, where
+the clock tree's non-default rule keeps twice that (36 nm on M1 to M3, 48 nm on M4 and M5, 64
+nm on M6 and M7). On release 1.0's ECO new and rerouted wires ran at the LEF's spacing beside
+the clock nets, which kept their wires but gained two to three times their coupling
+capacitance (3.3 to 9.5 fF on ``clknet_0_clk_regs``), and every ``clk`` register was clocked
+26 to 28 ps later at SS, which moved the ECO's port timing by up to 43 ps against the block's
+(Integration notes, Parity ECO).
+
+Every route of the ECO therefore keeps a clock keep-out (``flow/scripts/eco_keepout.py``). In
+the held route, the repair's held rounds and the reroute stage's passes, every clock net that
+the patch did not touch is held, and routing obstructions lie on the tracks beside its held
+wires on M2 to M7 for the route's session. An obstruction begins at the LEF's spacing from the
+clock wire and is one wire wide, so that the nearest new wire on the layer's tracks lies two
+pitches from the clock wire, as the rule allows. ``ECO_KEEPOUT_TRACKS`` clears two tracks beside
+the ``clk`` and ``cfg_clk`` port nets and ``clknet_0_clk_regs``, since with one track the ``clk``
+port net gained 0.65 fF of coupling in run 024's held route. Widening the held shapes instead would make them wide metal, which the
+spacing table of M4 and M5 keeps 72 nm from everything. The keep-out is cut back wherever the
+closed block or the database being routed has other metal (the block's own tree does not keep
+the rule everywhere, and a net routed again may take its old track, so that the clock nets keep
+the block's neighbours), within two pitches of every pin (on M2 and M3 for the cell pins on M1, where
+their access vias land), and within 1.5 um of a pin at which a route stops on DRT-1231, which
+the stage lists before it routes again. Only if the same pin stops the route again is its net
+routed too. The obstructions are removed before the database is written, and each stage ends
+with ``flow/scripts/eco_clock_wiring.py``, which fails if any clock net but those that the
+patch touched has other wires than in the closed block.
 
 The detailed router does not count corner-to-corner spacing between its own wires and held
 wiring: the held route of run 019 ended with no violation and 772 such pairs at sign-off. A
 reroute stage therefore follows (``flow/scripts/eco_reroute.py``). The repaired database is
 extracted again and its hold repaired once more with delay cells, only new cells moving, because
 the repair's own route moves the nets that it repaired. Then, with every net an ordinary net on
-its own wires and global routes, the detailed router's first iteration runs over the whole
-block: it checks every wire and routes again only the nets in its markers, and since it then
-sees both wires of each corner-spacing pair, it clears the pairs that the held route leaves.
-Only that first iteration runs, because the router also counts markers at the clock nets'
-non-default spacing that it cannot clear and that sign-off does not report. After each pass the
+its own wires and global routes, apart from the held clock nets with their keep-out (in run 024
+this first pass counted 91,882 markers, most of them the block's own wires against the
+keep-out, so the passes are still to be reworked), the
+detailed router's first iteration runs over the whole block: it checks every wire and routes
+again only the nets in its markers, and since it then sees both wires of each corner-spacing
+pair, it clears the pairs that the held route leaves. Only that first iteration runs, because
+the next one took as long again and cleared one marker (run 021). After each pass the
 whole routed block is checked with the router's checker, in eight vertical strips and in two
 passes, the second with the gcell grid moved by half a tile, keeping only the corner-spacing
 markers between nets that both passes report, since the checker also marks its own tile edges;

@@ -36,11 +36,14 @@ ECO_ORFS   := $(ECO_BUILD)/orfs
 ECO_SYNTH  := $(ECO_BUILD)/synth/safflower_its.v
 ECO_START  ?= $(FLOW_FINAL).odb
 ECO_THREADS ?= $(FLOW_THREADS)
-# the ECO runs beside the block's sign-off in make signoff, at fixed thread counts so that it repeats exactly
-ECO_ROUTE_THREADS ?= 8
+# the ECO runs beside the block's part of make signoff (4 threads), at fixed thread counts so that it repeats exactly
+ECO_ROUTE_THREADS ?= 10
 # the units whose RTL the patch changes, by instance name; the top only wires them together
 ECO_SCOPE  := u_tc. u_lookup. u_csr.
-ECO_ENV     = ECO_SCOPE="$(ECO_SCOPE)" PLATFORM_DIR=$(FLOW_PLATFORM) ECO_BUILD=$(abspath $(ECO_BUILD)) FLOW_BUILD=$(abspath $(ECO_BUILD)) NUM_CORES=$(ECO_THREADS)
+# tracks kept free beside the named clock nets in every route of the ECO, one beside every other clock net. With
+# one beside the clk port net, run 024's held route left it 0.65 fF over its block coupling
+ECO_KEEPOUT_TRACKS ?= clk=2 cfg_clk=2 clknet_0_clk_regs=2
+ECO_ENV     = ECO_SCOPE="$(ECO_SCOPE)" PLATFORM_DIR=$(FLOW_PLATFORM) ECO_BUILD=$(abspath $(ECO_BUILD)) FLOW_BUILD=$(abspath $(ECO_BUILD)) NUM_CORES=$(ECO_THREADS) ECO_KEEPOUT_TRACKS="$(ECO_KEEPOUT_TRACKS)" ECO_START_DB=$(abspath $(ECO_START))
 ECO_SYNTH_RESULT := $(abspath $(ECO_ORFS))/results/asap7/safflower_its/base/1_2_yosys.v
 
 $(ECO_BUILD)/stamps/synth.sum: ECO_FORCE | $(ECO_SRC)/design.json
@@ -88,6 +91,15 @@ define eco_python
 	@grep '^$(3):\|^eco_hold:' $(ECO_BUILD)/logs/$(2).log
 endef
 
+# $(call eco_clock_wiring,STAGE): fails when a clock net that the patch did not touch has other wires than in
+# the closed block
+define eco_clock_wiring
+	@openroad -python -exit flow/scripts/eco_clock_wiring.py $(1) $(abspath $(ECO_START)) $(abspath $(ECO_BUILD))/$(1).odb \
+	  $(abspath $(ECO_BUILD))/reports/eco_clock_nets_touched.txt > $(ECO_BUILD)/logs/$(1)_clock_wiring.log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/logs/$(1)_clock_wiring.log; mv $(ECO_BUILD)/$(1).odb $(ECO_BUILD)/$(1).rejected.odb; exit 1; }
+	@grep '^eco_clock_wiring:' $(ECO_BUILD)/logs/$(1)_clock_wiring.log
+endef
+
 # cones of the changed registers and macro inputs copied into the closed database, dead gates removed
 $(ECO_BUILD)/stamps/import.sum: ECO_FORCE | $(ECO_BUILD)/stamps/synth.sum
 	$(call flow_stamp,$(ECO_BUILD)/stamps/synth.sum $(FLOW_STAMPS)/final.sum flow/scripts/eco_import.py,$(ECO_START))
@@ -105,7 +117,7 @@ eco-import: $(ECO_BUILD)/1_import.odb
 
 # the patch on the closed database, its new cells legalized among locked ones and the touched nets routed again
 $(ECO_BUILD)/stamps/route.sum: ECO_FORCE | $(ECO_BUILD)/stamps/import.sum
-	$(call flow_stamp,$(ECO_BUILD)/stamps/import.sum $(FLOW_KIT) flow/scripts/corners.tcl flow/scripts/eco_route.py flow/scripts/eco_hold.py flow/constraints/func.sdc,$(FLOW_PLATFORM))
+	$(call flow_stamp,$(ECO_BUILD)/stamps/import.sum $(FLOW_KIT) flow/scripts/corners.tcl flow/scripts/eco_route.py flow/scripts/eco_hold.py flow/scripts/eco_keepout.py flow/scripts/eco_clock_wiring.py flow/constraints/func.sdc,$(FLOW_PLATFORM) $(ECO_KEEPOUT_TRACKS))
 
 $(ECO_BUILD)/2_route.odb: $(ECO_BUILD)/stamps/route.sum | $(ECO_BUILD)/synth/safflower_its.json
 	@mkdir -p $(ECO_BUILD)/logs
@@ -117,22 +129,25 @@ $(ECO_BUILD)/2_route.odb: $(ECO_BUILD)/stamps/route.sum | $(ECO_BUILD)/synth/saf
 	  || { tail -40 $(ECO_BUILD)/logs/2_route.log; echo "2_route failed, see $(ECO_BUILD)/logs/2_route.log"; exit 1; }; \
 	echo "2_route: $$(( $$(date +%s) - start )) s"
 	@grep '^eco_import:\|^eco_route:' $(ECO_BUILD)/logs/2_route.log | grep -v ' changed '
+	$(call eco_clock_wiring,2_route)
 
 # extraction, then the flow's repair of setup and hold on the new and resized cells, and their nets routed again
 $(ECO_BUILD)/stamps/repair.sum: ECO_FORCE | $(ECO_BUILD)/stamps/route.sum
-	$(call flow_stamp,$(ECO_BUILD)/stamps/route.sum $(FLOW_KIT) flow/scripts/extract.tcl flow/scripts/eco_repair.py flow/scripts/eco_hold.py flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
+	$(call flow_stamp,$(ECO_BUILD)/stamps/route.sum $(FLOW_KIT) flow/scripts/extract.tcl flow/scripts/eco_repair.py flow/scripts/eco_hold.py flow/scripts/eco_keepout.py flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM) $(ECO_KEEPOUT_TRACKS))
 
 $(ECO_BUILD)/3_repair.odb: $(ECO_BUILD)/stamps/repair.sum | $(ECO_BUILD)/2_route.odb
 	$(call eco_openroad,flow/scripts/extract.tcl,2_extract,EXTRACT_DB=$(abspath $(ECO_BUILD)/2_route.odb) EXTRACT_SPEF=$(abspath $(ECO_BUILD)/2_route.spef))
 	$(call eco_python,flow/scripts/eco_repair.py,3_repair,eco_repair)
+	$(call eco_clock_wiring,3_repair)
 
 # one detailed route of the whole block with every net ordinary, on the global routes that the database keeps,
 # so that the router judges corner spacing between all wires (flow/scripts/eco_reroute.py gives the reason)
 $(ECO_BUILD)/stamps/reroute.sum: ECO_FORCE | $(ECO_BUILD)/stamps/repair.sum
-	$(call flow_stamp,$(ECO_BUILD)/stamps/repair.sum $(FLOW_KIT) flow/scripts/extract.tcl flow/scripts/eco_reroute.py flow/scripts/eco_hold.py flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
+	$(call flow_stamp,$(ECO_BUILD)/stamps/repair.sum $(FLOW_KIT) flow/scripts/extract.tcl flow/scripts/eco_reroute.py flow/scripts/eco_hold.py flow/scripts/eco_keepout.py flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM) $(ECO_KEEPOUT_TRACKS))
 
 $(ECO_BUILD)/3_reroute.odb: $(ECO_BUILD)/stamps/reroute.sum | $(ECO_BUILD)/3_repair.odb
 	$(call eco_python,flow/scripts/eco_reroute.py,3_reroute,eco_reroute)
+	$(call eco_clock_wiring,3_reroute)
 
 # final database, DEF, parasitics and GDS, written by the flow's own final stage and stream
 ECO_FINAL := $(ECO_BUILD)/final/safflower_its
@@ -152,9 +167,9 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb
 	  -rd tech_file=$(ECO_BUILD)/final/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/5_gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/5_gds.log; rm -f $@; exit 1; }
 
-# the picture of the ECO's final database, with the cells that the import and the repair added in red
+# the picture of the ECO's final database at the README's size, with the cells that the ECO's stages added in red
 eco-picture: $(ECO_FINAL).odb
-	$(MAKE) --no-print-directory picture PICTURE_DB=$(ECO_FINAL).odb PICTURE_PNG=doc/images/eco.png \
+	$(MAKE) --no-print-directory picture PICTURE_DB=$(ECO_FINAL).odb PICTURE_PNG=doc/images/eco.png PICTURE_SIZE=1000x500 \
 	  PICTURE_MARK_CELLS="$(abspath $(ECO_BUILD))/reports/eco_cells.txt $(abspath $(ECO_BUILD))/reports/eco_repair_cells.txt $(abspath $(ECO_BUILD))/reports/eco_reroute_cells.txt"
 
 eco-route: $(ECO_BUILD)/2_route.odb
@@ -228,7 +243,7 @@ eco-handoff-diff:
 
 # the ECO to GDS, its sign-off run with the same limits, the project's own checks and its hand-off views. The
 # sign-off run goes beside the own checks and the hand-off views, which read the flow's own parasitics; the
-# edge-6 stage reads sign-off's and follows it
+# edge-6 stage and the clock comparison read sign-off's and follow it
 signoff-eco: eco-final
 	status=0; \
 	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
@@ -239,5 +254,7 @@ signoff-eco: eco-final
 	wait $$run || status=1; \
 	echo "== ECO sign-off run (from $(ECO_BUILD)/signoff-run.log)"; cat $(ECO_BUILD)/signoff-run.log; \
 	$(MAKE) --no-print-directory eco-stage-slack || status=1; \
+	$(MAKE) --no-print-directory eco-clock-compare || status=1; \
+	$(MAKE) --no-print-directory eco-clock-compare-faults || status=1; \
 	$(MAKE) --no-print-directory eco-handoff-diff || status=1; \
 	exit $$status

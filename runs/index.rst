@@ -256,3 +256,14 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 0 router violations on both
      - block 9,596; ECO 1,284 cells added, 609 removed
      - :doc:`023_release`
+   * - 024
+     - 049badb with the keep-out (record)
+     - block to GDS and its sign-off run (release 1.0's figures); ECO route and repair with the clock
+       keep-out; the reroute stage's first pass counted 91,882 markers and was stopped
+     - +16.7 (block)
+     - 0
+     - +2.5 (block, FF)
+     - 0
+     - 0 router violations on the block; ECO route rounds 12, 4, 0 violations
+     - block 9,596; ECO 1,255 cells imported, 34 repaired
+     - :doc:`024_eco_keepout`

@@ -10,6 +10,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_keepout  # noqa: E402
+
 
 def _other_layer(via, layer):
     bottom, top = via.getBottomLayer(), via.getTopLayer()
@@ -123,12 +126,13 @@ def shapes_box(rects, vias):
     return min(xs), min(ys), max(xs), max(ys)
 
 
-def hold(block, routed):
-    """Holds every routed signal net whose name is not in routed: its wire is detached (kept in the block) and
-    its shapes become special wiring. Returns the held nets and their wires."""
+def hold(block, routed, only=None):
+    """Holds every routed signal net whose name is not in routed, or only the nets named in only: its wire is
+    detached (kept in the block) and its shapes become special wiring. Returns the held nets with their wires,
+    guides and decoded shapes."""
     held = []
     for net in block.getNets():
-        if net.isSpecial() or net.getName() in routed:
+        if net.isSpecial() or net.getName() in routed or (only is not None and net.getName() not in only):
             continue
         wire = net.getWire()
         if wire is None:
@@ -145,13 +149,13 @@ def hold(block, routed):
         net.clearGuides()
         wire.detach()
         net.setSpecial()
-        held.append((net, wire, guides))
+        held.append((net, wire, guides, rects, vias))
     return held
 
 
 def release(held):
     """Gives each held net its own wire back and removes the special copy of its shapes."""
-    for net, wire, guides in held:
+    for net, wire, guides, _, _ in held:
         for swire in list(net.getSWires()):
             odb.dbSWire_destroy(swire)
         net.clearSpecial()
@@ -202,6 +206,54 @@ def violations(report):
         found.append((kind, nets, place))
         index += 3
     return found
+
+
+def keepout_tracks():
+    """Tracks kept free beside each named clock net, from ECO_KEEPOUT_TRACKS ("net=tracks ..."); one beside
+    every other clock net."""
+    tracks = {}
+    for item in os.environ.get("ECO_KEEPOUT_TRACKS", "").split():
+        name, _, number = item.rpartition("=")
+        tracks[name] = int(number)
+    return tracks
+
+
+def routed_boxes(block, skip=()):
+    """(net name, layer name, box) of every ordinary routed net's wires outside skip."""
+    found = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None or net.getName() in skip:
+            continue
+        rects, vias = wire_shapes(net.getWire())
+        found += [(net.getName(), layer, box) for layer, box in eco_keepout.boxes(rects, vias)]
+    return found
+
+
+def start_boxes():
+    """(net name, layer name, box) of every routed net's wires in the closed block (ECO_START_DB): the keep-out
+    is cut back wherever the block itself had metal, so that a net routed again may take its old track and the
+    clock nets keep the block's neighbours."""
+    database = odb.dbDatabase.create()
+    odb.read_db(database, os.environ["ECO_START_DB"])
+    found = routed_boxes(database.getChip().getBlock())
+    database.destroy(database)
+    return found
+
+
+def clock_keepout(block, held, cut_points, label):
+    """Routing obstructions beside every held clock net (eco_keepout.py), cut back at the other nets' metal, the
+    closed block's included, at the pins and at cut_points. Returns them, to be removed before the database is written."""
+    clocks = {}
+    others = routed_boxes(block) + start_boxes()
+    for net, _, _, rects, vias in held:
+        others += [(net.getName(), layer, box) for layer, box in eco_keepout.boxes(rects, vias)]
+        if is_clock(net) or net.getNonDefaultRule() is not None:
+            clocks[net.getName()] = (rects, vias)
+    obstructions, count = eco_keepout.build(block, clocks, others, keepout_tracks(), cut_points)
+    summary = ", ".join(f"{layer} {number} ({length:.0f} um)" for layer, (number, length) in count.items())
+    print(f"eco_hold: {label}: keep-out beside {len(clocks)} held clock nets, {summary}"
+          + (f", cut back at {len(cut_points)} pins" if cut_points else ""), flush=True)
+    return obstructions
 
 
 def is_clock(net):
@@ -367,6 +419,17 @@ def pin_without_access(log):
     return None
 
 
+def pin_place(block, pin):
+    """The centre of an instance pin named as the router names it, in database units, or None."""
+    inst_name, _, term_name = pin.rpartition("/")
+    inst = block.findInst(inst_name) or block.findInst(inst_name.replace("\\", ""))
+    iterm = inst.findITerm(term_name) if inst is not None else None
+    if iterm is None:
+        return None
+    box = iterm.getBBox()
+    return [(box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2]
+
+
 def pin_net(block, pin):
     """The signal net on an instance pin named as the router names it (instance/pin)."""
     inst_name, _, term_name = pin.rpartition("/")
@@ -391,7 +454,7 @@ def _session(path, log, threads):
     return code
 
 
-def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_iter=12, retries=3, corner_rounds=1,
+def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_iter=12, retries=5, corner_rounds=1,
           check=True):
     """Detailed route of the nets named in names, with every other routed signal net held. The nets whose wires
     on M1 to M3 meet a zone (the new or changed cells) are routed too, so that the router can move them aside
@@ -410,8 +473,10 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_
     passes see both sides of each pair, and their checks took about 15 minutes of each stage in run 020. Rounds
     stop after end_iter iterations but the last, which runs the router's full schedule.
 
-    A round that stops on DRT-1231 (a pin without access point, on an untouched net, as in run 017) is run
-    again with that pin's net freed too, as the sign-off closing notes advise.
+    Held clock nets keep routing obstructions on the tracks beside them (clock_keepout). A round that stops on
+    DRT-1231 (a pin without access point, on an untouched net, as in run 017) is run again with that keep-out
+    cut back around the pin, and if it stops on the same pin again, with that pin's net freed too, as the
+    sign-off closing notes advise.
 
     Each round runs in an OpenROAD process of its own (round_main below), from the database that the round
     before it wrote: a second detailed_route in one session stopped on the router's own state (DRT-0218 on
@@ -433,6 +498,7 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_
              "routed_all": sorted(to_route), "check": False}
     routed = None
     corners_done = 0
+    cut_pins = []
     for round_number in range(1, rounds + 1):
         state.update(round=round_number, end_iter=None if round_number == rounds else end_iter, check=False,
                      out=os.path.join(work, f"round{round_number}.odb"),
@@ -451,12 +517,20 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_
             pin = pin_without_access(log)
             if pin is None or attempt == retries:
                 break
+            shutil.copyfile(log, f"{log}.stop{attempt + 1}")
+            place = pin_place(block, pin)
+            if place is not None and pin not in cut_pins:
+                cut_pins.append(pin)
+                state["cut_points"] = state.get("cut_points", []) + [place]
+                print(f"eco_hold: round {round_number}: DRT-1231 on {pin}; the clock keep-out is cut back within "
+                      f"{eco_keepout.CUT_MARGIN_UM} um of ({place[0] / 1000:.3f}, {place[1] / 1000:.3f}) and the "
+                      f"round runs again", flush=True)
+                continue
             net = pin_net(block, pin)
             if net is None:
                 return f"round {round_number}: DRT-1231 on {pin}, whose net is not a signal net (log {log})", routed, None
             print(f"eco_hold: round {round_number}: DRT-1231 on {pin}; its net {net} is freed and the round runs "
                   f"again", flush=True)
-            shutil.copyfile(log, f"{log}.stop{attempt + 1}")
             state.update(to_route=sorted(set(state["to_route"]) | {net}), free=sorted(set(state["free"]) | {net}),
                          routed_all=sorted(set(state["routed_all"]) | {net}))
         if code != 0 or not os.path.exists(state["result"]):
@@ -635,6 +709,7 @@ def round_main():
                   and net.getITermCount() + net.getBTermCount() > 1)
     print(f"eco_hold: round {state['round']}: {len(held)} routed nets held as special wiring, {waiting} nets "
           f"to route", flush=True)
+    obstructions = clock_keepout(block, held, state.get("cut_points", []), f"round {state['round']}")
     # the router ends with a segmentation fault in dbITerm::setAccessPoint when it writes its access points
     # over those that the database keeps from an earlier route and the block holds special signal nets; it
     # computes them again in any case, so the old ones are removed first
@@ -642,6 +717,7 @@ def round_main():
         odb.dbAccessPoint_destroy(point)
     limit = "" if state["end_iter"] is None else f" -droute_end_iter {state['end_iter']}"
     message = _tcl(design, f"detailed_route -output_drc {state['report']} -verbose 1{limit}")
+    eco_keepout.remove(obstructions)
     release(held)
     if message is not None:
         finish(f"detailed_route: {message}")

@@ -1,28 +1,25 @@
 # Reroute stage of the parity ECO, run under openroad -python on the repaired database (flow/scripts/eco_repair.py):
 # a hold repair with the parasitics extracted from that database; then passes of the detailed router's first
-# iteration over the whole block with every net an ordinary net, each followed by the corner-spacing check of the
-# held route (flow/scripts/eco_hold.py, check_main), until the check finds no pair or three passes ran; a held
-# round over the nets of every marker that the router left between two nets, clock nets apart (shorts and
-# end-of-line spacing among them), followed by one more pass if that round leaves corner pairs, at most twice;
-# and fill.
+# iteration over the whole block, each followed by the corner-spacing check of the held route
+# (flow/scripts/eco_hold.py, check_main), until the check finds no pair or three passes ran; a held round over
+# the nets of every marker that the router left between two nets, clock nets apart, followed by one more pass
+# if that round leaves corner pairs, at most twice; and fill.
 #
 # The hold repair comes first because the repair stage repairs hold with the parasitics of the route before it,
 # and its own route of the repaired nets then moves them: run 020 repaired to +3 ps and was signed off at -2.1 ps
-# at FF (u_tc.update_way[1] to write data bit 0 of translation macro 2); the flow's own timing on the extracted
-# repaired database gives the same -2.07 ps (run 021). The hold cells' nets are routed by the first pass.
+# at FF (u_tc.update_way[1] to write data bit 0 of translation macro 2). The hold cells' nets are routed by the
+# first pass.
 #
 # The passes: the held route routes only the nets that the patch and the repair need, with every other net held
-# as special wiring, and the router counts no corner-to-corner spacing between its own wires and held ones. Run
-# 020 ended its held route and repair with 593 such pairs, the same 593 that sign-off's routing check found. With
-# every net ordinary, the router's first iteration on the routed block checks every wire and routes again only
-# the nets in its markers: on run 020's repaired database it routed 558 nets again, all of them nets of the 593
-# pairs, and left one pair (run 021). Only the first iteration runs (-droute_end_iter 0), because the router also
-# counts about 2,700 markers that it cannot clear and that sign-off does not report: 2,461 of 2,721 join a clock
-# net to a supply rail or another net, most of them 18 to 32 nm apart, which the default spacing allows and the
-# clock nets' non-default rule does not. The one examined is the frozen flow's own wire, unchanged from the closed
-# database, whose sign-off routing and DRC checks pass. The router's next iteration took as long again (22 min on
-# 8 threads) and cleared one marker. Each pass runs in an OpenROAD process of its own, as the held route's rounds
-# do.
+# as special wiring, and the router counts no corner-to-corner spacing between its own wires and held ones (593
+# pairs after run 020's repair, the same 593 that sign-off's routing check found). In a pass every net is
+# ordinary, so the router's first iteration checks every wire and routes again only the nets in its markers,
+# except the clock nets that the patch did not touch: those are held with their keep-out, as in the held
+# route, so that their wires stay the closed block's. Run 021's first pass, with the clock nets ordinary, routed
+# 29 of them again, and run 019 showed that new clock wires move untouched registers enough to break hold at
+# FF. Only the first iteration runs (-droute_end_iter 0): the router's next iteration took as long again
+# (22 min on 8 threads) and cleared one marker. Each pass runs in an OpenROAD process of its own, as the held
+# route's rounds do.
 import json
 import os
 import shutil
@@ -33,6 +30,7 @@ import odb
 
 sys.path.insert(0, "flow/scripts")
 import eco_hold  # noqa: E402
+import eco_keepout  # noqa: E402
 
 build = os.environ["ECO_BUILD"]
 logs = os.path.join(build, "logs")
@@ -74,10 +72,11 @@ def check_source():
 
 def between(found):
     """The router's markers between two different signal nets of which none is a clock net or has a non-default
-    rule. The router counts about 2,700 markers that join a clock net to a rail or another net, 18 to 32 nm
-    apart, against the clock nets' non-default spacing, which sign-off does not report (see above); every other
-    marker between two nets is one that sign-off's routing check also finds, as the 4 end-of-line markers
-    between _21681_ and _21984_ on M2 that run 021's first pass made and its later passes kept."""
+    rule. With every clock net ordinary, run 021's passes counted about 2,700 markers that join a clock net to a
+    rail or another net 18 to 32 nm apart, against the clock nets' non-default spacing, on the closed block's own
+    wires. The clock nets that the patch touched stay ordinary and can carry such markers. Every other marker
+    between two nets is one that sign-off's routing check also finds, as the 4 end-of-line markers between
+    _21681_ and _21984_ on M2 that run 021's first pass made and its later passes kept."""
     with open(clock_file) as handle:
         clocks = set(json.load(handle))
     kept = []
@@ -178,6 +177,67 @@ def held_main():
     sys.exit(0)
 
 
+def pin_place(database_path, pin):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, database_path)
+    place = eco_hold.pin_place(database.getChip().getBlock(), pin)
+    database.destroy(database)
+    return place
+
+
+def pass_main():
+    """One pass, in a session of its own: the router's first iteration over the whole block with every net
+    ordinary but the clock nets that the patch did not touch, which are held with their keep-out
+    (flow/scripts/eco_hold.py, clock_keepout) so that their wires stay the closed block's. The access points
+    that an earlier route wrote are removed, so that the router computes every pin's again: run 021's second
+    pass, with them kept, stopped on DRT-1231 at a translation macro's output pin."""
+    from openroad import Design, Tech
+
+    with open(os.environ["ECO_REROUTE_PASS"]) as handle:
+        state = json.load(handle)
+    tech = Tech()
+    design = Design(tech)
+
+    def tcl(command):
+        design.evalTclString("set ::eco_failed [catch {" + command + "} ::eco_message]")
+        if design.evalTclString("set ::eco_failed") != "0":
+            fail(f"{state['label']}: {command.splitlines()[0]}: {design.evalTclString('set ::eco_message')}")
+
+    for command in ("source flow/scripts/kit.tcl", f"read_db {state['in']}",
+                    "set_routing_layers -signal $signal_layers -clock $clock_layers"):
+        tcl(command)
+    block = design.getBlock()
+    for point in list(block.getAccessPoints()):
+        odb.dbAccessPoint_destroy(point)
+    for pin in state["pins"]:
+        name = eco_hold.pin_net(block, pin)
+        if name is None:
+            fail(f"{state['label']}: DRT-1231 on {pin}, whose net is not a signal net")
+        if block.findNet(name).getWire() is not None:
+            odb.dbWire_destroy(block.findNet(name).getWire())
+        print(f"eco_reroute: {name} unrouted for its pin {pin}", flush=True)
+    touched = touched_clocks()
+    clocks = {net.getName() for net in block.getNets() if not net.isSpecial() and net.getWire() is not None
+              and (eco_hold.is_clock(net) or net.getNonDefaultRule() is not None) and net.getName() not in touched}
+    held = eco_hold.hold(block, set(), only=clocks)
+    print(f"eco_reroute: {state['label']}: {len(held)} clock nets held, {len(touched)} that the patch touched "
+          f"left ordinary", flush=True)
+    obstructions = eco_hold.clock_keepout(block, held, state["cut_points"], state["label"])
+    tcl(f"detailed_route -output_drc {state['report']} -verbose 1 -droute_end_iter 0")
+    eco_keepout.remove(obstructions)
+    eco_hold.release(held)
+    tcl(f"write_db {state['out']}")
+    sys.exit(0)
+
+
+def touched_clocks():
+    path = os.path.join(build, "reports", "eco_clock_nets_touched.txt")
+    if not os.path.exists(path):
+        fail(f"{path} not found: the route stage writes it")
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+
+
 spef = os.path.join(work, "3_repair.spef")
 held = os.path.join(work, "hold.odb")
 clock_file = os.path.join(work, "clock_nets.json")
@@ -185,6 +245,8 @@ if os.environ.get("ECO_REROUTE_HOLD"):
     hold_main()
 if os.environ.get("ECO_REROUTE_HELD"):
     held_main()
+if os.environ.get("ECO_REROUTE_PASS"):
+    pass_main()
 
 # ECO_REROUTE_RESUME=N starts after pass N of an earlier run of this stage, from its database, report and check
 # ECO_REROUTE_RESUME=heldK starts after held round K
@@ -222,41 +284,45 @@ if not resume:
 
 
 def regular_pass(number, start):
-    """One pass: the router's first iteration with every net ordinary, then the corner-spacing check. Returns
-    the routed database, the router's markers and the number of corner-spacing markers between nets."""
+    """One pass: the router's first iteration (pass_main), then the corner-spacing check. Returns the routed
+    database, the router's markers and the number of corner-spacing markers between nets."""
     routed = os.path.join(work, f"pass{number}.odb")
     report = os.path.join(logs, f"3_reroute_drc.rpt.pass{number}")
     log = os.path.join(logs, f"3_reroute_pass{number}.log")
-    # the hold repair took the fillers out, and they are placed again at the end
-    # the access points that an earlier route wrote are removed, so that the router computes every pin's again:
-    # run 021's second pass, with them kept, stopped on DRT-1231 at a translation macro's output pin whose net
-    # it routed again. A pass that stops on DRT-1231 all the same runs again with that pin's net unrouted, as the
-    # sign-off closing notes advise, at most twice.
-    pins = []
-    for attempt in range(3):
-        free = "\n".join(f"free_pin {{{pin}}}" for pin in pins)
-        code = openroad_tcl(f"""source flow/scripts/kit.tcl
-read_db {start}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-foreach point [$block getAccessPoints] {{ odb::dbAccessPoint_destroy $point }}
-proc free_pin {{pin}} {{
-  set split [string last / $pin]
-  set inst [$::block findInst [string range $pin 0 [expr {{$split - 1}}]]]
-  set net [[$inst findITerm [string range $pin [expr {{$split + 1}}] end]] getNet]
-  if {{[$net getWire] ne "NULL"}} {{ odb::dbWire_destroy [$net getWire] }}
-  puts "eco_reroute: [$net getName] unrouted for its pin $pin"
-}}
-{free}
-detailed_route -output_drc {report} -verbose 1 -droute_end_iter 0
-write_db {routed}
-""", log)
+    # the hold repair took the fillers out, and they are placed again at the end. A pass that stops on DRT-1231
+    # runs again with the clock keep-out cut back around the pin, then with that pin's net unrouted, as the
+    # sign-off closing notes advise
+    pins, cut_points = [], []
+    for attempt in range(5):
+        state = {"in": start, "out": routed, "report": report, "pins": pins, "cut_points": cut_points,
+                 "label": f"pass {number}"}
+        path = os.path.join(work, f"pass{number}_state.json")
+        with open(path, "w") as handle:
+            json.dump(state, handle)
+        for stale in (routed, report):
+            if os.path.exists(stale):
+                os.remove(stale)
+        with open(log, "w") as handle:
+            code = subprocess.run(["openroad", "-python", "-threads", str(threads), "-exit", os.path.abspath(__file__)],
+                                  env=dict(os.environ, ECO_REROUTE_PASS=path), stdout=handle,
+                                  stderr=subprocess.STDOUT).returncode
+        with open(log) as handle:
+            for line in handle:
+                if line.startswith(("eco_hold:", "eco_reroute:")):
+                    print(line.rstrip(), flush=True)
         pin = eco_hold.pin_without_access(log)
         if pin is None or pin in pins:
             break
         shutil.copyfile(log, f"{log}.stop{attempt + 1}")
-        print(f"eco_reroute: pass {number}: DRT-1231 on {pin}; the pass runs again with its net unrouted", flush=True)
-        pins.append(pin)
+        place = pin_place(start, pin)
+        if place is not None and place not in cut_points:
+            cut_points.append(place)
+            print(f"eco_reroute: pass {number}: DRT-1231 on {pin}; the pass runs again with the clock keep-out cut "
+                  f"back around it", flush=True)
+        else:
+            pins.append(pin)
+            print(f"eco_reroute: pass {number}: DRT-1231 on {pin}; the pass runs again with its net unrouted",
+                  flush=True)
     if code != 0 or not os.path.exists(routed) or not os.path.exists(report):
         fail(f"pass {number}: the route ended with exit code {code}, see {log}")
     found = eco_hold.violations(report)

@@ -137,6 +137,13 @@ module = json.load(open(os.environ["ECO_NETLIST_JSON"]))["modules"]["safflower_i
 touched, created = eco_import.patch(db, block, module, reports, os.environ["ECO_SCOPE"].split())
 created_ids = {inst.getId() for inst in created}
 
+# clock nets that the patch touched, the only ones whose wires may differ from the closed block's
+with open(os.path.join(reports, "eco_clock_nets_touched.txt"), "w") as handle:
+    handle.write("# clock nets whose pins the patch changed (flow/scripts/eco_route.py)\n")
+    for net in sorted(touched, key=lambda net: net.getName()):
+        if eco_hold.is_clock(net) or net.getNonDefaultRule() is not None:
+            handle.write(f"{net.getName()}\n")
+
 # only the new cells move
 locked = []
 for inst in block.getInsts():
