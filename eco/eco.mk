@@ -3,7 +3,7 @@ ECO_SRC   := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_FROZEN  := design.json $(shell find rtl tb model macros -type f | sort)
 
-.PHONY: eco-handoff-diff eco-picture eco-frozen-except eco-frozen-check eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-reroute eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check signoff-eco ECO_FORCE
+.PHONY: eco-clock-wiring-faults eco-handoff-diff eco-picture eco-frozen-except eco-frozen-check eco-sources eco-check eco-synth eco-import eco-route eco-repair eco-reroute eco-final eco-netsim eco-stage-slack eco-ir-assumed eco-targets eco-import-check signoff-eco ECO_FORCE
 ECO_FORCE:
 
 # the frozen sources and the patches by content, so that the copy is made again only when one of them changes
@@ -99,6 +99,15 @@ define eco_clock_wiring
 	  || { tail -5 $(ECO_BUILD)/logs/$(1)_clock_wiring.log; mv $(ECO_BUILD)/$(1).odb $(ECO_BUILD)/$(1).rejected.odb; exit 1; }
 	@grep '^eco_clock_wiring:' $(ECO_BUILD)/logs/$(1)_clock_wiring.log
 endef
+
+# the same check on the reroute stage's database with one wire of an untouched clock net moved by a track, which
+# must fail
+eco-clock-wiring-faults: $(ECO_BUILD)/3_reroute.odb
+	@if openroad -python -exit flow/scripts/eco_clock_wiring.py planted $(abspath $(ECO_START)) $(abspath $<) \
+	  $(abspath $(ECO_BUILD))/reports/eco_clock_nets_touched.txt --plant clknet_0_clk_regs > $(ECO_BUILD)/logs/clock_wiring_faults.log 2>&1; then \
+	  echo "a moved clknet_0_clk_regs wire was taken as the block's"; exit 1; \
+	else grep '^eco_clock_wiring: planted: untouched' $(ECO_BUILD)/logs/clock_wiring_faults.log \
+	  && echo "planted clknet_0_clk_regs wire: reported, as it must be"; fi
 
 # cones of the changed registers and macro inputs copied into the closed database, dead gates removed
 $(ECO_BUILD)/stamps/import.sum: ECO_FORCE | $(ECO_BUILD)/stamps/synth.sum
@@ -247,6 +256,7 @@ eco-handoff-diff:
 signoff-eco: eco-final
 	status=0; \
 	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
+	$(MAKE) --no-print-directory eco-clock-wiring-faults || status=1; \
 	signoff run $(ECO_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) > $(ECO_BUILD)/signoff-run.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory -k eco-targets eco-netsim eco-ir-assumed || status=1; \
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff HANDOFF_THREADS=2 HANDOFF_DB=$(ECO_FINAL).odb HANDOFF_BUILD=$(ECO_BUILD)/handoff \

@@ -130,6 +130,19 @@ block's wires clear of any marker: the keep-out cut back at the end-of-line rule
 or no keep-out in the passes, which route again only the nets of their markers, and the markers between signal
 nets and held clock nets explained.
 
+Own checks written for the ECO
+------------------------------
+
+``make eco-clock-compare-faults`` on the block's final database and sign-off's SS parasitics of this run:
+one register made 20 ps late (``gen_bank[0].u_bank.bank_room``, +20.7 ps reported) and a parasitics copy with
+``clknet_0_clk_regs`` at 9.5 fF of coupling (+6.17 fF reported, and 4,208 clock pins then beyond 5 ps) each
+fail the comparison as they must, and missing parasitics fail it. ``make route-markers-faults`` on a window of
+the block's final database: a short planted on M2 between ``_00939_`` and ``net7003`` is reported as the one
+marker added, the same database against itself adds none, and a garbled or missing checker report fails. The
+whole-die marker tables of the block and the ECO were not run (about 28 GB each, not beside a route). The
+stages' clock-wiring check with one wire of ``clknet_0_clk_regs`` moved by a track (the planted case of
+``make eco-clock-wiring-faults``, run here on the repaired database) fails on exactly that net, as it must.
+
 Not run or not checked
 ----------------------
 
