@@ -437,6 +437,46 @@ own parasitics at SS no clock pin of ``clk`` or ``cfg_clk`` moved more than 4.3 
 block. The ECO with the keep-out has not yet reached a final database, so its port timing and
 views are not yet measured. The figures below are release 1.0's.
 
+The closed block's own tree does not keep its rule everywhere. Its 269 non-default rules, all
+with twice the LEF's spacing (36 nm on M1 to M3, 48 nm on M4 and M5, 64 nm on M6 and M7), lie
+on the 548 root and trunk nets, and the 1,374 leaf nets have none. Counted on run 024's final block
+database by an own geometry count (each clock shape against the nearest metal of another net,
+not the router's checker), the clock shapes nearer a neighbour than the rule's spacing are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Clock shapes
+     - Nearer than the rule
+     - Of them on nets with the rule
+     - Nearest neighbours
+   * - M1, M2
+     - 15,222 and 62,412
+     - 14,155 and 53,804
+     - 840 and 2,749
+     - cell pins, rails and cell obstructions beside the flops' clock pins
+   * - M3
+     - 53,773
+     - 32,710
+     - 4
+     - signal wires
+   * - M4, M5
+     - 19,904 and 6,273
+     - 11,260 and 1,879
+     - 0
+     - signal wires
+   * - M6, M7
+     - 756 and 168
+     - 232 and 34
+     - 0
+     - signal wires
+
+None is nearer than the LEF's spacing. The shapes nearer than the rule on M3 to M7 belong to leaf
+nets, which the tree builder routes without the rule, and on M1 and M2 they are the pin
+connections of both kinds. The ECO's keep-out therefore cuts back at every closed-block wire
+and keeps the tracks free only where the block had none.
+
 Port timing moves with the ECO, so the block's views do not serve it. ``make
 eco-handoff-diff`` compares both builds' flat timing at every port under the probe
 constraints (run 022's ECO against run 015's block), as the change of slack from the block to
