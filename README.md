@@ -12,7 +12,7 @@ cells and 19 SRAM macros, and the translation cache then gains parity by an ECO 
 ![Parity ECO: placement by unit, macros, keep-out, pin ranges and the ECO's cells](doc/images/eco.png)
 
 The parity ECO on the closed block, drawn from run 024's repaired database (the import and placement are
-release 1.0's): standard cells coloured by top-level unit, the 1,288 cells that the ECO's import and repair
+release 1.0's): standard cells coloured by top-level unit (by name, or for a synthesized gate without one, by the unit of the cells that it drives), the 1,288 cells that the ECO's import and repair
 added in red, the macros named, the south-west keep-out and the pin range of each interface. `make
 eco-picture` draws it from the ECO's final database. doc/images/block.png is the block's
 own placement and doc/images/block_congestion.png its global route's congestion (`make picture`,
