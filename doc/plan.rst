@@ -905,7 +905,12 @@ port net gained 0.65 fF of coupling in run 024's held route. Widening the held s
 spacing table of M4 and M5 keeps 72 nm from everything. The keep-out is cut back wherever the
 closed block or the database being routed has other metal (the block's own tree does not keep
 the rule everywhere, and a net routed again may take its old track, so that the clock nets keep
-the block's neighbours), within two pitches of every pin (on M2 and M3 for the cell pins on M1, where
+the block's neighbours). Along a track it stops two pitches short of that metal, and two pitches
+either side of each end of a wire on the next track beyond it, because the end-of-line rules of
+the technology LEF (end-to-end spacing, end-of-line keep-out) reach 31 to 48 nm past a line end
+and take an obstruction as metal: stopping at the LEF's spacing, run 024's reroute pass counted
+about 23,000 markers between untouched wires and obstructions. It is also cut back within two
+pitches of every pin (on M2 and M3 for the cell pins on M1, where
 their access vias land), and within 1.5 um of a pin at which a route stops on DRT-1231, which
 the stage lists before it routes again. Only if the same pin stops the route again is its net
 routed too. The obstructions are removed before the database is written, and each stage ends
@@ -917,9 +922,7 @@ wiring: the held route of run 019 ended with no violation and 772 such pairs at 
 reroute stage therefore follows (``flow/scripts/eco_reroute.py``). The repaired database is
 extracted again and its hold repaired once more with delay cells, only new cells moving, because
 the repair's own route moves the nets that it repaired. Then, with every net an ordinary net on
-its own wires and global routes, apart from the held clock nets with their keep-out (in run 024
-this first pass counted 91,882 markers, most of them the block's own wires against the
-keep-out, so the passes are still to be reworked), the
+its own wires and global routes, apart from the held clock nets with their keep-out, the
 detailed router's first iteration runs over the whole block: it checks every wire and routes
 again only the nets in its markers, and since it then sees both wires of each corner-spacing
 pair, it clears the pairs that the held route leaves. Only that first iteration runs, because
@@ -934,6 +937,25 @@ routed through the router's whole schedule in a held round, with every other net
 more pass follows if that round leaves corner-spacing pairs, at most twice. The stage then fills
 the block for the final database and GDS. The route and repair stages leave corner spacing to
 this stage and run no check of their own.
+
+In a pass the block's own wires are ordinary, so the router judges them against the keep-out's
+obstructions, which is why the keep-out stops short of other metal by the end-of-line rules'
+reach and is one wire wide on each kept track. Cut back only at the LEF's spacing and laid as
+one obstruction over both tracks beside the port nets, run 024's first pass counted 91,882
+markers and routed most of their nets again. With both changes, the same pass on the same
+database (run 025) counted 1,594: 1,522 between a held clock net and a signal wire, 1,480 of
+them on wires that the pass did not move, so the closed block's own geometry under the router's
+end-of-line rules, which sign-off's routing check passes on the block; 61 between an obstruction over two tracks and an
+unmoved wire, before the keep-out was split into one ring a track; and 11 on signal nets alone,
+which the held round takes. It routed 769 nets again and no clock net.
+
+With the clock nets held, a pass does not see corner spacing between a signal wire and a clock
+wire either, so the pairs that the held route leaves beside clock wires stay: after run 025's
+first pass the check found 137 corner-spacing markers between nets, 136 of them between a clock
+net and a signal net. A pass therefore also lays an obstruction over every shape of each held
+clock net on M2 to M7 (``clock_copies`` in ``flow/scripts/eco_reroute.py``), which the router
+judges its wires against as it does the keep-out; two fixed shapes are judged by no rule, so the
+copy stands on its wire. The next pass left 12.
 
 Frozen items
 ~~~~~~~~~~~~

@@ -9,6 +9,12 @@ LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 GRID_UM = 1.0
 PIN_TRACKS = 2
 CUT_MARGIN_UM = 1.5
+# Along a track the keep-out stops this many pitches short of other metal: 72 nm on M2 and M3, 96 nm on M4 and
+# M5, 128 nm on M6 and M7, past the reach of every end-of-line rule of the technology LEF (end-to-end spacing
+# of 31 to 40 nm, end-of-line keep-out reaching 31 to 48 nm ahead of a line end) and of its corner spacing (20 to
+# 40 nm). Run 024's reroute pass, whose keep-out stopped at the LEF's spacing, counted 20,052 end-of-line,
+# 2,022 metal-spacing and 1,072 corner-spacing markers between untouched signal wires and obstructions.
+EOL_PITCHES = 2
 
 
 def boxes(rects, vias):
@@ -29,20 +35,27 @@ def boxes(rects, vias):
 
 
 class _Index:
-    def __init__(self, grid, wanted):
+    """Shapes that a keep-out must not reach, by layer and grid cell. A metal shape (margin None) cuts a band by
+    the end-of-line rule of _spans; a pin or a cut point (margin in database units) cuts it wherever the shape,
+    grown by the margin, meets it."""
+
+    def __init__(self, grid, wanted, reach):
         self.grid = grid
         self.wanted = wanted
+        self.reach = reach
         self.cells = {}
 
-    def add(self, layer, box, margin, owner=None):
-        grown = (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin, owner)
+    def add(self, layer, box, margin=None, owner=None):
+        item = (box[0], box[1], box[2], box[3], owner, margin)
+        grow = self.reach[layer] if margin is None else margin
         g = self.grid
-        for gx in range(grown[0] // g, grown[2] // g + 1):
-            for gy in range(grown[1] // g, grown[3] // g + 1):
+        for gx in range((box[0] - grow) // g, (box[2] + grow) // g + 1):
+            for gy in range((box[1] - grow) // g, (box[3] + grow) // g + 1):
                 if (layer, gx, gy) in self.wanted:
-                    self.cells.setdefault((layer, gx, gy), []).append(grown)
+                    self.cells.setdefault((layer, gx, gy), []).append(item)
 
     def near(self, layer, box, owner):
+        # a shape in several cells is yielded once for each, which repeats its spans and changes no cut
         g = self.grid
         for gx in range(box[0] // g, box[2] // g + 1):
             for gy in range(box[1] // g, box[3] // g + 1):
@@ -51,16 +64,40 @@ class _Index:
                         yield other
 
 
-def _overlap(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def _spans(other, band, horizontal, spacing, pitch):
+    """The stretches of a band, along its length, that one other shape forbids. A pin or cut point forbids the
+    band where it meets the shape grown by its margin. A metal shape on a track that the band covers, or nearer
+    to the band than the LEF's spacing, forbids its own length and EOL_PITCHES pitches on each side; one on the
+    next track beside the band forbids EOL_PITCHES pitches on each side of each of its two ends, where its
+    end-of-line rules reach across to the band. A shape further away forbids nothing."""
+    x1, y1, x2, y2, _, margin = other
+    if horizontal:
+        low, high, side_low, side_high = x1, x2, y1, y2
+        band_low, band_high, band_side_low, band_side_high = band[0], band[2], band[1], band[3]
+    else:
+        low, high, side_low, side_high = y1, y2, x1, x2
+        band_low, band_high, band_side_low, band_side_high = band[1], band[3], band[0], band[2]
+    if margin is not None:
+        if low - margin < band_high and band_low < high + margin and side_low - margin < band_side_high \
+                and band_side_low < side_high + margin:
+            return [(low - margin, high + margin)]
+        return []
+    eol = EOL_PITCHES * pitch
+    if high + eol <= band_low or band_high <= low - eol:
+        return []
+    gap = max(band_side_low - side_high, side_low - band_side_high, 0)
+    if gap < spacing:
+        return [(low - eol, high + eol)]
+    if gap < spacing + pitch:
+        return [(low - eol, low + eol), (high - eol, high + eol)]
+    return []
 
 
-def _cut(band, conflicts, horizontal, minimum):
-    """The parts of the band outside every conflict, each conflict cutting the band across its whole depth."""
+def _cut(band, spans, horizontal, minimum):
+    """The parts of the band outside every forbidden span, each span cutting the band across its whole depth."""
     low, high = (band[0], band[2]) if horizontal else (band[1], band[3])
-    spans = sorted(((c[0], c[2]) if horizontal else (c[1], c[3])) for c in conflicts)
     pieces = []
-    for start, end in spans:
+    for start, end in sorted(spans):
         if start > low:
             pieces.append((low, min(start, high)))
         low = max(low, end)
@@ -86,26 +123,33 @@ def layer_rules(block):
 
 
 def bands(box, width, spacing, pitch, tracks):
-    """The ring of tracks beside one clock shape: from the LEF's spacing out to the far edge of the last kept
-    track, so that the nearest new wire lies tracks + 1 pitches away on a track of the same pitch."""
-    depth = width + (tracks - 1) * pitch
+    """The rings of tracks beside one clock shape, one ring a track: the first from the LEF's spacing out to one
+    wire's width, each further ring one pitch out, so that the nearest new wire lies tracks + 1 pitches away on a
+    track of the same pitch. Each ring is one wire wide: an obstruction as wide as two tracks is wide metal, and
+    the spacing table of M4 and M5 then keeps every neighbour 72 nm from it (run 024's reroute pass, with one
+    obstruction over both tracks beside the clk port net, counted 61 metal-spacing markers there)."""
     x1, y1, x2, y2 = box
-    outer = spacing + depth
-    return [((x1 - outer, y1 - outer, x2 + outer, y1 - spacing), True),
-            ((x1 - outer, y2 + spacing, x2 + outer, y2 + outer), True),
-            ((x1 - outer, y1 - spacing, x1 - spacing, y2 + spacing), False),
-            ((x2 + spacing, y1 - spacing, x2 + outer, y2 + spacing), False)]
+    found = []
+    for track in range(tracks):
+        near = spacing + track * pitch
+        far = near + width
+        found += [((x1 - far, y1 - far, x2 + far, y1 - near), True),
+                  ((x1 - far, y2 + near, x2 + far, y2 + far), True),
+                  ((x1 - far, y1 - near, x1 - near, y2 + near), False),
+                  ((x2 + near, y1 - near, x2 + far, y2 + near), False)]
+    return found
 
 
 def metal_index(block, shapes, grid, wanted, pins=True):
-    """Every shape that a keep-out must not reach: the given net shapes (net name, layer name, box) and the supply
-    wiring at the LEF's spacing, and instance pins at PIN_TRACKS pitches so that their access stays open. Cell
-    pins on M1 count on M2 and M3, where their access vias land."""
+    """Every shape that a keep-out must not reach: the given net shapes (net name, layer name, box), the supply
+    wiring and the macros' obstructed layers as metal (_spans), and instance pins at PIN_TRACKS pitches so that
+    their access stays open. Cell pins on M1 count on M2 and M3, where their access vias land."""
     rules = layer_rules(block)
-    index = _Index(grid, wanted)
+    reach = {name: max(EOL_PITCHES * pitch, spacing + pitch) + 1 for name, (_, _, spacing, pitch) in rules.items()}
+    index = _Index(grid, wanted, reach)
     for owner, layer, box in shapes:
         if layer in rules:
-            index.add(layer, box, rules[layer][2], owner)
+            index.add(layer, box, None, owner)
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
             continue
@@ -119,7 +163,7 @@ def metal_index(block, shapes, grid, wanted, pins=True):
                     names = [sbox.getTechLayer().getName()]
                 for name in names:
                     if name in rules:
-                        index.add(name, box, rules[name][2])
+                        index.add(name, box)
     if not pins:
         return index
     for inst in block.getInsts():
@@ -144,7 +188,7 @@ def metal_index(block, shapes, grid, wanted, pins=True):
             for name in {obstruction.getTechLayer().getName() for obstruction in master.getObstructions()
                          if obstruction.getTechLayer() is not None}:
                 if name in rules:
-                    index.add(name, box, rules[name][2])
+                    index.add(name, box)
     return index
 
 
@@ -181,8 +225,9 @@ def build(block, clocks, others, tracks, cut_points=(), layers=LAYERS, pins=True
         for layer, box in items:
             tech_layer, width, spacing, pitch = rules[layer]
             for band, horizontal in bands(box, width, spacing, pitch, free_tracks):
-                conflicts = [other for other in index.near(layer, band, name) if _overlap(other, band)]
-                for piece in _cut(band, conflicts, horizontal, width):
+                spans = [span for other in index.near(layer, band, name)
+                         for span in _spans(other, band, horizontal, spacing, pitch)]
+                for piece in _cut(band, spans, horizontal, width):
                     made.append(odb.dbObstruction_create(block, tech_layer, *piece))
                     count[layer][0] += 1
                     count[layer][1] += (piece[2] - piece[0]) if horizontal else (piece[3] - piece[1])

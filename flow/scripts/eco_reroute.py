@@ -223,11 +223,35 @@ def pass_main():
     print(f"eco_reroute: {state['label']}: {len(held)} clock nets held, {len(touched)} that the patch touched "
           f"left ordinary", flush=True)
     obstructions = eco_hold.clock_keepout(block, held, state["cut_points"], state["label"])
+    obstructions += clock_copies(block, held, state["cut_points"], state["label"])
     tcl(f"detailed_route -output_drc {state['report']} -verbose 1 -droute_end_iter 0")
     eco_keepout.remove(obstructions)
     eco_hold.release(held)
     tcl(f"write_db {state['out']}")
     sys.exit(0)
+
+
+def clock_copies(block, held, cut_points, label):
+    """A routing obstruction over every shape of each held clock net on M2 to M7, but within the keep-out's cut
+    margin of a cut point. The router counts no corner-to-corner spacing between its own wires and held
+    wiring, and it does count it against obstructions: run 025's first pass, with the clock nets held and no
+    such copy, left 144 corner-spacing markers between a clock net and a signal net for the check after it
+    (123 on M3), the new wires of the held route beside held clock wires, which a pass with the clock nets
+    ordinary clears. Two fixed shapes are judged against each other by no rule, so the copy and its clock
+    wire stand together."""
+    rules = eco_keepout.layer_rules(block)
+    cut = int(eco_keepout.CUT_MARGIN_UM * block.getDbUnitsPerMicron())
+    made = []
+    for net, _, _, rects, vias in held:
+        if not (eco_hold.is_clock(net) or net.getNonDefaultRule() is not None):
+            continue
+        for layer, box in eco_keepout.boxes(rects, vias):
+            if layer not in rules or any(box[0] - cut < x < box[2] + cut and box[1] - cut < y < box[3] + cut
+                                         for x, y in cut_points):
+                continue
+            made.append(odb.dbObstruction_create(block, rules[layer][0], *box))
+    print(f"eco_reroute: {label}: {len(made)} obstructions over the held clock nets' own shapes", flush=True)
+    return made
 
 
 def touched_clocks():
