@@ -955,7 +955,13 @@ first pass the check found 137 corner-spacing markers between nets, 136 of them 
 net and a signal net. A pass therefore also lays an obstruction over every shape of each held
 clock net on M2 to M7 (``clock_copies`` in ``flow/scripts/eco_reroute.py``), which the router
 judges its wires against as it does the keep-out; two fixed shapes are judged by no rule, so the
-copy stands on its wire. The next pass left 12.
+copy stands on its wire. The next pass left 12, but it and the pass after it stopped on DRT-1231
+at a scan flop's SE pin, with the copies cut back there as well, and then routed that
+scan-enable net again in one iteration, which left shorts. The remedy being built instead lays
+copies only near the markers: a round over the nets of the check's corner-spacing markers, with
+an obstruction over every held shape within 1 um of each (``held_copies`` in
+``flow/scripts/eco_hold.py``), which sees both sides of each pair and lays no copy elsewhere. It
+has run once, outside the stage, in run 025, and is not yet part of the reroute stage.
 
 Frozen items
 ~~~~~~~~~~~~

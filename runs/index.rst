@@ -267,3 +267,15 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 0 router violations on the block; ECO route rounds 12, 4, 0 violations
      - block 9,596; ECO 1,255 cells imported, 34 repaired
      - :doc:`024_eco_keepout`
+   * - 025
+     - 33a3656 (record)
+     - ECO route and repair with the keep-out cut back at the end-of-line rules' reach; reroute passes with
+       the clock nets held, then with obstructions over their shapes (stopped on DRT-1231 at scan-enable
+       pins); a corner round with obstructions over the held shapes at its markers
+     -
+     -
+     -
+     - 0
+     - ECO route rounds 12, 3, 0 violations; first pass 1,532 markers (run 024: 91,882)
+     - ECO 1,255 cells imported, 31 repaired
+     - :doc:`025_eco_passes`

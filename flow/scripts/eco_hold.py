@@ -13,6 +13,10 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_keepout  # noqa: E402
 
+# held shapes within this distance of a corner-spacing marker are copied as obstructions in a corner round
+# (held_copies)
+COPY_MARGIN_UM = 1.0
+
 
 def _other_layer(via, layer):
     bottom, top = via.getBottomLayer(), via.getTopLayer()
@@ -233,10 +237,30 @@ def start_boxes():
     """(net name, layer name, box) of every routed net's wires in the closed block (ECO_START_DB): the keep-out
     is cut back wherever the block itself had metal, so that a net routed again may take its old track and the
     clock nets keep the block's neighbours."""
+    import hashlib
+    import pickle
+
+    path = os.environ["ECO_START_DB"]
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 24), b""):
+            digest.update(chunk)
+    # the closed block's shapes are read once a build: a later round or pass of the ECO finds them by the
+    # database's content
+    cache = os.path.join(os.environ["ECO_BUILD"], "stamps", f"start_boxes.{digest.hexdigest()[:16]}.pickle") \
+        if os.environ.get("ECO_BUILD") else None
+    if cache is not None and os.path.exists(cache):
+        with open(cache, "rb") as handle:
+            return pickle.load(handle)
     database = odb.dbDatabase.create()
-    odb.read_db(database, os.environ["ECO_START_DB"])
+    odb.read_db(database, path)
     found = routed_boxes(database.getChip().getBlock())
     database.destroy(database)
+    if cache is not None:
+        os.makedirs(os.path.dirname(cache), exist_ok=True)
+        with open(f"{cache}.new", "wb") as handle:
+            pickle.dump(found, handle, protocol=pickle.HIGHEST_PROTOCOL)
+        os.replace(f"{cache}.new", cache)
     return found
 
 
@@ -254,6 +278,52 @@ def clock_keepout(block, held, cut_points, label):
     print(f"eco_hold: {label}: keep-out beside {len(clocks)} held clock nets, {summary}"
           + (f", cut back at {len(cut_points)} pins" if cut_points else ""), flush=True)
     return obstructions
+
+
+def held_copies(block, held, zones, cut_points, label, margin_um=COPY_MARGIN_UM):
+    """Routing obstructions over the held nets' shapes on M2 to M7 within margin_um of each zone (a
+    corner-spacing marker of the check, in database units), but within the keep-out's cut margin of a cut
+    point. The router counts no corner-to-corner spacing between its own wires and held wiring, and does count
+    it against obstructions, so that a corner round with these copies sees both sides of each pair; without
+    them, run 020's corner round took 724 markers to 558, 213 of them the same pairs. Two fixed shapes are judged
+    against each other by no rule, so a copy stands on its held wire. The copies stay near the markers: laid over
+    every held clock shape in run 025's reroute passes, they stopped the router on DRT-1231 at scan flops' SE
+    pins, likely because the router gives every instance of a master and orientation the access points of one
+    of them (not traced). In run 025's one corner round with copies within 1 um, all 137 pairs were cleared and
+    68 new ones came where the rerouted nets met held wires away from the markers."""
+    if not zones:
+        return []
+    scale = block.getDbUnitsPerMicron()
+    margin = int(margin_um * scale)
+    cut = int(eco_keepout.CUT_MARGIN_UM * scale)
+    grid = 5 * scale
+    index = {}
+    for zone in zones:
+        grown = (zone[0] - margin, zone[1] - margin, zone[2] + margin, zone[3] + margin)
+        for gx in range(grown[0] // grid, grown[2] // grid + 1):
+            for gy in range(grown[1] // grid, grown[3] // grid + 1):
+                index.setdefault((gx, gy), []).append(grown)
+
+    def near(box):
+        for gx in range(box[0] // grid, box[2] // grid + 1):
+            for gy in range(box[1] // grid, box[3] // grid + 1):
+                for zone in index.get((gx, gy), ()):
+                    if zone[0] < box[2] and box[0] < zone[2] and zone[1] < box[3] and box[1] < zone[3]:
+                        return True
+        return False
+
+    rules = eco_keepout.layer_rules(block)
+    made = []
+    for _, _, _, rects, vias in held:
+        for layer, box in eco_keepout.boxes(rects, vias):
+            if layer not in rules or not near(box):
+                continue
+            if any(box[0] - cut < x < box[2] + cut and box[1] - cut < y < box[3] + cut for x, y in cut_points):
+                continue
+            made.append(odb.dbObstruction_create(block, rules[layer][0], *box))
+    print(f"eco_hold: {label}: {len(made)} obstructions over held shapes within {margin_um} um of {len(zones)} "
+          f"corner-spacing markers", flush=True)
+    return made
 
 
 def is_clock(net):
@@ -455,7 +525,7 @@ def _session(path, log, threads):
 
 
 def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_iter=12, retries=5, corner_rounds=1,
-          check=True):
+          check=True, copy_zones=()):
     """Detailed route of the nets named in names, with every other routed signal net held. The nets whose wires
     on M1 to M3 meet a zone (the new or changed cells) are routed too, so that the router can move them aside
     for the new pins. Where violations remain, the signal nets named in them and the nets on M1 to M3 at the
@@ -495,7 +565,7 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_
     if message is not None:
         return f"write_db {start}: {message}", None, None
     state = {"first_round": sorted(to_route), "to_route": sorted(to_route), "free": [], "in": start,
-             "routed_all": sorted(to_route), "check": False}
+             "routed_all": sorted(to_route), "check": False, "copy_zones": list(copy_zones)}
     routed = None
     corners_done = 0
     cut_pins = []
@@ -576,7 +646,7 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_
             return f"check after round {round_number}: {result['violations']} corner-spacing markers between special " \
                    f"nets only, see {check['report']}", routed, None
         state.update(to_route=result["next"], free=result["next"], **{"in": routed},
-                     routed_all=sorted(set(state["routed_all"]) | set(result["next"])))
+                     routed_all=sorted(set(state["routed_all"]) | set(result["next"])), copy_zones=result["zones"])
     return f"violations remain after {rounds} rounds, see {drc_report}", routed, None
 
 
@@ -667,6 +737,7 @@ def check_main(state, finish, result):
             handle.write(f"violation type: {kind}\n\tsrcs: {' '.join('net:' + name for name in nets)}\n\t{place}\n")
     result["violations"] = len(corner)
     result["next"] = sorted(corner_nets(block, corner, set(state["routed_all"])))
+    result["zones"] = [list(box) for kind, nets, _, box in kept if kind == "Corner Spacing" and len(set(nets)) > 1]
     print(f"eco_hold: check after round {state['round']}: {len(corner)} corner-spacing markers between nets in "
           f"both passes, {len(result['next'])} nets to route again", flush=True)
     finish()
@@ -710,6 +781,8 @@ def round_main():
     print(f"eco_hold: round {state['round']}: {len(held)} routed nets held as special wiring, {waiting} nets "
           f"to route", flush=True)
     obstructions = clock_keepout(block, held, state.get("cut_points", []), f"round {state['round']}")
+    obstructions += held_copies(block, held, state.get("copy_zones", []), state.get("cut_points", []),
+                                f"round {state['round']}")
     # the router ends with a segmentation fault in dbITerm::setAccessPoint when it writes its access points
     # over those that the database keeps from an earlier route and the block holds special signal nets; it
     # computes them again in any case, so the old ones are removed first

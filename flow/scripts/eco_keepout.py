@@ -37,31 +37,37 @@ def boxes(rects, vias):
 class _Index:
     """Shapes that a keep-out must not reach, by layer and grid cell. A metal shape (margin None) cuts a band by
     the end-of-line rule of _spans; a pin or a cut point (margin in database units) cuts it wherever the shape,
-    grown by the margin, meets it."""
+    grown by the margin, meets it. The cells are GRID_UM long along the layer's direction and a quarter of that
+    across it (a layer is looked up as horizontal unless named in vertical), so that a band, one track deep,
+    meets the shapes of a few tracks only."""
 
-    def __init__(self, grid, wanted, reach):
-        self.grid = grid
+    def __init__(self, grid, wanted, reach, vertical=()):
+        self.size = {}
+        for layer in reach:
+            self.size[layer] = (grid // 4, grid) if layer in vertical else (grid, grid // 4)
         self.wanted = wanted
         self.reach = reach
         self.cells = {}
 
+    def keys(self, layer, box, grow=0):
+        size_x, size_y = self.size[layer]
+        for gx in range((box[0] - grow) // size_x, (box[2] + grow) // size_x + 1):
+            for gy in range((box[1] - grow) // size_y, (box[3] + grow) // size_y + 1):
+                yield (layer, gx, gy)
+
     def add(self, layer, box, margin=None, owner=None):
         item = (box[0], box[1], box[2], box[3], owner, margin)
         grow = self.reach[layer] if margin is None else margin
-        g = self.grid
-        for gx in range((box[0] - grow) // g, (box[2] + grow) // g + 1):
-            for gy in range((box[1] - grow) // g, (box[3] + grow) // g + 1):
-                if (layer, gx, gy) in self.wanted:
-                    self.cells.setdefault((layer, gx, gy), []).append(item)
+        for key in self.keys(layer, box, grow):
+            if key in self.wanted:
+                self.cells.setdefault(key, []).append(item)
 
     def near(self, layer, box, owner):
         # a shape in several cells is yielded once for each, which repeats its spans and changes no cut
-        g = self.grid
-        for gx in range(box[0] // g, box[2] // g + 1):
-            for gy in range(box[1] // g, box[3] // g + 1):
-                for other in self.cells.get((layer, gx, gy), ()):
-                    if other[4] != owner:
-                        yield other
+        for key in self.keys(layer, box):
+            for other in self.cells.get(key, ()):
+                if other[4] != owner:
+                    yield other
 
 
 def _spans(other, band, horizontal, spacing, pitch):
@@ -122,6 +128,15 @@ def layer_rules(block):
     return rules
 
 
+def layer_reach(rules):
+    """How far from a shape, in database units, its cut can reach a band, by layer (_spans)."""
+    return {name: max(EOL_PITCHES * pitch, spacing + pitch) + 1 for name, (_, _, spacing, pitch) in rules.items()}
+
+
+def vertical_layers(rules):
+    return {name for name, (layer, _, _, _) in rules.items() if layer.getDirection() == "VERTICAL"}
+
+
 def bands(box, width, spacing, pitch, tracks):
     """The rings of tracks beside one clock shape, one ring a track: the first from the LEF's spacing out to one
     wire's width, each further ring one pitch out, so that the nearest new wire lies tracks + 1 pitches away on a
@@ -145,8 +160,7 @@ def metal_index(block, shapes, grid, wanted, pins=True):
     wiring and the macros' obstructed layers as metal (_spans), and instance pins at PIN_TRACKS pitches so that
     their access stays open. Cell pins on M1 count on M2 and M3, where their access vias land."""
     rules = layer_rules(block)
-    reach = {name: max(EOL_PITCHES * pitch, spacing + pitch) + 1 for name, (_, _, spacing, pitch) in rules.items()}
-    index = _Index(grid, wanted, reach)
+    index = _Index(grid, wanted, layer_reach(rules), vertical_layers(rules))
     for owner, layer, box in shapes:
         if layer in rules:
             index.add(layer, box, None, owner)
@@ -207,12 +221,11 @@ def build(block, clocks, others, tracks, cut_points=(), layers=LAYERS, pins=True
     shapes = {name: [(layer, box) for layer, box in boxes(rects, vias) if layer in layers]
               for name, (rects, vias) in clocks.items()}
     wanted = set()
+    cells = _Index(grid, wanted, layer_reach(rules), vertical_layers(rules))
     for name, items in shapes.items():
         reach = rules["M7"][2] + rules["M7"][1] + (tracks.get(name, 1) - 1) * rules["M7"][3]
         for layer, box in items:
-            for gx in range((box[0] - reach) // grid, (box[2] + reach) // grid + 1):
-                for gy in range((box[1] - reach) // grid, (box[3] + reach) // grid + 1):
-                    wanted.add((layer, gx, gy))
+            wanted.update(cells.keys(layer, box, reach))
     index = metal_index(block, others, grid, wanted, pins)
     cut = int(CUT_MARGIN_UM * scale)
     for x, y in cut_points:

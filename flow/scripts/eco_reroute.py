@@ -171,7 +171,7 @@ def held_main():
     block = design.getBlock()
     eco_hold.free(block, state["nets"])
     message, routed, markers = eco_hold.route(design, block, state["nets"], state["report"], [], state["work"],
-                                              threads, corner_rounds=0)
+                                              threads, corner_rounds=0, copy_zones=state.get("zones", []))
     with open(state["result"], "w") as handle:
         json.dump({"message": message, "database": routed, "markers": markers}, handle)
     sys.exit(0)
@@ -188,7 +188,8 @@ def pin_place(database_path, pin):
 def pass_main():
     """One pass, in a session of its own: the router's first iteration over the whole block with every net
     ordinary but the clock nets that the patch did not touch, which are held with their keep-out
-    (flow/scripts/eco_hold.py, clock_keepout) so that their wires stay the closed block's. The access points
+    (flow/scripts/eco_hold.py, clock_keepout) and a copy of their shapes as obstructions (clock_copies), so
+    that their wires stay the closed block's and the router judges its wires against them. The access points
     that an earlier route wrote are removed, so that the router computes every pin's again: run 021's second
     pass, with them kept, stopped on DRT-1231 at a translation macro's output pin."""
     from openroad import Design, Tech
@@ -234,11 +235,17 @@ def pass_main():
 def clock_copies(block, held, cut_points, label):
     """A routing obstruction over every shape of each held clock net on M2 to M7, but within the keep-out's cut
     margin of a cut point. The router counts no corner-to-corner spacing between its own wires and held
-    wiring, and it does count it against obstructions: run 025's first pass, with the clock nets held and no
-    such copy, left 144 corner-spacing markers between a clock net and a signal net for the check after it
-    (123 on M3), the new wires of the held route beside held clock wires, which a pass with the clock nets
-    ordinary clears. Two fixed shapes are judged against each other by no rule, so the copy and its clock
-    wire stand together."""
+    wiring, and it does count it against obstructions (run 024's first pass counted 1,072 corner-spacing
+    markers against the keep-out). Run 025's first pass, with the clock nets held and no such copy, left 137
+    corner-spacing markers between nets for the check after it, 136 of them between a clock net and a signal
+    net (117 on M3): the signal wires were new in the held route (60), the repair (2) or the pass itself (75),
+    and no pass saw them, where a pass with the clock nets ordinary does. Two fixed shapes are judged against
+    each other by no rule, so the copy and its clock wire stand together. With the copies, run 025's second
+    pass left 12 such markers, but it and the third pass each stopped on DRT-1231 at a scan flop's SE pin, also
+    with the keep-out and the copies cut back within 1.5 um of the pin, so each ran with that pin's
+    scan-enable net unrouted, and the second left 13 shorts, 11 on that net. Cutting the copies back at every
+    pin, as the keep-out is, would leave 62 of the 65 pairs that could be matched to a clock shape without
+    a copy, so that is not the remedy."""
     rules = eco_keepout.layer_rules(block)
     cut = int(eco_keepout.CUT_MARGIN_UM * block.getDbUnitsPerMicron())
     made = []

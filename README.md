@@ -32,11 +32,15 @@ Release 1.0's ECO moves the block's clock. Its held route kept only the LEF's sp
 every `clk` register is clocked 26 to 28 ps later at SS than in the block, and the ECO's port timing moves by
 up to 42.8 ps against the block's (doc/integration.rst, Parity ECO). Main since 1.0 holds every clock net that
 the patch did not touch in every route of the ECO and keeps the tracks beside them free (Implementation plan,
-Parity ECO, Route and repair). Its first development run (run 024) routed and repaired the ECO with only the
-three clock nets that the patch touched changed, and on the flow's own parasitics every register within 4.3
-ps of its block arrival. Its reroute stage does not yet work with the clock nets held: the first pass
-counted 91,882 router markers, most of them untouched wires against the keep-out. Release 1.1 is therefore
-not yet built, and the table below is release 1.0's. The block rebuilt in run 024 gave release 1.0's figures to the digit.
+Parity ECO, Route and repair). In run 025 (runs/025_eco_passes.rst) the route and repair stages changed only
+the three clock nets that the patch touched, and after the route stage, on the flow's own parasitics (an
+estimate), every register
+stayed within 3.3 ps of its block arrival and the `clk` port net within 0.02 fF of its block coupling, but 39
+clock nets moved outside 10% or 0.5 fF of theirs, 35 of them with less coupling, because nets that the route
+frees beside the new cells did not return to their block tracks. The reroute stage's passes now work with the
+clock nets held (1,532 router markers in the first pass where run 024 had 91,882), but they do not yet end
+clean: see What is open. Release 1.1 is therefore not yet built, and the table below is release 1.0's. The
+block rebuilt in run 024 gave release 1.0's figures to the digit.
 
 ## Targets and results
 
@@ -69,9 +73,12 @@ not yet built, and the table below is release 1.0's. The block rebuilt in run 02
   ECO (`tool:` rows, see above).
 - **The ECO's clock and ports** (release 1.0): every `clk` register 26 to 28 ps late at SS, `clknet_0_clk_regs`
   at 9.5 fF of coupling for 3.3 fF in the block, `m_axi_araddr[12]` -42.8 ps in output setup against the
-  block's views. Main's keep-out holds the clock in the route and repair stages (run 024), but its reroute
-  passes leave 91,882 markers and must be reworked, and release 1.0's database has not been probed one clock
-  net at a time.
+  block's views. On main (run 025) the route and repair stages keep the clock, but the reroute stage has not
+  yet reached a final database that sign-off has judged: its passes hold the clock nets, so the router sees
+  corner spacing against them only through obstructions laid over their shapes, and those passes stopped on
+  DRT-1231 at scan-enable pins and left shorts on the scan-enable net that they then routed again. The
+  coupling bound (10% or 0.5 fF) is missed on 39 clock nets after the route stage, mostly by coupling lost to
+  nets routed again. Release 1.0's database has not been probed one clock net at a time.
 - **Hold margins** are thin: +2.0 ps at FF on the ECO, +2.5 and +2.8 ps on the block. Hold inside a block can
   read 4 to 6 ps worse in flat top-level timing.
 - **ECO setup** is +6.2 ps at SS on a path from a translation macro's read data through its parity tree
@@ -84,8 +91,10 @@ not yet built, and the table below is release 1.0's. The block rebuilt in run 02
 - **Design**: STATUS reads 0 at the port, and software must invalidate every device that reaches a rewritten
   shared ITE (Interface specification).
 - **Run time**: `make signoff` took 5 h 14 min in run 023 and 6 h 20 min on another machine of the same kind.
-  Main runs the release bars beside the sign-off runs, and the ECO's routes on 10 threads, which has not yet
-  been timed as a whole.
+  On this machine the block alone takes about 2 h 45 min to GDS, and in run 025 the ECO's route and repair
+  stages took 1 h 12 min, so the 5 h asked of the whole command leaves the reroute stage and the ECO's
+  sign-off run about an hour. Main runs the release bars beside the sign-off runs, and the ECO's routes on 10
+  threads, which has not yet been timed as a whole.
 
 ## Build and test
 
