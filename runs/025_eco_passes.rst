@@ -169,3 +169,13 @@ What this run leaves
 - ``held_copies`` in the held round: committed, used only by the corner round above, outside the stage.
 - No final database, sign-off run, clock comparison on sign-off's parasitics, port-timing difference,
   hand-off views or marker table of the ECO came from this run.
+
+The closed block's marker table
+-------------------------------
+
+``make route-markers-block MARKERS_THREADS=10`` on the block's final database (release 1.0's, rebuilt in run
+024), alone on the machine but for a CI run in its first half, 59 min: the router's checker in 8 strips, twice
+with the gcell grid moved by half a tile, found 908 markers in the first pass and 420 in the second, and **no
+marker in both** (metal spacing 0, corner spacing 0, end-of-line 0, short 0, other 0), so every one of them lies
+on a tile edge of one pass. The clock shapes nearer than the tree's rule are those of the Integration notes
+(M2 53,804 of 62,412, M3 32,710 of 53,773, M4 11,260 of 19,904). The ECO's table waits for a final ECO database.

@@ -83,8 +83,8 @@ block rebuilt in run 024 gave release 1.0's figures to the digit.
   read 4 to 6 ps worse in flat top-level timing.
 - **ECO setup** is +6.2 ps at SS on a path from a translation macro's read data through its parity tree
   (an estimate on the typical-only SRAM view).
-- **Router markers**: the reroute stage takes the router's clock-net markers as no rule errors on one examined
-  wire; `make route-markers` counts them by class on both databases, but the tables are not yet recorded.
+- **Router markers**: the closed block has no marker of the router's checker in both of its grids (908 and
+  420 in one each, run 025, `make route-markers-block`); the ECO's table waits for a final ECO database.
 - **Checks with gaps**: DRC covers the 76 of 378 windows that sign-off samples; the hand-off SDC names each
   budget's reference register at TT; mutant survivors 7 and 106 (ECO) and 5 and 106 (block) that no port can
   observe; the ECO's netlist simulations use frozen macro models.
