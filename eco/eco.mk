@@ -29,7 +29,7 @@ eco-sources: $(ECO_SRC)/design.json
 # sign-off's source checks on the patched RTL and testbench, as CI runs them
 ECO_CONFIG := signoff/safflower_its_eco.toml
 eco-check: eco-sources
-	signoff run $(ECO_CONFIG) -j $(CHECK_THREADS) --only lock,design,bench,mutants --out $(ECO_BUILD)/signoff_check
+	signoff run $(ECO_CONFIG) -j $(CHECK_THREADS) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_check
 
 # synthesis of the patched RTL with the frozen design's settings
 ECO_ORFS   := $(ECO_BUILD)/orfs
