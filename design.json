@@ -35,6 +35,7 @@
     "top": "tb_safflower_its",
     "files": [
       "model/its_model.sv",
+      "tb/its_fault_pkg.sv",
       "tb/its_bench_pkg.sv",
       "tb/its_msg_source.sv",
       "tb/its_axi_memory.sv",

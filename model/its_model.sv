@@ -48,6 +48,9 @@ package its_model_pkg;
     bit [4:0]  stale_collection [64][$];
     bit        stale_collection_valid [64][$];
 
+    // translation sets that hold a bad way
+    bit        bad_sets [bit [8:0]];
+
     function new();
       dt_base = 0;
       table_base = 0;
@@ -68,6 +71,7 @@ package its_model_pkg;
         stale_collection_valid[n].delete();
       end
       stale_words.delete();
+      bad_sets.delete();
     endfunction
 
     function bit [63:0] read_word(bit [44:0] address);
@@ -213,12 +217,43 @@ package its_model_pkg;
       return list[0];
     endfunction
 
+    // parity
+    function void way_corrupted(bit [8:0] set);
+      bad_sets[set] = 1;
+    endfunction
+
+    // 1 for a message that hits the device-table cache in range and misses in a set with a bad way
+    function int parity_events(bit [15:0] device, bit [15:0] event_id, bit dt_hit, bit tc_hit);
+      bit [63:0] dt_word;
+      dt_word = read_word(dt_address(dt_base, device));
+      if (!dt_hit || tc_hit || !dt_word[63] || ((event_id >> dt_word[44:40]) != 0))
+        return 0;
+      return bad_sets.exists(tc_set(ite_address(dt_word[39:0], event_id)));
+    endfunction
+
+    // a walk fills only a valid ITE read without error, and the fill writes every bad way of its set
+    function void walked(bit [15:0] device, bit [15:0] event_id);
+      bit [63:0] dt_word;
+      bit [63:0] ite_word;
+      bit [44:0] address;
+      dt_word = read_word(dt_address(dt_base, device));
+      if (!dt_word[63] || ((event_id >> dt_word[44:40]) != 0) || failing(dt_address(dt_base, device)))
+        return;
+      address = ite_address(dt_word[39:0], event_id);
+      ite_word = read_word(address);
+      if (ite_word[63] && !failing(address))
+        bad_sets.delete(tc_set(address));
+    endfunction
+
     // invalidations, applied once acknowledged
     function void invalidated_event(bit [15:0] device, bit [15:0] event_id);
       bit [63:0] dt_values[$];
       words_at(dt_address(dt_base, device), dt_values);
-      foreach (dt_values[d])
+      foreach (dt_values[d]) begin
         stale_words.delete(ite_address(dt_values[d][39:0], event_id));
+        if (dt_values[d][63] && ((event_id >> dt_values[d][44:40]) == 0))
+          bad_sets.delete(tc_set(ite_address(dt_values[d][39:0], event_id)));
+      end
     endfunction
 
     function void invalidated_device(bit [15:0] device);
@@ -237,11 +272,15 @@ package its_model_pkg;
       foreach (keys[k])
         stale_words.delete(keys[k]);
       stale_words.delete(dt_address(dt_base, device));
+
+      // the sweep reads every way, so it writes every bad way
+      bad_sets.delete();
     endfunction
 
     function void invalidated_all();
       stale_words.delete();
       stale_dt_base.delete();
+      bad_sets.delete();
     endfunction
 
   endclass

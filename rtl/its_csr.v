@@ -33,6 +33,7 @@ module its_csr #(
   input  wire        init_busy,
   input  wire        error_inc_lookup,
   input  wire        error_inc_walk,
+  input  wire        error_inc_parity,
   input  wire [5:0]  credit_errors,
   input  wire        dt_miss_inc,
   input  wire        tc_miss_inc
@@ -49,7 +50,7 @@ module its_csr #(
   localparam [2:0] ACCESS_ACKNOWLEDGE = 3'd4;
 
   localparam [7:0]  DEPTH_CODE = TRACKER_DEPTH;
-  localparam [31:0] IDENT      = {16'h5af1, DEPTH_CODE, 8'h01};
+  localparam [31:0] IDENT      = {16'h5af1, DEPTH_CODE, 8'h02};
 
   reg         request_pin;
   reg         write_pin;
@@ -304,7 +305,7 @@ module its_csr #(
       dt_miss_event <= 1'b0;
       tc_miss_event <= 1'b0;
     end else begin
-      error_increment <= {6'd0, error_inc_lookup} + {6'd0, error_inc_walk} + {1'b0, credit_errors};
+      error_increment <= {6'd0, error_inc_lookup} + {6'd0, error_inc_walk} + {6'd0, error_inc_parity} + {1'b0, credit_errors};
       dt_miss_event <= dt_miss_inc;
       tc_miss_event <= tc_miss_inc;
     end

@@ -20,6 +20,7 @@ module its_lookup (
   output reg         error_inc_lookup,
   output reg         dt_miss_inc,
   output reg         tc_miss_inc,
+  output reg         error_inc_parity,
 
   // pending bank initialization
   output wire        init_active,
@@ -86,6 +87,7 @@ module its_lookup (
   input  wire        tc_lookup_hit,
   input  wire [10:0] tc_lookup_intid,
   input  wire [5:0]  tc_lookup_collection,
+  input  wire        tc_lookup_bad,
   output wire        tc_sweep_start,
   input  wire        tc_sweep_busy,
   output wire        tc_clear,
@@ -417,12 +419,14 @@ module its_lookup (
       error_inc_lookup <= 1'b0;
       dt_miss_inc <= 1'b0;
       tc_miss_inc <= 1'b0;
+      error_inc_parity <= 1'b0;
     end else begin
       set_valid <= collection_enter & collection_valid;
       drop7_valid <= collection_enter & ~collection_valid;
       error_inc_lookup <= (collection_enter & ~collection_valid) | (resolve_stage_valid & resolve_stage_drop);
       dt_miss_inc <= resolve_stage_valid & resolve_stage_dt_miss;
       tc_miss_inc <= resolve_stage_valid & ~resolve_stage_dt_miss & ~resolve_stage_drop & ~tc_lookup_hit;
+      error_inc_parity <= resolve_stage_valid & ~resolve_stage_dt_miss & ~resolve_stage_drop & ~tc_lookup_hit & tc_lookup_bad;
     end
   end
 

@@ -74,6 +74,7 @@ module safflower_its #(
   wire        init_busy;
   wire        error_inc_lookup;
   wire        error_inc_walk;
+  wire        error_inc_parity;
   wire [5:0]  credit_errors;
   wire        dt_miss_inc;
   wire        tc_miss_inc;
@@ -179,6 +180,7 @@ module safflower_its #(
   wire        tc_lookup_hit;
   wire [10:0] tc_lookup_intid;
   wire [5:0]  tc_lookup_collection;
+  wire        tc_lookup_bad;
   wire        tc_sweep_start;
   wire        tc_sweep_busy;
   wire        tc_clear;
@@ -249,6 +251,7 @@ module safflower_its #(
     .init_busy        (init_busy),
     .error_inc_lookup (error_inc_lookup),
     .error_inc_walk   (error_inc_walk),
+    .error_inc_parity (error_inc_parity),
     .credit_errors    (credit_errors),
     .dt_miss_inc      (dt_miss_inc),
     .tc_miss_inc      (tc_miss_inc)
@@ -286,6 +289,7 @@ module safflower_its #(
     .error_inc_lookup     (error_inc_lookup),
     .dt_miss_inc          (dt_miss_inc),
     .tc_miss_inc          (tc_miss_inc),
+    .error_inc_parity     (error_inc_parity),
     .init_active          (init_active),
     .init_index           (init_index),
     .alloc_ready          (alloc_ready),
@@ -340,6 +344,7 @@ module safflower_its #(
     .tc_lookup_hit        (tc_lookup_hit),
     .tc_lookup_intid      (tc_lookup_intid),
     .tc_lookup_collection (tc_lookup_collection),
+    .tc_lookup_bad        (tc_lookup_bad),
     .tc_sweep_start       (tc_sweep_start),
     .tc_sweep_busy        (tc_sweep_busy),
     .tc_clear             (tc_clear),
@@ -384,6 +389,7 @@ module safflower_its #(
     .lookup_hit        (tc_lookup_hit),
     .lookup_intid      (tc_lookup_intid),
     .lookup_collection (tc_lookup_collection),
+    .lookup_bad        (tc_lookup_bad),
     .fill_start        (tc_fill_ready),
     .fill_address      (tc_fill_address),
     .fill_intid        (tc_fill_intid),
