@@ -10,17 +10,14 @@ all: ci
 -include flow/flow.mk
 -include flow/handoff.mk
 -include tests/netlist.mk
--include eco/eco.mk
--include eco/clocks.mk
 -include flow/markers.mk
 
 # sign-off groups that need only the sources
 check:
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) --only lock,design,bench,coverage,mutants
 
-# what every landing runs: the source checks of the block and of its parity ECO, then the flow through
-# placement and its checks
-ci: check eco-check flow-ci
+# what every landing runs: the source checks, then the flow through placement and its checks
+ci: check flow-ci
 
 # Murphi models of the ordering protocol, outside CI
 model:
@@ -28,7 +25,7 @@ model:
 	$(MAKE) -C model/murphi
 
 # placement picture by unit, without the power grid, from the final database unless PICTURE_DB names another.
-# PICTURE_MARK_CELLS names reports whose "added" cells are marked in red (make eco-picture)
+# PICTURE_MARK_CELLS names reports whose "added" cells are marked in red
 PICTURE_DB         ?= $(BUILD)/flow/final/safflower_its.odb
 PICTURE_PNG        ?= doc/images/block.png
 PICTURE_SIZE       ?= 1600x800
@@ -80,26 +77,16 @@ ir-assumed: $(IR_ASSUMED_DEF)
 	  --ir $(IR_ASSUMED)/signoff/ir >/dev/null 2>&1; then echo "ir_regions passed a DEF without the miss buffer"; exit 1; \
 	  else echo "ir_regions on a DEF without the miss buffer: failed as it must"; fi
 
-# every stage from a clean checkout to gds; then the block's part (its sign-off run, own scripts and hand-off
-# views on 4 threads with two view sessions, then its release bars on 4 threads, output in
-# $(BUILD)/signoff-block.log) beside the parity ECO's stages; then the ECO's sign-off run, own scripts and views
-# beside its release bars (4 threads, output in $(BUILD)/release-eco.log). Memory sets the order: the ECO's
-# detailed routes take up to 28 GB, the block's part at most 14 GB, and the ECO's sign-off with its own
-# scripts and views 26 GB, on a 48 GB machine. Each part runs even when another fails. The recipe fails if any
-# part did, and therefore also while a release run ends in anything but SIGNOFF PASS (make then exits with 2)
+# every stage from a clean checkout to gds, then the sign-off run with the own scripts and hand-off views (8 threads)
+# beside the release bars (4 threads, output in $(BUILD)/release.log). Each part runs even when the other fails.
+# The recipe fails if either did, and therefore also while the release run ends in anything but SIGNOFF PASS
+# (make then exits with 2)
 signoff: flow-final
 	status=0; \
-	{ $(MAKE) --no-print-directory signoff-block CHECK_THREADS=4 HANDOFF_JOBS=2 || bad=1; \
-	  $(MAKE) --no-print-directory signoff-release RELEASE_CONFIG=$(SIGNOFF_CONFIG) CHECK_THREADS=4 || bad=1; \
-	  exit $${bad:-0}; } > $(BUILD)/signoff-block.log 2>&1 & block=$$!; \
-	$(MAKE) --no-print-directory eco-final || status=1; \
-	wait $$block || status=1; \
-	$(MAKE) --no-print-directory signoff-release RELEASE_CONFIG=$(ECO_CONFIG) CHECK_THREADS=4 > $(BUILD)/release-eco.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-eco CHECK_THREADS=8 || status=1; \
+	$(MAKE) --no-print-directory signoff-release RELEASE_CONFIG=$(SIGNOFF_CONFIG) CHECK_THREADS=4 > $(BUILD)/release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-block CHECK_THREADS=8 || status=1; \
 	wait $$release || status=1; \
-	echo "== block (from $(BUILD)/signoff-block.log)"; cat $(BUILD)/signoff-block.log; \
-	echo "== ECO release bars (from $(BUILD)/release-eco.log)"; cat $(BUILD)/release-eco.log; \
-	echo "== release verdicts"; tail -qn1 $(RELEASE_OUT)/*.log; \
+	echo "== release bars (from $(BUILD)/release.log)"; cat $(BUILD)/release.log; \
 	exit $$status
 
 # sign-off's release bars on one configuration (RELEASE_CONFIG), in a folder of its own so that the sign-off run
@@ -121,7 +108,7 @@ signoff-block: flow-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k targets scan-shift four-state netlist-faults ir-assumed stage-slack \
-	  stage-slack-faults eco-import-check || status=1; \
+	  stage-slack-faults || status=1; \
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff HANDOFF_THREADS=2 || status=1; \
 	exit $$status
 

@@ -1,4 +1,4 @@
-.PHONY: route-markers route-markers-block route-markers-eco route-markers-pair route-markers-faults
+.PHONY: route-markers route-markers-block route-markers-pair route-markers-faults
 
 # the router's checker on one database in vertical strips, twice with the gcell grid moved by half a tile, and its
 # clock wires against the clock rule. The checker on the whole die took up to 28 GB in 8 strips, so it must not run
@@ -23,9 +23,6 @@ route-markers:
 
 route-markers-block:
 	$(MAKE) --no-print-directory route-markers MARKERS_DB=$(FLOW_FINAL).odb MARKERS_OUT=$(BUILD)/markers/block
-
-route-markers-eco:
-	$(MAKE) --no-print-directory route-markers MARKERS_DB=$(ECO_FINAL).odb MARKERS_OUT=$(BUILD)/markers/eco
 
 # markers of the second run that the first lacks within a routing track, with their nets
 MARKERS_FIRST  ?= $(BUILD)/markers/block

@@ -305,8 +305,8 @@ module four_state_tb;
   integer timeout_cycles = 4000;
   real reset_ns;
   reg [31:0] identity = 32'd0;
-  // the ID register's value: revision 0x01 for the frozen design, 0x02 with the parity ECO (+expected_id=HEX)
-  reg [31:0] expected_identity = 32'h5AF1_2001;
+  // the ID register's value (+expected_id=HEX for another revision)
+  reg [31:0] expected_identity = 32'h5AF1_2003;
   initial begin
     if ($value$plusargs("expected_id=%h", expected_identity))
       $display("expected ID 0x%08h", expected_identity);

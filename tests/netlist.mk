@@ -57,7 +57,7 @@ scan-shift: $(NETSIM_BUILD)/intact/safflower_its.v $(NETSIM_BUILD)/asap7_cells.v
 	@$(NETSIM_RUN) pass $(NETSIM_BUILD)/intact scan_shift_tb scan_shift +pattern=$(NETSIM_PATTERN)
 
 # the reset is released at the specification's minimum, with cfg_clk at several phases against it
-# NETSIM_FOUR_STATE_ARGS: plusargs for the four-state run, such as the ECO's +expected_id=5af12002
+# NETSIM_FOUR_STATE_ARGS: plusargs for the four-state run, such as +expected_id=5af12002 for an older revision
 NETSIM_FOUR_STATE_ARGS ?=
 four-state: $(NETSIM_BUILD)/intact/safflower_its.v $(NETSIM_BUILD)/asap7_cells.v
 	@$(NETSIM_RUN) compile $(NETSIM_BUILD)/intact four_state_tb
