@@ -4,8 +4,9 @@ read_verilog $build/synth/safflower_its.v
 link_design safflower_its
 set block [ord::get_db_block]
 
-# outline and macro plan
-set utilization 0.52
+# outline and macro plan. The outline was sized at RTL freeze for 52% utilization (cells with their scan twins,
+# taps and macros) and stays fixed since
+set die_height 133.92
 set margin 1.08
 set keepout 25.0
 set strip 20.0
@@ -49,7 +50,7 @@ set queue [lindex $queue_macros 0]
 proc width_of {inst} { microns [[$inst getMaster] getWidth] }
 proc height_of {inst} { microns [[$inst getMaster] getHeight] }
 
-# the outline is sized from the netlist with its scan flops: cells, taps and macros at the target utilization
+# cell and macro area with each flop at its scan twin, for the utilization report
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -65,12 +66,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# die twice as wide as tall, core inset by the margin, height on an even row count
-proc lay_out {used_area} {
-  global margin keepout block
-  set core_area [expr {$used_area / $::utilization}]
-  set core_height [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_area)) / 4.0}]
-  set die_height [expr {0.54 * round(($core_height + 2.0 * $margin) / 0.54)}]
+# die twice as wide as tall, core inset by the margin
+proc lay_out {} {
+  global margin keepout block die_height
   set die_width [expr {2.0 * $die_height}]
   initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -157,8 +155,8 @@ proc place_macros {} {
   return [dict create x0 $x0 y0 $y0 x1 $x1 y1 $y1 tc_x $tc_x bank_x $bank_x mb_x $mb_x walker_width $walker_width]
 }
 
-# first pass measures the taps on a core sized without them
-lay_out [expr {$cell_area + $macro_area}]
+# the taps of a first pass are measured for the report, then laid out again by the tap stage
+lay_out
 insert_taps
 set tap_area 0.0
 foreach inst [$block getInsts] {
@@ -167,7 +165,7 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-set plan [lay_out [expr {$cell_area + $tap_area + $macro_area}]]
+set plan [lay_out]
 dict with plan {}
 foreach inst [concat $tc_macros $bank_macros [list $dt $mb $queue]] {
   $inst setPlacementStatus FIRM
