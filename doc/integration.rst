@@ -97,10 +97,10 @@ Resets
 Both resets are asynchronous, active low and held for at least 60 ns. The quadrant drives
 ``rst_n`` from the same source as the resets of the following blocks.
 
-- The AXI interconnect is reset whenever ``rst_n`` is low, for at least as long, or
-  drained of every read from the block before ``rst_n`` rises. No beat for a read accepted
-  before the reset may reach the block after it. The interconnect may be released at any
-  time, because the block holds each read address until ``m_axi_arready``.
+- The AXI interconnect is reset whenever ``rst_n`` is low, for at least as long. No beat
+  for a read accepted before the reset may reach the block after it. The interconnect may
+  be released at any time, because the block holds each read address until
+  ``m_axi_arready``.
 - Every core's delivery receiver is reset with ``rst_n``. While in reset it holds its
   ``dlv_credit`` bit low and takes no interrupt, and after the reset it holds no interrupt
   and owes no credit.

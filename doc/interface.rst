@@ -436,11 +436,12 @@ counters. Both are empty after a reset of ``rst_n``.
      - A[11:3] XOR A[20:12]
      - A[47:12]
 
-Only a valid entry read with an OKAY response is filled. A fill first looks for a way with
-the same tag in its set and overwrites it, so a set never holds two copies of one entry.
-Otherwise it takes an invalid way if the set has one, and the choice among valid ways is
-free. A translation-cache way also records device ID bits 7:0 of the message that filled
-it, which ``INV_DEVICE`` matches.
+Only a valid entry read with an OKAY response is filled. A device-table entry is not
+filled when the message whose miss read it has its event out of range. A fill first looks
+for a way with the same tag in its set and overwrites it, so a set never holds two copies
+of one entry. Otherwise it takes an invalid way if the set has one, and the choice among
+valid ways is free. A translation-cache way also records device ID bits 7:0 of the message
+that filled it, which ``INV_DEVICE`` matches.
 
 A message that misses the device-table cache increments ``DT_MISS_COUNT``. A message that
 hits it and misses the translation cache increments ``TC_MISS_COUNT``. A message counts at
@@ -463,13 +464,11 @@ their own walks.
 Translation-cache parity
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block with the parity ECO (revision 0x02 in ``ID``) protects each translation-cache
-way with a parity bit. The block without it (revision 0x01) writes the bit as 0 and reads
-it nowhere. A way is a 64-bit word: bit 0 valid, bits 36:1 tag, bits 47:37 interrupt
-number, bits 53:48 collection, bits 61:54 device ID bits 7:0, bit 62 spare (0) and bit 63
-parity. A way whose 64 bits hold an odd number of ones is bad. Bad ways arise only from a
-fault in a macro, so they are not seen at the ports except through the counters and the
-reads that they cause.
+The block protects every translation-cache way with a parity bit. A way is a 64-bit word:
+bit 0 valid, bits 36:1 tag, bits 47:37 interrupt number, bits 53:48 collection, bits 61:54
+device ID bits 7:0, bit 62 spare (0) and bit 63 parity. A way whose 64 bits hold an odd
+number of ones is bad. Bad ways arise only from a fault in a macro, so they are not seen at
+the ports except through the counters and the reads that they cause.
 
 Every write of a way makes its 64 bits even. A fill sets bit 63 to the XOR of bits 62:0.
 An invalidation, a sweep and the initialization after reset write the way as 0.
@@ -615,10 +614,11 @@ sweep.
 A register access (any address other than a command) is acknowledged within 10
 ``cfg_clk`` cycles of the edge at which ``csr_req`` is first sampled high, provided that
 the ``clk`` domain is out of reset and the sweep and no orphaned command is running (see
-`Resets`_). ``csr_ack`` falls within 10 ``cfg_clk`` cycles of the edge at which ``csr_req``
-is first sampled low. A command is acknowledged when its completion rule is met, which has
-no upper bound because it can wait for memory reads. Only one request is in progress at a
-time, so at most one command runs.
+`Resets`_), also when ``csr_req`` is raised while the ``cfg_clk`` side is leaving reset.
+``csr_ack`` falls within 10 ``cfg_clk`` cycles of the edge at which ``csr_req`` is first
+sampled low. A command is acknowledged when its completion rule is met, which has no upper
+bound because it can wait for memory reads. Only one request is in progress at a time, so
+at most one command runs.
 
 A request is performed at most once for each acknowledge, and a request whose acknowledge
 has risen is never performed again. The only exceptions are the reset cases in
@@ -645,10 +645,10 @@ unmapped or write-only address returns 0.
    * - 0x00
      - ``ID``
      - R
-     - 0x5AF1_2001
+     - 0x5AF1_2003
      - Bits 31:16 0x5AF1, bits 15:8 ``TRACKER_DEPTH`` (0x20 at the default depth of 32),
-       bits 7:0 revision, 0x01 for the block and 0x02 with the parity ECO
-       (0x5AF1_2002). A testbench reads the depth here.
+       bits 7:0 revision 0x03 (earlier revisions 0x01 without parity and 0x02 with it).
+       A testbench reads the depth here.
    * - 0x01
      - ``CTRL``
      - RW
@@ -737,7 +737,7 @@ Several events in one cycle are all counted.
    * - Credit returned while the core's counter is at 2
      - 1 per credit
    * - A message that hits the device-table cache with its event in range, misses the
-       translation cache and has read a bad way (parity ECO only)
+       translation cache and has read a bad way
      - 1 per message
 
 
@@ -764,9 +764,10 @@ completes its own message with the data that it read, but its fill is discarded.
    * - ``INV_EVENT``
      - The translation way of ITE address A for (device, event). A is formed from the cached
        device-table entry, or from a read with ID 63 when the device is not cached. That
-       read fills nothing. When the entry is invalid, the read returns an error response
-       or a beat with ``m_axi_rlast`` low, or the event is out of range, nothing is
-       invalidated, nothing is counted and the command is acknowledged as usual.
+       read fills nothing. When it returns an error response or a beat with
+       ``m_axi_rlast`` low, every translation-cache way is removed, as by ``INV_ALL``, and
+       nothing is counted. When the entry is invalid or the event is out of range, nothing
+       is invalidated, nothing is counted and the command is acknowledged as usual.
      - Those with the same device and event.
    * - ``INV_DEVICE``
      - The device's device-table way, and every translation way whose recorded device ID
@@ -781,13 +782,16 @@ completes its own message with the data that it read, but its fill is discarded.
      - None.
      - All.
 
-The point at which a command enters is not visible at the ports, and the following hold
-there.
+The point at which a command enters is not visible at the ports. It enters within 30
+``clk`` cycles of the first ``cfg_clk`` edge that samples its ``csr_req`` high, when the
+``clk`` domain is out of reset and the sweep and no orphaned command runs. The following
+hold at the ports.
 
 1. A message accepted after ``csr_ack`` rises for the command is not covered and sees the
    command's updates.
-2. A message for which a read was issued on the AXI port before ``csr_req`` rose is
-   covered. The acknowledge comes after the beat of that read.
+2. A message in the command's scope (Covered messages, above) for which a read was
+   issued on the AXI port before ``csr_req`` rose is covered. The acknowledge comes after
+   the beat of that read.
 3. Any other message accepted before ``csr_ack`` rises may be covered or not. If it is
    translated with an entry that the command invalidates, it uses the old or the new entry.
 
@@ -837,7 +841,7 @@ order is free, either outcome is correct and the testbench must accept both.
    * - A cache fill and a lookup of the same set
      - Order free. The lookup hits or misses, and the translation is the same.
    * - A fill or an invalidation of a set that holds a bad way, and a message lookup
-       of that set (parity ECO)
+       of that set
      - Order free. The lookup counts the bad way only if it reads the set before the
        write and misses.
    * - Two fills of one entry
@@ -884,7 +888,9 @@ The two resets may overlap in any way and may be released in either order.
 
 No port takes a transfer while the logic behind it is in reset or in the initialization
 sweep. The reset reaches the logic a few cycles after the pin falls. In those cycles the
-ports still work, and a transfer made then is treated as made before the reset.
+ports still work, and a transfer made then is treated as made before the reset. On the
+``clk`` ports a transfer at the fifth rising ``clk`` edge after ``rst_n`` falls is the last
+one, and it too is treated as made before the reset.
 
 .. list-table:: Outputs during a reset
    :header-rows: 1
@@ -920,9 +926,9 @@ The whole ``clk`` domain restarts. The message queue is emptied and the messages
 in flight are lost. Both caches are invalidated, the pending bits are cleared, walks are
 abandoned, the credit counters are set to 2 and the registers take their reset values, so
 software must program them again. After ``rst_n`` rises the initialization sweep runs for
-256 cycles. ``msg_ready`` and ``m_axi_rready`` rise at least 256 and at most 300 ``clk``
-cycles after ``rst_n`` rises, and a message offered in the first cycle in which
-``msg_ready`` is high is accepted.
+256 cycles. ``msg_ready`` and ``m_axi_rready`` are loaded high at the 256th to 300th
+rising ``clk`` edge after ``rst_n`` rises, and a message offered in the first cycle in
+which ``msg_ready`` is high is accepted.
 
 The register port's ``cfg_clk`` side is not reset. A request that has not been
 acknowledged when ``rst_n`` falls, or that is raised while the ``clk`` domain is in reset
@@ -1010,12 +1016,13 @@ fixed delay from pending write to ``dlv_valid``.
      - ``dlv_ready`` is held high, all cores have pending interrupts, and each core
        returns each credit within 8 cycles of its delivery.
    * - Misses (estimate)
-     - ``TRACKER_DEPTH`` / (2L + 20) messages per cycle
+     - ``TRACKER_DEPTH`` / (2L + 20) messages per cycle, at most 0.25
      - All messages miss both caches, and each read takes L cycles from address to
        beat. At most ``TRACKER_DEPTH`` messages are in flight.
 
 Both rates are measured as a percentage of cycles with a transfer, over a window after the
-caches have been filled, and the specification's goal is at least 99%.
+caches have been filled, and the specification's goal is at least 99%. For misses the
+goal is at least half of the estimate.
 
 
 Connected blocks
@@ -1028,8 +1035,8 @@ The AXI interconnect must meet these rules.
   outstanding.
 - It may hold ``m_axi_arready`` low at any time and may return beats of different IDs in
   any order. It drives ``m_axi_rlast`` high with every beat.
-- It must be reset with ``rst_n``, or drained before ``rst_n`` rises, so that no beat for
-  a read accepted before the reset reaches the block afterwards. Such a beat cannot be told
+- It must be reset with ``rst_n``, for at least as long, so that no beat for a read
+  accepted before the reset reaches the block afterwards. Such a beat cannot be told
   apart from the beat of a new read with the same ID.
 
 The delivery receivers of the cores must meet these rules.
