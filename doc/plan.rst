@@ -162,7 +162,7 @@ another unit.
      - Bank macro write of the word with the bit set, summary bit set.
 
 The pending bit is written 9 cycles after acceptance, within the specification's bound of
-10. The cycle to spare is kept for a bank input queue, and the parity ECO adds no stage.
+10. The cycle to spare is kept for a bank input queue, and the parity check adds no stage.
 
 A message is read from the queue only when an in-flight entry is free, a miss-buffer slot
 can be reserved for it, each bank can take eight more sets, ``CTRL.enable`` is 1 and no
@@ -186,8 +186,8 @@ A device-table set update is a read and a write of one set that no other access
 splits, because the macro has no write mask. A fill first reads its set, overwrites the
 way with its tag, and otherwise takes an invalid way or a victim, so a set holds at most one
 valid way per tag. A translation-cache way is 64 bits: valid, tag A[47:12], interrupt
-number, collection, device ID bits 7:0, bit 62 spare and bit 63 parity (written 0 and read
-by nothing until the parity ECO). Way w of set s is in macro 2w + s[8] at address s[7:0].
+number, collection, device ID bits 7:0, bit 62 spare and bit 63 parity (see
+`Translation-cache parity`_). Way w of set s is in macro 2w + s[8] at address s[7:0].
 
 Commands
 ~~~~~~~~
@@ -218,6 +218,60 @@ output queue takes one interrupt from each macro in the same cycle. A round-robi
 moves the bank queues onto the delivery register. With the pending write at edge 9, the
 six-cycle schedule to the port is: core choice (10), word choice (11), macro read (12),
 modify and write (13), output queue (14) and delivery register (15).
+
+
+Translation-cache parity
+------------------------
+
+Every translation-cache way carries the parity of the Interface specification
+(Translation-cache parity). Parity is written on every fill and checked on every way read,
+and a bad way counts as a miss.
+
+Logic
+~~~~~
+
+Each of the eight translation macros has a 64-input XOR tree on its read data, because the
+``INV_DEVICE`` sweep reads all eight in one cycle. A macro's match is qualified by its tree's
+result before the way select, so a bad way never hits. The bad ways of the half that was
+read are registered at edge 6 beside the hit (``u_tc.lookup_bad``) and, for a fill or purge,
+beside the way choice (``u_tc.update_bad``). The fill takes the lowest bad way ahead of an
+invalid way and of the victim, and writes the other bad ways invalid in the same write. The
+eight macros share one write-data bus for bits 62 to 1, and each has its own valid bit and
+parity bit, so the written macros that the fill does not take receive the fill word with
+valid 0 and the parity bit inverted. The fill's parity is formed from the fill registers,
+two cycles before the write. ``u_lookup.error_inc_parity`` registers the event at edge 7
+beside the miss count, and ``ERROR_COUNT`` adds it to its other events. ``ID`` reads
+revision 0x03.
+
+The trees take 8 x 63 XOR2 cells, the fill's parity about 60 more, and the qualifiers and
+six flops about 30, so the parity costs about 600 cells (an estimate).
+
+Edge-6 budget
+~~~~~~~~~~~~~
+
+The check is made in the edge-6 stage, and the plan keeps 150 ps of setup slack at SS in
+that stage. A macro's match is formed by a compare on its read data, and the XOR tree starts
+at the same data, so the tree runs beside the compare and costs only the qualifying gate and
+its load. The worst path of the stage starts at the held translation address, which fans out
+to the compare of all eight macros, and not at a macro. The fallback, a late kill of the
+entry at the bank input at edge 7 with the pending write still at edge 9, is not used.
+
+On the closed block of release 1.0 (run 016), which has no check, the stage kept 160.7 ps
+at SS, and 205.6 ps from the macro outputs, and the read data arrived about 300 ps before a
+macro's match, about the delay of a balanced tree of six XOR2 levels (estimates on the
+typical-only SRAM views). ``make stage-slack`` holds the registered hit, interrupt number
+and collection (``u_tc.lookup_hit``, ``u_tc.lookup_intid``, ``u_tc.lookup_collection``) to
+150 ps at SS, TT and FF with sign-off's parasitics, and the run records give each run's
+figures.
+
+ECO of release 1.0
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 added the parity by an ECO on the closed database. The scripts and patches that
+built it (``eco/``, ``flow/scripts/eco_*.py``, ``signoff/safflower_its_eco*.toml``) stay in
+the tree outside the build and CI. They run in a checkout of commit 32b4d58, the last whose
+Makefile includes them (``make eco-final`` there), and run records 017 to 025 describe them.
+The flow's repair stage ``5_3_eco`` is not part of them.
 
 
 Sizing of the in-flight tracker
@@ -451,8 +505,8 @@ A macro input needs 50 ps of setup. No stage should need more than about 25 leve
 simple gates. The stages most at risk are the device-table compare (edge 4), the eight
 translation macros converging on one compare (edge 6), the collection lookup and bank
 decode (edge 7), each bank's read, modify and write loop (edges 8 and 9), and the scanner's
-reduction of 1,024 summary bits. The edge 6 stage keeps 150 ps of setup slack at freeze
-for the parity check of the ECO. SLVT cells are at most 25% of all cells.
+reduction of 1,024 summary bits. The margin of the edge 6 stage, which also holds the parity
+check, is given in `Edge-6 budget`_. SLVT cells are at most 25% of all cells.
 
 .. list-table:: Port budgets (estimates after on-chip variation)
    :header-rows: 1
@@ -543,8 +597,9 @@ the north and south core edges, and the logic fills the middle band.
 
 At the estimated outline the walker region between the strip and the miss buffer is about
 30 um wide, and the middle band between the translation-cache rows is about 45 um tall. The
-middle band beside the translation-cache compare keeps about 10% free area for the parity
-ECO (about 330 cells).
+translation-cache compare and its parity trees are placed in the middle band. The floorplan
+reserves no area there for them, and global placement spreads them at its target density
+of 60%, as it does the rest of the logic outside the strip and the channels.
 
 The channels were sized from the hold buffers and the routing. The device-table macro has
 about 1,300 hold buffers on its inputs, and its 520 nets would fill 81% of the vertical
@@ -801,176 +856,3 @@ functional constraints exclude. Their hold is the same check as in shift mode, w
 trees and the same port delays at the mean clock arrival, so hold repair reaches the first
 flop of each chain. Slew is repaired with a margin because routed nets from weak drivers
 read up to 47% more slew than the global-route estimate.
-
-
-Parity ECO
-----------
-
-After closure the translation cache gains the parity of the Interface specification
-(Translation-cache parity). The frozen design's RTL, testbench and flow scripts stay as they
-are, so ``make`` still rebuilds its database. The change is a patch in ``eco/`` that
-``make eco-sources`` applies to a copy under ``build/eco/src``, and the ECO is a run of its
-own on the closed database, signed off by ``signoff/safflower_its_eco.toml`` against the
-same locked limits. The outline, the pins and their order and the 10-cycle hit bound stay.
-
-Logic
-~~~~~
-
-Each of the eight translation macros gets a 64-input XOR tree on its read data, because the
-``INV_DEVICE`` sweep reads all eight in one cycle. A macro's match is qualified by its
-tree's result before the way select, so a bad way never hits. The bad ways of the half that
-was read are registered at edge 6 beside the hit (``u_tc.lookup_bad``) and for a fill or
-purge beside the way choice (``u_tc.update_bad``). The fill takes the lowest bad way ahead of
-an invalid way and of the victim, and writes the other bad ways invalid in the same write.
-The eight macros keep one write-data bus for bits 62 to 1, and each gets its own valid bit
-and parity bit, so the written macros that the fill does not take receive the fill word with
-valid 0 and the parity bit inverted. The fill's parity is formed from the fill registers,
-two cycles before the write. ``u_lookup.error_inc_parity`` registers the event at edge 7
-beside the miss count, and ``ERROR_COUNT`` adds it to its other events. ``ID`` reads
-revision 0x02.
-
-Edge-6 budget
-~~~~~~~~~~~~~
-
-The plan kept 150 ps of setup slack at SS in the edge-6 stage for the check. On the closed
-database the stage keeps 160.7 ps, and 205.6 ps from the macro outputs (run 016; estimates
-on the typical-only SRAM views). The worst path starts at the held translation address,
-which fans out to the compare of all eight macros. The macro data arrive about 300 ps before
-a macro's match is formed, and a balanced tree of six XOR2 levels takes about that time, so
-the tree runs beside the compare and costs the qualifying gate and its load. The check is
-therefore made in the edge-6 stage. The plan's fallback, a late kill of the entry at the
-bank input at edge 7 with the pending write still at edge 9, is not used.
-
-Cells and placement
-~~~~~~~~~~~~~~~~~~~
-
-The trees take 8 x 63 XOR2 cells, the fill's parity about 60 more and the qualifiers and six
-flops about 30, so about 600 cells and 100 um2. Before the ECO is placed its run counts the
-free sites (the fill and decap cells of the closed database) in the middle band over the
-translation macros and in their four pin channels. Each new cell starts at the mean place of
-the pins that it connects to, so a tree settles at its macro's channel mouth, and the
-detailed placer legalizes the new cells with every other cell locked.
-
-The ECO takes the changed cones from a synthesis of the patched RTL. Registers, clock gates,
-macros and ports are matched by name, and every other gate by function and inputs, through
-the buffers that repair and hold fixing added. Synthesis maps unchanged units to other but
-equal gates when any unit changes, so only the inputs of registers and macros in the three
-patched units (``u_tc``, ``u_lookup``, ``u_csr``) are compared. An input whose new cone does
-not match gate for gate is proved against its routed cone with z3, over the registers,
-macros and ports that feed both, and keeps its routed gates when they are equal. The cones
-of the other inputs are copied, reusing every routed gate that matches. Sign-off's
-equivalence check proves the whole block against the new netlist.
-
-Scan
-~~~~
-
-The six new flops are scan flops. Each is connected to the clock leaf, the scan enable and the
-scan chain of the existing register on the same clock whose name is nearest, and is stitched
-into that chain right after it, ahead of the link's hold buffers. The chains stay on one
-clock each, and the scan-shift and four-state simulations run on the ECO's netlist.
-
-Route and repair
-~~~~~~~~~~~~~~~~
-
-Every net of a new cell and every net that lost a load is routed again inside one
-incremental global route. The detailed router then routes those nets and the nets whose
-wires on M1 to M3 cross a new cell, clock nets excepted, with every other routed net held as
-special wiring for the route (``flow/scripts/eco_hold.py``), so that its work follows the size
-of the patch and no other wire moves. Clock nets stay held unless the patch touched them,
-because new wires on a trunk or a leaf move the clock arrivals of untouched registers. Nets
-left in violations, and the nets beside them, are routed again the same way, in at most six
-rounds in all, each in a session of its own, until a round ends with no violation. A round that
-stops because a pin has no access point (DRT-1231, on an untouched net) is run again, as
-described below for the clock keep-out. The ECO is then extracted and repaired like the flow's repair stage (slew,
-setup, then hold with delay cells, only new and resized cells moving), to 3 ps of setup and hold
-margin because the repaired cells' nets are then routed again in the same way. Hold closes at
-only +2.5 ps on the closed database.
-
-Held wiring keeps its place, but as special wiring it asks only for the LEF's spacing, where
-the clock tree's non-default rule keeps twice that (36 nm on M1 to M3, 48 nm on M4 and M5, 64
-nm on M6 and M7). On release 1.0's ECO new and rerouted wires ran at the LEF's spacing beside
-the clock nets, which kept their wires but gained two to three times their coupling
-capacitance (3.3 to 9.5 fF on ``clknet_0_clk_regs``), and every ``clk`` register was clocked
-26 to 28 ps later at SS, which moved the ECO's port timing by up to 43 ps against the block's
-(Integration notes, Parity ECO).
-
-Every route of the ECO therefore keeps a clock keep-out (``flow/scripts/eco_keepout.py``). In
-the held route, the repair's held rounds and the reroute stage's passes, every clock net that
-the patch did not touch is held, and routing obstructions lie on the tracks beside its held
-wires on M2 to M7 for the route's session. An obstruction begins at the LEF's spacing from the
-clock wire and is one wire wide, so that the nearest new wire on the layer's tracks lies two
-pitches from the clock wire, as the rule allows. ``ECO_KEEPOUT_TRACKS`` clears two tracks beside
-the ``clk`` and ``cfg_clk`` port nets and ``clknet_0_clk_regs``, since with one track the ``clk``
-port net gained 0.65 fF of coupling in run 024's held route. Widening the held shapes instead would make them wide metal, which the
-spacing table of M4 and M5 keeps 72 nm from everything. The keep-out is cut back wherever the
-closed block or the database being routed has other metal (the block's own tree does not keep
-the rule everywhere, and a net routed again may take its old track, so that the clock nets keep
-the block's neighbours). Along a track it stops two pitches short of that metal, and two pitches
-either side of each end of a wire on the next track beyond it, because the end-of-line rules of
-the technology LEF (end-to-end spacing, end-of-line keep-out) reach 31 to 48 nm past a line end
-and take an obstruction as metal: stopping at the LEF's spacing, run 024's reroute pass counted
-about 23,000 markers between untouched wires and obstructions. It is also cut back within two
-pitches of every pin (on M2 and M3 for the cell pins on M1, where
-their access vias land), and within 1.5 um of a pin at which a route stops on DRT-1231, which
-the stage lists before it routes again. Only if the same pin stops the route again is its net
-routed too. The obstructions are removed before the database is written, and each stage ends
-with ``flow/scripts/eco_clock_wiring.py``, which fails if any clock net but those that the
-patch touched has other wires than in the closed block.
-
-The detailed router does not count corner-to-corner spacing between its own wires and held
-wiring: the held route of run 019 ended with no violation and 772 such pairs at sign-off. A
-reroute stage therefore follows (``flow/scripts/eco_reroute.py``). The repaired database is
-extracted again and its hold repaired once more with delay cells, only new cells moving, because
-the repair's own route moves the nets that it repaired. Then, with every net an ordinary net on
-its own wires and global routes, apart from the held clock nets with their keep-out, the
-detailed router's first iteration runs over the whole block: it checks every wire and routes
-again only the nets in its markers, and since it then sees both wires of each corner-spacing
-pair, it clears the pairs that the held route leaves. Only that first iteration runs, because
-the next one took as long again and cleared one marker (run 021). After each pass the
-whole routed block is checked with the router's checker, in eight vertical strips and in two
-passes, the second with the gcell grid moved by half a tile, keeping only the corner-spacing
-markers between nets that both passes report, since the checker also marks its own tile edges;
-the passes go on until no pair is left or three passes ran. A marker that the router counts
-between two nets in one pass stays there in the next, so the nets of every such marker (shorts
-and end-of-line spacing among them; clock nets and nets with a non-default rule apart) are
-routed through the router's whole schedule in a held round, with every other net held, and one
-more pass follows if that round leaves corner-spacing pairs, at most twice. The stage then fills
-the block for the final database and GDS. The route and repair stages leave corner spacing to
-this stage and run no check of their own.
-
-In a pass the block's own wires are ordinary, so the router judges them against the keep-out's
-obstructions, which is why the keep-out stops short of other metal by the end-of-line rules'
-reach and is one wire wide on each kept track. Cut back only at the LEF's spacing and laid as
-one obstruction over both tracks beside the port nets, run 024's first pass counted 91,882
-markers and routed most of their nets again. With both changes, the same pass on the same
-database (run 025) counted 1,594: 1,522 between a held clock net and a signal wire, 1,480 of
-them on wires that the pass did not move, so the closed block's own geometry under the router's
-end-of-line rules, which sign-off's routing check passes on the block; 61 between an obstruction over two tracks and an
-unmoved wire, before the keep-out was split into one ring a track; and 11 on signal nets alone,
-which the held round takes. It routed 769 nets again and no clock net.
-
-With the clock nets held, a pass does not see corner spacing between a signal wire and a clock
-wire either, so the pairs that the held route leaves beside clock wires stay: after run 025's
-first pass the check found 137 corner-spacing markers between nets, 136 of them between a clock
-net and a signal net. A pass therefore also lays an obstruction over every shape of each held
-clock net on M2 to M7 (``clock_copies`` in ``flow/scripts/eco_reroute.py``), which the router
-judges its wires against as it does the keep-out; two fixed shapes are judged by no rule, so the
-copy stands on its wire. The next pass left 12, but it and the pass after it stopped on DRT-1231
-at a scan flop's SE pin, with the copies cut back there as well, and then routed that
-scan-enable net again in one iteration, which left shorts. The remedy being built instead lays
-copies only near the markers: a round over the nets of the check's corner-spacing markers, with
-an obstruction over every held shape within 1 um of each (``held_copies`` in
-``flow/scripts/eco_hold.py``), which sees both sides of each pair and lays no copy elsewhere. It
-has run once, outside the stage, in run 025, and is not yet part of the reroute stage.
-
-Frozen items
-~~~~~~~~~~~~
-
-The ECO's ``[frozen]`` table starts from the closed database and keeps the ports, the pins
-and their order, the outline and the placement. It is written from the ECO's own lists of
-the start cells that it removes or moves (``make eco-frozen-except``) into
-``signoff/safflower_its_eco.frozen.toml``, which the ECO's configuration includes, and
-``make eco-frozen-check`` holds the committed table to those lists. Fill and decap cells are
-not listed, since sign-off does not count them as placement. The ECO's own goals are the
-cells added, the cells moved and the edge-6 slack, each with its reason in the configuration.
-
