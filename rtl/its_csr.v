@@ -50,7 +50,7 @@ module its_csr #(
   localparam [2:0] ACCESS_ACKNOWLEDGE = 3'd4;
 
   localparam [7:0]  DEPTH_CODE = TRACKER_DEPTH;
-  localparam [31:0] IDENT      = {16'h5af1, DEPTH_CODE, 8'h02};
+  localparam [31:0] IDENT      = {16'h5af1, DEPTH_CODE, 8'h03};
 
   reg         request_pin;
   reg         write_pin;

@@ -12,6 +12,7 @@ module its_dtc (
 
   // a device-table entry read from memory for a command, taken as a hit
   input  wire        result_load,
+  input  wire [4:0]  result_size,
   input  wire [39:0] result_base,
 
   // fill, a read of the set and a write of the set two cycles later
@@ -154,7 +155,7 @@ module its_dtc (
 
   always @(posedge clk) begin
     lookup_hit <= any_match | result_load;
-    lookup_size <= hit_size;
+    lookup_size <= result_load ? result_size : hit_size;
     lookup_base <= result_load ? result_base : hit_base;
   end
 

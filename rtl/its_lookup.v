@@ -58,6 +58,7 @@ module its_lookup (
   output wire [15:0] cmd_read_device,
   input  wire        cmd_read_done,
   input  wire        cmd_read_ok,
+  input  wire        cmd_read_error,
 
   // pending banks
   input  wire [3:0]  bank_room,
@@ -82,6 +83,7 @@ module its_lookup (
   // translation cache
   output wire        tc_lookup_read,
   output wire        tc_purge_read,
+  output wire        tc_purge_write,
   output wire [47:3] tc_address,
   input  wire [47:3] tc_compare_address,
   input  wire        tc_lookup_hit,
@@ -114,6 +116,7 @@ module its_lookup (
   localparam COMMAND_ALL = 4'd7;
   localparam COMMAND_WAIT = 4'd8;
   localparam COMMAND_FLUSH = 4'd9;
+  localparam COMMAND_EVENT_SWEEP = 4'd10;
 
   reg        rst_local;
 
@@ -145,6 +148,7 @@ module its_lookup (
   wire        queue_open;
   wire        drained;
   wire        command_begin;
+  wire        command_read_failed;
   wire        sweep_begin;
   wire        dt_fill_accept;
   wire        tc_fill_accept;
@@ -165,7 +169,8 @@ module its_lookup (
     rst_local <= rst;
   end
 
-  // clear sweep: after reset it also clears the pending banks, for INV_ALL only the caches
+  // clear sweep: after reset it also clears the pending banks, for INV_ALL both caches, and for an INV_EVENT
+  // whose read failed only the translation cache
   always @(posedge clk) begin
     if (rst_local) begin
       sweep_active <= 1'b1;
@@ -183,7 +188,7 @@ module its_lookup (
     end
   end
 
-  assign dtc_clear = sweep_active & (sweep_index[7:6] == 2'd0);
+  assign dtc_clear = sweep_active & (sweep_index[7:6] == 2'd0) & (command_state != COMMAND_EVENT_SWEEP);
   assign dtc_clear_index = sweep_index[5:0];
   assign tc_clear = sweep_active;
   assign tc_clear_index = sweep_index;
@@ -195,7 +200,11 @@ module its_lookup (
   // command sequence
   assign drained = ~read_valid & ~device_valid & ~dtc_update_busy & ~tc_write_pending & ~sweep_active;
   assign command_begin = (command_state == COMMAND_DRAIN) & drained;
-  assign sweep_begin = command_begin & (cmd_kind == KIND_INV_ALL);
+
+  // a failed read gives no ITE address, and a way of a shared ITE records the device of its last fill, so
+  // every translation way is cleared
+  assign command_read_failed = (command_state == COMMAND_EVENT_WALK) & cmd_read_done & cmd_read_error;
+  assign sweep_begin = (command_begin & (cmd_kind == KIND_INV_ALL)) | command_read_failed;
 
   always @(posedge clk) begin
     if (rst_local) begin
@@ -233,7 +242,14 @@ module its_lookup (
         COMMAND_EVENT_WALK: begin
           if (cmd_read_done & cmd_read_ok) begin
             command_state <= COMMAND_EVENT_RESULT;
+          end else if (command_read_failed) begin
+            command_state <= COMMAND_EVENT_SWEEP;
           end else if (cmd_read_done) begin
+            command_state <= COMMAND_WAIT;
+          end
+        end
+        COMMAND_EVENT_SWEEP: begin
+          if (~sweep_active) begin
             command_state <= COMMAND_WAIT;
           end
         end
@@ -383,6 +399,8 @@ module its_lookup (
 
   assign tc_lookup_read = device_valid & dtc_lookup_hit;
   assign tc_purge_read = (command_state == COMMAND_EVENT_RESULT) & dtc_lookup_hit;
+  // the range only qualifies the write, so it stays off the macro enable
+  assign tc_purge_write = range_ok;
   assign tc_address = ite_address;
 
   always @(posedge clk) begin

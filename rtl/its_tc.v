@@ -6,6 +6,7 @@ module its_tc (
   // lookup and event invalidation, address valid in the read cycle
   input  wire        lookup_read,
   input  wire        purge_read,
+  input  wire        purge_write,
   input  wire [47:3] address,
   output wire [47:3] compare_address,
   output reg         lookup_hit,
@@ -152,7 +153,7 @@ module its_tc (
       update_valid <= 1'b0;
     end else begin
       fill_compare <= fill_start;
-      purge_compare <= purge_read & ~fill_start;
+      purge_compare <= purge_read & purge_write & ~fill_start;
       fill_write <= fill_compare;
       update_valid <= fill_compare | purge_compare;
     end

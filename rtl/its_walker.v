@@ -66,6 +66,7 @@ module its_walker #(
   input  wire [15:0]                 cmd_read_device,
   output reg                         cmd_read_done,
   output reg                         cmd_read_ok,
+  output reg                         cmd_read_error,
   output reg  [4:0]                  cmd_read_size,
   output reg  [39:0]                 cmd_read_base
 );
@@ -191,6 +192,7 @@ module its_walker #(
   reg         b_dt;
   reg [5:0]   b_tag;
   reg         b_ok;
+  reg         b_error;
   reg [44:0]  b_word;
 
   always @(posedge clk) begin
@@ -202,6 +204,7 @@ module its_walker #(
     b_dt <= r_dt;
     b_tag <= r_id;
     b_ok <= (r_resp == 2'b00) & r_last & r_entry_valid;
+    b_error <= (r_resp != 2'b00) | ~r_last;
     b_word <= r_word;
   end
 
@@ -236,6 +239,7 @@ module its_walker #(
     else
       cmd_read_done <= b_valid & b_command;
     cmd_read_ok <= b_ok;
+    cmd_read_error <= b_error;
     cmd_read_size <= b_word[44:40];
     cmd_read_base <= b_word[39:0];
   end

@@ -155,10 +155,8 @@ module safflower_its #(
   wire [15:0] cmd_read_device;
   wire        cmd_read_done;
   wire        cmd_read_ok;
-  // the size is not needed, because an INV_EVENT clears whatever way its address finds
-  /* verilator lint_off UNUSEDSIGNAL */
+  wire        cmd_read_error;
   wire [4:0]  cmd_read_size;
-  /* verilator lint_on UNUSEDSIGNAL */
   wire [39:0] cmd_read_base;
 
   // caches
@@ -175,6 +173,7 @@ module safflower_its #(
   wire        dtc_update_busy;
   wire        tc_lookup_read;
   wire        tc_purge_read;
+  wire        tc_purge_write;
   wire [47:3] tc_address;
   wire [47:3] tc_compare_address;
   wire        tc_lookup_hit;
@@ -321,6 +320,7 @@ module safflower_its #(
     .cmd_read_device      (cmd_read_device),
     .cmd_read_done        (cmd_read_done),
     .cmd_read_ok          (cmd_read_ok),
+    .cmd_read_error       (cmd_read_error),
     .bank_room            (bank_room),
     .set_valid            (set_valid),
     .set_core             (set_core),
@@ -339,6 +339,7 @@ module safflower_its #(
     .dtc_update_busy      (dtc_update_busy),
     .tc_lookup_read       (tc_lookup_read),
     .tc_purge_read        (tc_purge_read),
+    .tc_purge_write       (tc_purge_write),
     .tc_address           (tc_address),
     .tc_compare_address   (tc_compare_address),
     .tc_lookup_hit        (tc_lookup_hit),
@@ -365,6 +366,7 @@ module safflower_its #(
     .lookup_size   (dtc_lookup_size),
     .lookup_base   (dtc_lookup_base),
     .result_load   (dtc_result_load),
+    .result_size   (cmd_read_size),
     .result_base   (cmd_read_base),
     .fill_start    (dt_fill_ready),
     .fill_device   (dt_fill_device),
@@ -384,6 +386,7 @@ module safflower_its #(
     .scan_en           (scan_en),
     .lookup_read       (tc_lookup_read),
     .purge_read        (tc_purge_read),
+    .purge_write       (tc_purge_write),
     .address           (tc_address),
     .compare_address   (tc_compare_address),
     .lookup_hit        (tc_lookup_hit),
@@ -545,6 +548,7 @@ module safflower_its #(
     .cmd_read_device     (cmd_read_device),
     .cmd_read_done       (cmd_read_done),
     .cmd_read_ok         (cmd_read_ok),
+    .cmd_read_error      (cmd_read_error),
     .cmd_read_size       (cmd_read_size),
     .cmd_read_base       (cmd_read_base)
   );

@@ -29,7 +29,7 @@ module tb_safflower_its;
   localparam real       RESET_NS = 60.0;
 
   // ID revision of the block with translation-cache parity
-  localparam bit [7:0] REVISION = 8'h02;
+  localparam bit [7:0] REVISION = 8'h03;
 
   // clocks and resets
   real  clk_period = 1.176;
