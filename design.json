@@ -49,8 +49,8 @@
     "plusargs": [
       "+test=workload",
       "+test=hits",
-      "+test=misses",
-      "+test=invalidate",
+      "+test=misses,miss_rate",
+      "+test=invalidate,inv_event_read_error,inv_event_range",
       "+test=ordering",
       "+test=credits",
       "+test=reset_clk",

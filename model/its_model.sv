@@ -246,14 +246,18 @@ package its_model_pkg;
     endfunction
 
     // invalidations, applied once acknowledged
-    function void invalidated_event(bit [15:0] device, bit [15:0] event_id);
+    // an entry that is invalid or out of range for the event removes nothing. A failed read with
+    // ID 63 may sweep the translation cache as INV_ALL does, so every bad way is then taken as written.
+    function void invalidated_event(bit [15:0] device, bit [15:0] event_id, bit read_failed = 0);
       bit [63:0] dt_values[$];
       words_at(dt_address(dt_base, device), dt_values);
-      foreach (dt_values[d]) begin
-        stale_words.delete(ite_address(dt_values[d][39:0], event_id));
-        if (dt_values[d][63] && ((event_id >> dt_values[d][44:40]) == 0))
+      foreach (dt_values[d])
+        if (dt_values[d][63] && ((event_id >> dt_values[d][44:40]) == 0)) begin
+          stale_words.delete(ite_address(dt_values[d][39:0], event_id));
           bad_sets.delete(tc_set(ite_address(dt_values[d][39:0], event_id)));
-      end
+        end
+      if (read_failed)
+        bad_sets.delete();
     endfunction
 
     function void invalidated_device(bit [15:0] device);

@@ -29,6 +29,7 @@ module its_axi_memory (
     longint unsigned due;
     bit [127:0]      data;
     bit              error;
+    bit              last_low;
   } read_t;
 
   // settings
@@ -40,6 +41,7 @@ module its_axi_memory (
   bit checks_on = 0;
   int depth = 16;
   bit [47:4] error_lines[$];
+  bit [47:4] last_low_lines[$];
   bit [47:4] held_lines[$];
 
   // record
@@ -53,6 +55,8 @@ module its_axi_memory (
   longint unsigned last_activity = 0;
   int              most_outstanding = 0;
   int              command_reads = 0;
+  int              latency_low = 0;
+  int              latency_high = 0;
 
   logic            arvalid_seen = 0;
   logic [5:0]      arid_seen = 0;
@@ -73,14 +77,19 @@ module its_axi_memory (
     return 0;
   endfunction
 
-  function automatic void add_error(bit [47:0] address);
-    error_lines.push_back(address[47:4]);
+  // an error is an SLVERR response, or an OKAY beat with m_axi_rlast low
+  function automatic void add_error(bit [47:0] address, bit last_low = 0);
+    if (last_low)
+      last_low_lines.push_back(address[47:4]);
+    else
+      error_lines.push_back(address[47:4]);
     model.add_error_line(address);
     scoreboard.refresh();
   endfunction
 
   function automatic void clear_errors();
     error_lines.delete();
+    last_low_lines.delete();
     model.error_lines.delete();
   endfunction
 
@@ -192,6 +201,7 @@ module its_axi_memory (
         // data is taken when the read is accepted
         item.data = model.read_beat(m_axi_araddr);
         item.error = listed(m_axi_araddr[47:4], error_lines);
+        item.last_low = listed(m_axi_araddr[47:4], last_low_lines);
         item.due = cycle + $urandom_range(latency_max, latency_min);
         pending.push_back(item);
         read_log.push_back(m_axi_araddr);
@@ -210,6 +220,10 @@ module its_axi_memory (
           fail($sformatf("beat of id %0d taken with no read outstanding", m_axi_rid));
         outstanding[m_axi_rid] = 0;
         responses++;
+        if (latency_low == 0 || cycle - issue_cycle[m_axi_rid] < latency_low)
+          latency_low = int'(cycle - issue_cycle[m_axi_rid]);
+        if (cycle - issue_cycle[m_axi_rid] > latency_high)
+          latency_high = int'(cycle - issue_cycle[m_axi_rid]);
         if (trace)
           $display("%0d R id %0d resp %0d", cycle, m_axi_rid, m_axi_rresp);
         last_activity = cycle;
@@ -221,7 +235,7 @@ module its_axi_memory (
           m_axi_rid <= beat.id;
           m_axi_rdata <= beat.data;
           m_axi_rresp <= beat.error ? 2'b10 : 2'b00;
-          m_axi_rlast <= 1;
+          m_axi_rlast <= !beat.last_low;
         end else begin
           m_axi_rvalid <= 0;
         end

@@ -18,12 +18,18 @@ package its_bench_pkg;
   bit failed = 0;
   bit keep_going = 0;
 
+  // case of a test that a failure names, when the test sets it
+  string test_case = "";
+
   // +keep_going reports every failure of a run while debugging; the run still fails
   function automatic void fail(string text);
     if (failed && !keep_going)
       return;
     failed = 1;
-    $display("BENCH FAIL at cycle %0d (%0t ps) in %s: %s", cycle, $time, test_name, text);
+    if (test_case != "")
+      $display("BENCH FAIL at cycle %0d (%0t ps) in %s, %s: %s", cycle, $time, test_name, test_case, text);
+    else
+      $display("BENCH FAIL at cycle %0d (%0t ps) in %s: %s", cycle, $time, test_name, text);
     if (!keep_going)
       $finish;
   endfunction
@@ -177,8 +183,10 @@ package its_bench_pkg;
             chosen = i;
         end
       end
-      if (chosen < 0)
+      if (chosen < 0) begin
         fail($sformatf("delivery of core %0d interrupt %0d matches no pending interrupt", core, intid));
+        return;
+      end
       item = waiting[key][chosen];
       item.consumed = 1;
       item.delivered_as.delivered = 1;

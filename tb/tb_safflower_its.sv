@@ -178,9 +178,13 @@ module tb_safflower_its;
     string name;
     int hash;
     hash = $urandom_range(900);
+    // a run of several tests keeps the phase of its first
     if ($value$plusargs("test=%s", name))
-      foreach (name[i])
+      foreach (name[i]) begin
+        if (name[i] == ",")
+          break;
         hash = (hash * 31 + name[i]) % 9973;
+      end
     cfg_phase = 0.5 + ((hash % 900) / 100.0);
     #(cfg_phase);
     forever begin
@@ -397,6 +401,8 @@ module tb_safflower_its;
     bit [7:0]  address;
     bit [31:0] data;
     int        snapshot[$];
+    int        command_reads;
+    bit        read_failed;
     address = REG_INV_EVENT + kind[7:0];
     data = (kind == CMD_INV_EVENT) ? {device, event_id} : {16'd0, device};
     // the requester raises csr_req in this time step once csr_ack is low
@@ -410,7 +416,9 @@ module tb_safflower_its;
       if (u_memory.outstanding[id] && id != 63
           && covers(kind, device, event_id, u_memory.outstanding_address[id]))
         snapshot.push_back(id);
+    command_reads = u_memory.command_reads;
     u_csr.write(address, data);
+    read_failed = u_memory.command_reads != command_reads && model.failing(model.dt_address(model.dt_base, device));
     command_active = 0;
     last_command_done = cycle;
     if (trace)
@@ -420,7 +428,7 @@ module tb_safflower_its;
         fail($sformatf("command %0d acknowledged before the beat of read id %0d (address 0x%012h) that it covers",
                        kind, snapshot[i], u_memory.outstanding_address[snapshot[i]]));
     case (kind)
-      CMD_INV_EVENT:  model.invalidated_event(device, event_id);
+      CMD_INV_EVENT:  model.invalidated_event(device, event_id, read_failed);
       CMD_INV_DEVICE: model.invalidated_device(device);
       CMD_INV_ALL:    model.invalidated_all();
       default: ;
@@ -1333,7 +1341,7 @@ module tb_safflower_its;
     if (u_memory.command_reads == reads)
       model.invalidated_event(16'd1, 16'd3);
     u_memory.clear_errors();
-    // a failed command read invalidates and counts nothing
+    // a failed command read counts nothing
     expected_extra_errors = 0;
     check_errors("INV_EVENT with an error response");
 
@@ -2503,34 +2511,288 @@ module tb_safflower_its;
   endtask
 
   // ------------------------------------------------------------------------
+  // INV_EVENT whose read with ID 63 fails, and INV_EVENT with its event out of range
 
-  bit run_started = 0;
+  // kind 0 answers the read with SLVERR, kind 1 with an OKAY beat and m_axi_rlast low, and kind 2
+  // with SLVERR after another device of the same ITT filled the way
+  task automatic inv_event_read_error_case(int kind, bit [15:0] device);
+    its_post   post;
+    bit [15:0] filler;
+    int        command_reads;
+    string     response;
+    string     filled;
+    int        waited;
+    filler = (kind == 2) ? device + 16'h1001 : device;
+    response = "SLVERR";
+    if (kind == 1)
+      response = "m_axi_rlast low";
+    filled = "";
+    if (kind == 2)
+      filled = $sformatf(" after device 0x%04h of the same ITT filled the way", filler);
+    test_case = $sformatf("%s on the read with ID 63 of INV_EVENT (0x%04h, 5)%s", response, device, filled);
+    model.set_device(device, 1, 5'd4, itt_base(device), 0);
+    if (kind == 2)
+      model.set_device(filler, 1, 5'd4, itt_base(device), 0);
+    for (int e = 0; e < 16; e++)
+      model.set_event(itt_base(device), e[15:0], 1, 11'(100 + e), 6'd1, 0);
+    for (int j = 1; j <= 8; j++) begin
+      model.set_device(device + 16'(64 * j), 1, 5'd4, itt_base(device + 16'(64 * j)), 0);
+      model.set_event(itt_base(device + 16'(64 * j)), 16'd0, 1, 11'(300 + j), 6'(j), 0);
+    end
+
+    // the ITE of (device, 5) cached, then the device pushed out of its set
+    send_one(filler, 16'd5, post);
+    wait_delivered(post, "first message");
+    for (int j = 1; j <= 8; j++)
+      u_source.send(device + 16'(64 * j), 16'd0);
+    drain();
+    check_errors("set-up");
+
+    // rewritten ITE and a failing device-table read
+    change_event(itt_base(device), 16'd5, 1, 11'd200, 6'd2);
+    u_memory.add_error(dt_line(device), kind == 1);
+    command_reads = u_memory.command_reads;
+    command(CMD_INV_EVENT, device, 16'd5);
+    if (u_memory.command_reads != command_reads + 1)
+      fail($sformatf("INV_EVENT made %0d reads with ID 63, expected 1, so the device was still cached and the case did not run",
+                     u_memory.command_reads - command_reads));
+    u_memory.clear_errors();
+    expect_reg(REG_ERROR_COUNT, 0, "ERROR_COUNT after INV_EVENT");
+
+    // the device cached again by another event, then the rewritten one
+    send_one(device, 16'd6, post);
+    wait_delivered(post, "message of event 6");
+    drain();
+    test_case = {test_case, $sformatf(", message (0x%04h, 5) after the acknowledge expects core 2 interrupt 200", device)};
+    u_sink.clear_log();
+    send_one(device, 16'd5, post);
+    waited = 0;
+    while (u_sink.received[1].size() == 0 && u_sink.received[2].size() == 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_sink.received[1].size() != 0 || u_sink.received[2].size() != 1 || u_sink.received[2][0] != 200) begin
+      fail($sformatf("message (0x%04h, 5) after the acknowledge was delivered %0d times to core 1 and %0d times to core 2, expected once as core 2 interrupt 200",
+                     device, u_sink.received[1].size(), u_sink.received[2].size()));
+      scoreboard.forget();
+    end
+    drain();
+    check_errors("after INV_EVENT");
+    test_case = "";
+  endtask
+
+  task automatic test_inv_event_read_error();
+    default_collections();
+    power_on();
+    program_block();
+    inv_event_read_error_case(0, 16'h0603);
+    inv_event_read_error_case(1, 16'h0605);
+    inv_event_read_error_case(2, 16'h0607);
+  endtask
+
+  // devices B (ITT size 6) and D (ITT size 2) share an ITT, so event 14 is in range for B alone
+  task automatic inv_event_range_case(bit cached, bit [15:0] device_b, bit [15:0] device_d, bit [39:0] base);
+    its_post post;
+    int      command_reads;
+    int      reads;
+    bit [31:0] count;
+    string   state;
+    state = "not cached";
+    if (cached)
+      state = "cached";
+    test_case = $sformatf("INV_EVENT (0x%04h, 14) with the event out of range, device 0x%04h %s",
+                          device_d, device_d, state);
+    model.set_device(device_b, 1, 5'd6, base, 0);
+    model.set_device(device_d, 1, 5'd2, base, 0);
+    for (int e = 0; e < 64; e++)
+      model.set_event(base, e[15:0], 1, 11'(e == 14 ? 100 : 400 + e), e == 14 ? 6'd1 : 6'd3, 0);
+
+    send_one(device_b, 16'd14, post);
+    wait_delivered(post, "first message");
+    if (cached) begin
+      send_one(device_d, 16'd1, post);
+      wait_delivered(post, "message of device D");
+    end
+    drain();
+    check_errors("set-up");
+
+    change_event(base, 16'd14, 1, 11'd200, 6'd2);
+    command_reads = u_memory.command_reads;
+    command(CMD_INV_EVENT, device_d, 16'd14);
+    if (u_memory.command_reads != command_reads + (cached ? 0 : 1))
+      fail($sformatf("INV_EVENT made %0d reads with ID 63, expected %0d", u_memory.command_reads - command_reads,
+                     cached ? 0 : 1));
+    expect_reg(REG_ERROR_COUNT, 0, "ERROR_COUNT after INV_EVENT");
+    reg_write(REG_DT_MISS, 0);
+    reg_write(REG_TC_MISS, 0);
+
+    // B must hit the way that the command left
+    reads = u_memory.reads;
+    send_one(device_b, 16'd14, post);
+    wait_delivered(post, "message of B after INV_EVENT");
+    drain();
+    if (u_memory.reads != reads || post.delivered_as.core != 1 || post.delivered_as.intid != 100)
+      fail($sformatf("message (0x%04h, 14) after the acknowledge made %0d reads and was delivered as core %0d interrupt %0d, expected a hit with no read and core 1 interrupt 100",
+                     device_b, u_memory.reads - reads, post.delivered_as.core, post.delivered_as.intid));
+    reg_read(REG_TC_MISS, count);
+    if (count != 0)
+      fail($sformatf("TC_MISS_COUNT %0d after the message of B, expected 0", count));
+    check_misses("after INV_EVENT", 0, -1);
+    check_errors("after INV_EVENT");
+    test_case = "";
+  endtask
+
+  task automatic test_inv_event_range();
+    default_collections();
+    power_on();
+    program_block();
+    inv_event_range_case(0, 16'h0701, 16'h0702, 40'h00_0300_00);
+    inv_event_range_case(1, 16'h0711, 16'h0712, 40'h00_0301_00);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // all-miss throughput at a fixed read latency
+
+  localparam int RATE_MESSAGES = 1200;
+  localparam int RATE_FIRST = 300;
+  localparam int RATE_LAST = 1100;
+
+  // every message comes from a new device, with ITEs spread over the translation sets
+  task automatic miss_rate_run(int latency, bit [15:0] first_device, output real rate);
+    int        first;
+    bit [15:0] device;
+    bit [15:0] event_id;
+    bit [39:0] base;
+    longint unsigned start;
+    longint unsigned stop;
+    for (int k = 0; k < RATE_MESSAGES; k++) begin
+      device = first_device + 16'(k);
+      event_id = 16'((k / 16) % 16);
+      base = 40'h00_2000_00 + 40'(first_device) * 2 + 40'(k);
+      model.set_device(device, 1, 5'd4, base, 0);
+      model.set_event(base, event_id, 1, 11'(k % 2048), 6'(k % 32), 0);
+    end
+
+    // a beat transfers latency edges after its address
+    u_memory.latency_min = latency - 1;
+    u_memory.latency_max = latency - 1;
+    u_memory.latency_low = 0;
+    u_memory.latency_high = 0;
+    first = u_source.accepted;
+    for (int k = 0; k < RATE_MESSAGES; k++)
+      u_source.send(first_device + 16'(k), 16'((k / 16) % 16));
+    drain(40000);
+    if (u_memory.latency_low != latency || u_memory.latency_high != latency)
+      fail($sformatf("read latency ran from %0d to %0d cycles, expected %0d", u_memory.latency_low,
+                     u_memory.latency_high, latency));
+    check_errors($sformatf("miss rate at L = %0d", latency));
+    check_misses($sformatf("miss rate at L = %0d", latency), RATE_MESSAGES, 0);
+    start = u_source.log[first + RATE_FIRST - 1].accepted;
+    stop = u_source.log[first + RATE_LAST - 1].accepted;
+    rate = real'(RATE_LAST - RATE_FIRST) / real'(stop - start);
+  endtask
+
+  task automatic test_miss_rate();
+    int    latencies[4] = '{20, 40, 60, 100};
+    real   rate;
+    real   estimate;
+    string slow;
+    default_collections();
+    power_on();
+    program_block();
+    u_sink.return_max = 2;
+    $display("miss rate, TRACKER_DEPTH %0d, messages %0d to %0d of %0d", expected_depth, RATE_FIRST, RATE_LAST,
+             RATE_MESSAGES);
+    $display("     L    rate  estimate  floor");
+    slow = "";
+    foreach (latencies[i]) begin
+      miss_rate_run(latencies[i], 16'(16'h4000 + RATE_MESSAGES * i), rate);
+      estimate = real'(expected_depth) / real'(2 * latencies[i] + 20);
+      if (estimate > 0.25)
+        estimate = 0.25;
+      $display("  %4d  %6.4f  %6.4f  %6.4f", latencies[i], rate, estimate, estimate / 2.0);
+      $display("MISS_RATE depth=%0d latency=%0d rate=%0.4f", expected_depth, latencies[i], rate);
+      if (rate < estimate / 2.0)
+        slow = {slow, $sformatf(" L = %0d: %0.4f against %0.4f,", latencies[i], rate, estimate / 2.0)};
+    end
+    if (slow != "")
+      fail($sformatf("all-miss rate under half of min(0.25, TRACKER_DEPTH / (2L + 20)) at TRACKER_DEPTH %0d:%s",
+                     expected_depth, slow.substr(0, slow.len() - 2)));
+  endtask
+
+  // ------------------------------------------------------------------------
+
+  // +test takes one name or several joined by commas, run in that order from a reset each
+  localparam int TEST_COUNT = 15;
+  localparam string TEST_NAMES [TEST_COUNT] = '{
+    "workload", "hits", "misses", "invalidate", "ordering", "credits", "reset_clk", "reset_cfg",
+    "reset_both", "csr", "caches", "random", "inv_event_read_error", "inv_event_range", "miss_rate"};
+
+  string test_list[$];
+  int    turn = -1;
+
+  function automatic int test_number(string name);
+    for (int n = 0; n < TEST_COUNT; n++)
+      if (TEST_NAMES[n] == name)
+        return n;
+    return -1;
+  endfunction
+
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // settings that a test before it in the same run may have changed
+  task automatic bench_defaults();
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 12;
+    u_memory.ready_percent = 100;
+    u_memory.reorder = 0;
+    u_memory.release_all();
+    u_memory.clear_errors();
+    u_sink.ready_percent = 100;
+    u_sink.return_min = 1;
+    u_sink.return_max = 4;
+    u_sink.held = 0;
+    u_sink.keep_on_reset = 0;
+    u_source.gap_percent = 0;
+    u_source.flush();
+    expected_extra_errors = 0;
+    test_case = "";
+  endtask
 
   initial begin
+    string list;
     model = new();
     scoreboard = new(model);
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    split_tests(list);
+    test_name = test_list[0];
     trace = $test$plusargs("trace");
     keep_going = $test$plusargs("keep_going");
     #1;
-    $display("test %s, clk period %0.3f ns, cfg_clk phase %0.2f ns", test_name, clk_period, cfg_phase);
-    run_started = 1;
-    case (test_name)
-      "workload",
-      "hits",
-      "misses",
-      "invalidate",
-      "ordering",
-      "credits",
-      "reset_clk",
-      "reset_cfg",
-      "reset_both",
-      "csr",
-      "caches",
-      "random": ;
-      default: fail({"unknown test ", test_name});
-    endcase
+    $display("test %s, clk period %0.3f ns, cfg_clk phase %0.2f ns", list, clk_period, cfg_phase);
+    foreach (test_list[i])
+      if (test_number(test_list[i]) < 0)
+        fail({"unknown test ", test_list[i]});
+    foreach (test_list[i]) begin
+      test_name = test_list[i];
+      if (i > 0) begin
+        bench_defaults();
+        $display("test %s from cycle %0d", test_name, cycle);
+      end
+      cycle_limit = cycle + 120000;
+      turn = test_number(test_name);
+      wait (turn < 0);
+    end
+    finish_run();
   end
 
   task automatic finish_run();
@@ -2544,102 +2806,96 @@ module tb_safflower_its;
     $finish;
   endtask
 
-  // one process for each run keeps the simulator's functions small
+  // one process for each test keeps the simulator's functions small
   initial begin
-    wait (run_started);
-    if (test_name == "workload") begin
-      test_workload();
-      finish_run();
-    end
+    wait (turn == 0);
+    test_workload();
+    turn = -1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "hits") begin
-      test_hits();
-      finish_run();
-    end
+    wait (turn == 1);
+    test_hits();
+    turn = -1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "misses") begin
-      test_misses();
-      finish_run();
-    end
+    wait (turn == 2);
+    test_misses();
+    turn = -1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "invalidate") begin
-      test_invalidate();
-      finish_run();
-    end
+    wait (turn == 3);
+    test_invalidate();
+    turn = -1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "ordering") begin
-      test_ordering();
-      finish_run();
-    end
+    wait (turn == 4);
+    test_ordering();
+    turn = -1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "credits") begin
-      test_credits();
-      finish_run();
-    end
+    wait (turn == 5);
+    test_credits();
+    turn = -1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "reset_clk") begin
-      test_reset_clk();
-      finish_run();
-    end
+    wait (turn == 6);
+    test_reset_clk();
+    turn = -1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "reset_cfg") begin
-      test_reset_cfg();
-      finish_run();
-    end
+    wait (turn == 7);
+    test_reset_cfg();
+    turn = -1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "reset_both") begin
-      test_reset_both();
-      finish_run();
-    end
+    wait (turn == 8);
+    test_reset_both();
+    turn = -1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "csr") begin
-      test_csr();
-      finish_run();
-    end
+    wait (turn == 9);
+    test_csr();
+    turn = -1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "caches") begin
-      test_caches();
-      test_parity();
-      finish_run();
-    end
+    wait (turn == 10);
+    test_caches();
+    test_parity();
+    turn = -1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "random") begin
-      test_random();
-      finish_run();
-    end
+    wait (turn == 11);
+    test_random();
+    turn = -1;
+  end
+
+  initial begin
+    wait (turn == 12);
+    test_inv_event_read_error();
+    turn = -1;
+  end
+
+  initial begin
+    wait (turn == 13);
+    test_inv_event_range();
+    turn = -1;
+  end
+
+  initial begin
+    wait (turn == 14);
+    test_miss_rate();
+    turn = -1;
   end
 
 endmodule
