@@ -10,6 +10,7 @@ all: ci
 -include flow/flow.mk
 -include flow/handoff.mk
 -include tests/netlist.mk
+-include tests/bench_depth.mk
 -include eco/eco.mk
 -include eco/clocks.mk
 -include flow/markers.mk
