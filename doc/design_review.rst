@@ -212,15 +212,18 @@ were recomputed held: every named pipeline stage at the slow corner with on-chip
 and the macro derate (an estimate resting on typical-only SRAM views), pin counts on every
 edge, and the macro rows and channels within about 260 x 130 um. The room kept for the parity
 ECO was short, as the review of the ECO below shows (E1). The edge-6 stage, which the plan
-keeps at 150 ps of setup slack for the parity check, has 160.7 ps at SS on the closed
-database (runs/016_closure_margins.rst, an estimate on typical-only SRAM views).
+keeps at 150 ps of setup slack for the parity check, had 160.7 ps at SS on release 1.0's
+block without the check (runs/016_closure_margins.rst, an estimate on typical-only SRAM
+views).
 
 Parity ECO
 ----------
 
-The parity ECO was reviewed against the requirements and the design as built, before its
-RTL was written. The findings below changed the plan's Parity ECO section and the Interface
-specification's Translation-cache parity rules.
+The parity, then planned as an ECO on the closed database of release 1.0, was reviewed
+against the requirements and the design as built, before its RTL was written. The findings
+below changed the Implementation plan's parity design and the Interface specification's
+Translation-cache parity rules. E1 and E2 concern the ECO's placement and repair, whose
+scripts stay outside the build (Implementation plan, ECO of release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +241,8 @@ specification's Translation-cache parity rules.
        cells, and the floorplan holds no area for them.
      - serious
      - The budget is about 600 cells. The free sites in the middle band and the four
-       translation-cache channels are counted on the closed database before the ECO is
-       placed, and each tree starts at its macro's pins.
+       translation-cache channels were counted on the closed database before the ECO was
+       placed, and each tree started at its macro's pins.
      - runs/017_parity_eco_route.rst: 1,683 um2 free in the middle band and 230 to
        294 um2 in each channel, 1,255 cells added and 609 removed; run 019: 1,284 cells
        added in all after the repair, 79 um2 of the middle band and 0.1 to 15 um2 of each
@@ -250,16 +253,16 @@ specification's Translation-cache parity rules.
        flop stitched next to one on another clock leaf misses hold by tens of picoseconds.
        The plan went from the ECO's route to GDS with no repair.
      - serious
-     - After the ECO's route the block is extracted, setup and then hold are repaired with
-       delay cells on new and resized cells only, the touched nets are routed again and
-       extracted before fill and GDS. New flops take the clock leaf of their chain
+     - After the ECO's route the block was extracted, setup and then hold were repaired with
+       delay cells on new and resized cells only, and the touched nets were routed again and
+       extracted before fill and GDS. New flops took the clock leaf of their chain
        neighbour.
      - The ECO's sign-off ``slack`` in both modes at every corner. Run 019 failed it at
        FF (-1.0 ps in ``func``, -2.7 ps in ``shift``): the repair worked to 0 ps, and the
-       route had freed clock trunks. Clock nets now stay held and the repair works to
+       route had freed clock trunks. Clock nets were then held and the repair worked to
        3 ps. Run 020 met ``scan_in[12]`` and missed FF by 2.1 ps at one endpoint in both
        modes, on a net that the repair's own route moved after the repair
-       (runs/020_eco_corner_check.rst). The reroute stage now repairs hold again on the
+       (runs/020_eco_corner_check.rst). The reroute stage then repaired hold again on the
        extracted repaired database (one delay cell, -2.07 to +3.03 ps in the flow's
        timing), and run 021 met hold in both modes at every corner, worst +1.5 ps at FF
        (runs/021_eco_reroute.rst). Run 022, the ECO's stages in one piece, met hold in
@@ -272,7 +275,7 @@ specification's Translation-cache parity rules.
        that never happens.
      - minor
      - A dropped message counts only its drop.
-     - ``test=caches`` on the patched RTL: a bad way under a message dropped for its
+     - ``test=caches``: a bad way under a message dropped for its
        event range gives one count and no read.
    * - E4
      - A bad way in a set whose other entries keep hitting was counted on every lookup and
@@ -280,11 +283,11 @@ specification's Translation-cache parity rules.
      - minor
      - Only a lookup that misses counts the parity event, and a fill writes every bad way
        that it does not take as invalid in the same write.
-     - ``test=caches`` on the patched RTL: 16 hits beside a bad way with no read and no
+     - ``test=caches``: 16 hits beside a bad way with no read and no
        count, and two bad ways in one set, where the fill takes the lower and writes the
        other invalid.
 
 The edge-6 stage was judged marginal, not shown to fail: the tree is about 90 to 180 ps
-deeper than the tag compare, against the 150 ps kept. On the closed database the stage has
-160.7 ps at SS and the macro data 205.6 ps, and the tree runs beside the compare, so the
-check stays in the edge-6 stage (runs/016_closure_margins.rst).
+deeper than the tag compare, against the 150 ps kept. On release 1.0's block without the
+check the stage had 160.7 ps at SS and the macro data 205.6 ps, and the tree runs beside the
+compare, so the check stays in the edge-6 stage (runs/016_closure_margins.rst).

@@ -90,6 +90,45 @@ registers is given in the Liberty view. In scan shift the quadrant runs both clo
 100 MHz on the same pins and drives ``scan_en`` high. The 16 chains connect to the
 quadrant's test controller, and chain 15 belongs with the ``cfg_clk`` chains.
 
+The flow's clock tree synthesis gives the root and trunk nets a non-default rule, twice the
+LEF's spacing (36 nm on M1 to M3, 48 nm on M4 and M5, 64 nm on M6 and M7), and leaves the
+leaf nets without it. Release 1.0's block as rebuilt in run 024 has 269 such rules on its
+548 root and trunk nets and none on its 1,374 leaf nets. A geometry count on that final
+database (each clock shape against the nearest metal of another net, not the router's
+checker) finds these clock shapes nearer a neighbour than the rule's spacing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Clock shapes
+     - Nearer than the rule
+     - Of them on nets with the rule
+     - Nearest neighbours
+   * - M1, M2
+     - 15,222 and 62,412
+     - 14,155 and 53,804
+     - 840 and 2,749
+     - cell pins, rails and cell obstructions beside the flops' clock pins
+   * - M3
+     - 53,773
+     - 32,710
+     - 4
+     - signal wires
+   * - M4, M5
+     - 19,904 and 6,273
+     - 11,260 and 1,879
+     - 0
+     - signal wires
+   * - M6, M7
+     - 756 and 168
+     - 232 and 34
+     - 0
+     - signal wires
+
+None is nearer than the LEF's spacing. On M1 and M2 the near shapes are the pin connections
+of nets with and without the rule, and on M3 to M7 all but four belong to leaf nets.
+
 
 Resets
 ------
@@ -118,12 +157,14 @@ or its upper grid. That gives 13 straps and 26 feed points a net. The sign-off
 configuration lists the same points, and their coordinates are confirmed from the routed
 database. The block's static drop limit is 3% of the supply from these points down, and
 the drop in the quadrant's grid above them is the quadrant's share of the chip's budget.
-Sign-off's workload gives 33.0 mW at SS with the macros at the specified 1.8 and 0.6 mW,
-and a drop of 2.78% on VDD and 2.45% on VSS (``make ir-assumed``, runs 013 to 015). The
-drop is highest at the south row, 2.78% at the bank 2 macros, 2.69% at bank 3 and 2.64% at
-the south translation macros, and at most 2.34% elsewhere (runs/016_closure_margins.rst
-gives every region). The quadrant's grid must keep its own drop within the chip's budget
-above these figures, since the two add.
+
+On release 1.0's block, which has no parity (run 015's database, rebuilt byte for byte in
+run 023), sign-off's workload gives 33.0 mW at SS with the macros at the specified 1.8 and
+0.6 mW, and ``make ir-assumed`` gives a drop of 2.78% on VDD and 2.45% on VSS. The drop is
+highest at the south row, 2.78% at the bank 2 macros, 2.69% at bank 3 and 2.64% at the
+south translation macros, and at most 2.34% elsewhere (run 016 gives every region). The
+quadrant's grid must keep its own drop within the chip's budget above the block's, since
+the two add.
 
 
 Hand-off views
@@ -297,11 +338,11 @@ Accuracy of the timing models
 -----------------------------
 
 The Liberty views are written from the block's own timing. ``write_timing_model`` takes no
-derate and writes one delay table for each output, so on run 015's database its models were
-optimistic against the block by up to 71.2 ps for hold at the outputs at SS, 40.2 ps for hold
-at the outputs at FF and 35.8 ps for setup at the inputs at SS. Its file now gives only the
-pins, their capacitance, the load index and the clock pins, and every arc of a data pin is
-replaced.
+derate and writes one delay table for each output, so its models were optimistic against
+the block by up to 71.2 ps for hold at the outputs at SS, 40.2 ps for hold at the outputs at
+FF and 35.8 ps for setup at the inputs at SS (release 1.0's block, run 015's database). Its
+file therefore gives only the pins, their capacitance, the load index and the clock pins,
+and every arc of a data pin is replaced.
 
 Each data port is timed on the block with the corner's cell views, the final SPEF and the
 derates of the mode's SDC (5% on cells and nets, 10% on the macros), under the probe
@@ -350,11 +391,11 @@ shortest paths as well, as a single delay table would be, with the setup time of
 are reported at 416 slacks, every output's hold in every case and the setup of
 ``m_axi_arready``.
 
-The differences below were measured by ``make handoff`` on run 015's final database (the flow
-of commit 83ab0b5), ``build/flow/final/safflower_its.odb`` with its SPEF. Each cell gives the
-most pessimistic difference and the median over every port, clock and case, in ps, as the
-target's lines ``in every case`` print them. Release 1.0's ``make signoff`` (run 023, on a
-final DEF byte for byte run 015's) printed the same figures.
+The differences below are those of release 1.0's block, which has no parity. They were
+measured by ``make handoff`` on run 015's final database (the flow of commit 83ab0b5) with its
+SPEF, and release 1.0's ``make signoff`` (run 023, on a final DEF byte for byte run 015's)
+printed the same figures. Each cell gives the most pessimistic difference and the median over
+every port, clock and case, in ps, as the target's lines ``in every case`` print them.
 
 .. list-table::
    :header-rows: 1
@@ -409,119 +450,17 @@ them. The probe has no clock uncertainty, which the chip adds. Paths that start 
 rest on the typical-only macro views, so their figures at SS and FF are estimates.
 
 
-Parity ECO
-----------
+Translation-cache parity
+------------------------
 
-The block with translation-cache parity (Interface specification, Translation-cache parity)
-is the same hard block after an ECO on its closed database. Its outline, pins, pin order,
-keep-out and supply pins are the frozen design's, which sign-off's frozen check holds, so the
-pin table and keep-out above serve both. Inside, it adds 1,284 cells beside the translation
-macros and removes 609, and the ``ID`` register reads revision 0x02. Its hand-off views come
-from ``make signoff-eco``, under ``build/eco/handoff``, with the same targets and read-back as
-the block's.
+The block contains the translation-cache parity of the Interface specification
+(Translation-cache parity), and its ``ID`` register reads revision 0x03.
 
-The ECO's database of release 1.0 (run 023 at 31468eb, whose DEF is byte for byte that of run
-022) ends its sign-off run in ``SIGNOFF OPEN``, with only
-the IR rows open under the block's ``tool:`` reason; it is not signed off, as the block is not.
-Its hand-off views were built and read back by the same ``make signoff-eco``: both netlists and
-the GDS read back clean and every planted fault was reported. No port of the six early and late
-view pairs is more than 0.04 ps optimistic against that database's own timing
-(``csr_wdata[3]``), and the views are at most 10.2 ps pessimistic (``m_axi_arvalid``). Its
-hold margin is thinner than the block's: +2.0 ps at FF, at ``m_axi_rdata[95]`` into the
-walker's read-data register.
-
-The clock keep-out of the Implementation plan (Parity ECO, Route and repair) is meant to
-remove the clock shift described below. In run 024's route and repair stages only the three
-leaf clock nets that the patch touched had other wires than in the block, and with the flow's
-own parasitics at SS no clock pin of ``clk`` or ``cfg_clk`` moved more than 4.3 ps against the
-block. The ECO with the keep-out has not yet reached a final database, so its port timing and
-views are not yet measured. The figures below are release 1.0's.
-
-The closed block's own tree does not keep its rule everywhere. Its 269 non-default rules, all
-with twice the LEF's spacing (36 nm on M1 to M3, 48 nm on M4 and M5, 64 nm on M6 and M7), lie
-on the 548 root and trunk nets, and the 1,374 leaf nets have none. Counted on run 024's final block
-database by an own geometry count (each clock shape against the nearest metal of another net,
-not the router's checker), the clock shapes nearer a neighbour than the rule's spacing are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Clock shapes
-     - Nearer than the rule
-     - Of them on nets with the rule
-     - Nearest neighbours
-   * - M1, M2
-     - 15,222 and 62,412
-     - 14,155 and 53,804
-     - 840 and 2,749
-     - cell pins, rails and cell obstructions beside the flops' clock pins
-   * - M3
-     - 53,773
-     - 32,710
-     - 4
-     - signal wires
-   * - M4, M5
-     - 19,904 and 6,273
-     - 11,260 and 1,879
-     - 0
-     - signal wires
-   * - M6, M7
-     - 756 and 168
-     - 232 and 34
-     - 0
-     - signal wires
-
-None is nearer than the LEF's spacing. The shapes nearer than the rule on M3 to M7 belong to leaf
-nets, which the tree builder routes without the rule, and on M1 and M2 they are the pin
-connections of both kinds. The ECO's keep-out therefore cuts back at every closed-block wire
-and keeps the tracks free only where the block had none.
-
-Port timing moves with the ECO, so the block's views do not serve it. ``make
-eco-handoff-diff`` compares both builds' flat timing at every port under the probe
-constraints (run 022's ECO against run 015's block), as the change of slack from the block to
-the ECO:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 21 21 21 21
-
-   * - Mode at SS
-     - Input setup
-     - Input hold
-     - Output setup
-     - Output hold
-   * - ``func``
-     - -17.3 (``csr_addr[6]``) to +26.4
-     - -22.9 (``msg_valid``) to +11.1
-     - -42.8 (``m_axi_araddr[12]``) to -1.1
-     - +2.2 to +37.4
-   * - ``shift``
-     - -118.4 (``scan_in[12]``) to +26.4
-     - -22.9 (``msg_valid``) to +102.1
-     - -125.0 (``scan_out[7]``) to -1.1
-     - +2.2 to +98.1
-
-Figures are in ps; TT and FF move less. The three largest changes were traced in OpenSTA on
-run 022's ECO database and run 015's block, with sign-off's SS parasitics of each and the
-committed ``func`` and ``shift`` constraints:
-
-- Every ``clk`` register of the ECO is clocked 26 to 28 ps later at SS than in the block (the
-  launch of ``u_walker.ar_address[12]``: 361.7 ps in the block, 389.6 ps in the ECO). The clock
-  nets keep their wires, lengths and layers, but the ECO's wires run beside them at the LEF's
-  spacing, where the tree's non-default rule asks for twice that: the coupling capacitance of
-  the net from the ``clk`` port rises from 4 to 10 fF, and that of ``clknet_0_clk_regs`` from
-  3.3 to 9.5 fF, its largest new neighbours being ECO nets and the translation macros' read
-  data. The held route takes the clock nets as special wiring, which keeps no non-default
-  spacing to new wires.
-- ``m_axi_araddr[12]``: 27.9 ps of that clock, and the inverter after ``ar_address[12]``,
-  whose rerouted net loads it with 15.8 fF in place of 12.2 fF, 21 ps more data delay.
-- ``scan_in[12]``: the link took a hold delay cell of the repair (``HB4xp67``, 103 ps at SS),
-  so its setup falls and its hold rises by the same cell.
-- ``scan_out[7]``: its chain's last flop, ``u_tc.operation_address[17]``, also drives four of
-  the ECO's gates (fanout 6 and 22.9 fF, in place of 3 and 6.3 fF), so its output slews at
-  291 ps and is 83 ps slower, beside 26 ps more clock.
-
-An integrator of the ECO uses
-the ECO's own views, and the budgets of the Interface specification still hold at its
-ports only once the ECO is signed off.
+Release 1.0 (commit 31468eb, run 023) handed over the block without parity and, as a second
+database, a parity ECO made on it, whose ``ID`` read revision 0x02. The ECO moved the
+block's clock. On run 022's ECO database, which run 023 rebuilt byte for byte, every ``clk``
+register was clocked 26 to 28 ps later at SS than in the block, and at SS the port slacks
+fell against the block's by up to 42.8 ps in ``func`` (``m_axi_araddr[12]``, output setup)
+and 125.0 ps in ``shift`` (``scan_out[7]``, output setup). The scripts and patches that
+built the ECO stay in the tree outside the build and CI, and they run in a checkout of
+commit 32b4d58 (``make eco-final`` there).
