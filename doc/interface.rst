@@ -500,12 +500,14 @@ never used. The outcomes are as follows.
        the lowest bad way, ahead of an invalid way and of the victim. In the same write
        every bad way that it does not take is written invalid (valid 0, even parity).
        Nothing is counted.
-   * - ``INV_EVENT`` reads a set with bad ways
+   * - ``INV_EVENT`` with its event in range reads a set with bad ways
      - Every bad way of the set and every way with the ITE's tag is written as 0.
        Nothing is counted.
+   * - ``INV_EVENT`` with its event out of range, or with an invalid entry
+     - Nothing is written, bad ways included. Nothing is counted.
    * - The ``INV_DEVICE`` sweep reads a bad way
      - The way is written as 0, whatever its device field. Nothing is counted.
-   * - ``INV_ALL``, or a reset of ``rst_n``
+   * - ``INV_ALL``, an ``INV_EVENT`` whose read with ID 63 fails, or a reset of ``rst_n``
      - Every way is written as 0, bad ways too, without a read.
    * - The parity event of a message in the cycle of a clearing write of ``ERROR_COUNT``
      - As for every counter event: the write loads the events of its own cycle.
