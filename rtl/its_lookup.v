@@ -301,10 +301,11 @@ module its_lookup (
 
   // a device-table fill reads at the coming edge and writes two edges later, and a message may read between
   assign dt_fill_accept = dt_fill_valid & queue_open & ~dtc_update_busy;
-  // a translation fill reads at the coming edge and writes two edges later, which are the read slots of the
-  // message in the device stage and of a message read from the queue in this cycle
-  assign tc_fill_accept = tc_fill_valid & queue_open & ~tc_write_pending & ~device_valid;
-  assign tc_fill_wait = tc_fill_valid & queue_open & ~tc_fill_accept;
+  // a translation fill reads at the coming edge and writes two edges later, which are the read slots of a
+  // message in the device stage that hit and of a message read from the queue in this cycle. the queue is
+  // held only while a fill waits for the device stage, since the wait for the previous fill's write ends alone.
+  assign tc_fill_accept = tc_fill_valid & queue_open & ~tc_write_pending & ~tc_lookup_read;
+  assign tc_fill_wait = tc_fill_valid & queue_open & ~tc_write_pending & tc_lookup_read;
 
   assign dt_fill_ready = dt_fill_accept;
   assign tc_fill_ready = tc_fill_accept;

@@ -56,7 +56,9 @@ module its_tracker #(
   input  wire [47:3]                 walk_address,
   input  wire                        walk_result_valid,
   input  wire [5:0]                  walk_result_tag,
-  input  wire                        walk_result_ok
+  input  wire                        walk_result_ok,
+  input  wire                        fill_result_valid,
+  input  wire [5:0]                  fill_result_tag
 );
 
   localparam DEPTH = TRACKER_DEPTH;
@@ -158,7 +160,8 @@ module its_tracker #(
   wire [DEPTH-1:0] drop7_mask = {DEPTH{drop7_valid}} & decode(drop7_tag);
   wire [DEPTH-1:0] walk_result_mask = {DEPTH{walk_result_valid}} & decode(walk_result_tag);
   wire [DEPTH-1:0] walk_fail_mask = {DEPTH{~walk_result_ok}} & walk_result_mask;
-  wire [DEPTH-1:0] walk_done_mask = {DEPTH{walk_result_ok}} & walk_result_mask;
+  wire [DEPTH-1:0] fill_result_mask = {DEPTH{fill_result_valid}} & decode(fill_result_tag);
+  wire [DEPTH-1:0] walk_done_mask = ({DEPTH{walk_result_ok}} & walk_result_mask) | fill_result_mask;
   wire [DEPTH-1:0] free_mask = land_mask | drop7_mask | resolve_drop_mask | walk_fail_mask;
   wire [DEPTH-1:0] alloc_mask = {DEPTH{alloc}} & alloc_onehot;
 

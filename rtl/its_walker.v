@@ -50,16 +50,19 @@ module its_walker #(
   output reg                         walk_result_ok,
   output reg                         error_inc_walk,
 
+  output reg                         fill_result_valid,
+  output reg  [5:0]                  fill_result_tag,
+
   output wire                        dt_fill_valid,
-  output reg  [15:0]                 dt_fill_device,
-  output reg  [4:0]                  dt_fill_size,
-  output reg  [39:0]                 dt_fill_base,
+  output wire [15:0]                 dt_fill_device,
+  output wire [4:0]                  dt_fill_size,
+  output wire [39:0]                 dt_fill_base,
   input  wire                        dt_fill_ready,
   output wire                        tc_fill_valid,
-  output reg  [47:3]                 tc_fill_address,
-  output reg  [10:0]                 tc_fill_intid,
-  output reg  [5:0]                  tc_fill_collection,
-  output reg  [7:0]                  tc_fill_device_low,
+  output wire [47:3]                 tc_fill_address,
+  output wire [10:0]                 tc_fill_intid,
+  output wire [5:0]                  tc_fill_collection,
+  output wire [7:0]                  tc_fill_device_low,
   input  wire                        tc_fill_ready,
 
   input  wire                        cmd_read,
@@ -72,6 +75,7 @@ module its_walker #(
 
   localparam DEPTH = TRACKER_DEPTH;
   localparam QUEUE_DEPTH = 4;
+  localparam FILL_SLOTS = 2;
   localparam [5:0] COMMAND_ID = 6'd63;
 
   function [DEPTH-1:0] lowest;
@@ -422,6 +426,8 @@ module its_walker #(
   wire [DEPTH-1:0] x_ite_mask = {DEPTH{x_commit & ~x_dt}} & x_onehot;
 
   // step pipeline: pick, read entry, compute, act
+  // The pipeline never stalls. A step that cannot act in stage 3 returns its request bit and is picked again,
+  // so a busy fill queue or read queue holds only the steps that need it.
   reg             s1_valid;
   reg [DEPTH-1:0] s1_onehot;
   reg [5:0]       s1_tag;
@@ -459,22 +465,10 @@ module its_walker #(
   localparam DT_DONE = 1;
   localparam ITE_DONE = 2;
 
-  reg              dt_pending;
-  reg [5:0]        dt_tag;
-  reg              tc_pending;
-  reg [5:0]        tc_tag;
-
-  wire s3_dt_same = dt_pending & (dt_tag == s3_tag);
-  wire s3_stall = s3_valid & ((s3_action[ISSUE] & ~queue_room) |
-                              (s3_action[DT_DONE] & (dt_pending | tc_pending)) |
-                              (s3_action[ITE_DONE] & (tc_pending | s3_dt_same)));
-  wire step_advance = ~s3_stall;
-  wire step_commit = s3_valid & step_advance;
-
   wire [DEPTH-1:0] step_request = dt_done | ite_issue | ite_done;
   wire [DEPTH-1:0] step_upper = step_request & pick_mask;
   wire [DEPTH-1:0] step_pick = lowest((step_upper != {DEPTH{1'b0}}) ? step_upper : step_request);
-  wire             step_picked = step_advance & (step_request != {DEPTH{1'b0}});
+  wire             step_picked = (step_request != {DEPTH{1'b0}});
   wire [DEPTH-1:0] step_pick_mask = {DEPTH{step_picked}} & step_pick;
 
   always @(posedge clk) begin
@@ -483,20 +477,18 @@ module its_walker #(
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       pick_mask <= {DEPTH{1'b0}};
-    end else if (step_advance) begin
+    end else begin
       s1_valid <= step_picked;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       if (step_picked)
         pick_mask <= above(step_pick);
     end
-    if (step_advance) begin
-      s1_onehot <= step_pick;
-      s1_tag <= encode(step_pick);
-      s1_action <= {(step_pick & ite_done) != {DEPTH{1'b0}},
-                    (step_pick & dt_done) != {DEPTH{1'b0}},
-                    (step_pick & ite_issue) != {DEPTH{1'b0}}};
-    end
+    s1_onehot <= step_pick;
+    s1_tag <= encode(step_pick);
+    s1_action <= {(step_pick & ite_done) != {DEPTH{1'b0}},
+                  (step_pick & dt_done) != {DEPTH{1'b0}},
+                  (step_pick & ite_issue) != {DEPTH{1'b0}}};
   end
 
   // entry read
@@ -524,18 +516,16 @@ module its_walker #(
   end
 
   always @(posedge clk) begin
-    if (step_advance) begin
-      s2_onehot <= s1_onehot;
-      s2_tag <= s1_tag;
-      s2_action <= s1_action;
-      s2_address <= s1_address;
-      s2_event <= s1_event;
-      s2_device <= s1_device;
-      s2_intid <= s1_intid;
-      s2_collection <= s1_collection;
-      s2_failed <= (s1_onehot & failed) != {DEPTH{1'b0}};
-      s2_owner <= (s1_onehot & owner) != {DEPTH{1'b0}};
-    end
+    s2_onehot <= s1_onehot;
+    s2_tag <= s1_tag;
+    s2_action <= s1_action;
+    s2_address <= s1_address;
+    s2_event <= s1_event;
+    s2_device <= s1_device;
+    s2_intid <= s1_intid;
+    s2_collection <= s1_collection;
+    s2_failed <= (s1_onehot & failed) != {DEPTH{1'b0}};
+    s2_owner <= (s1_onehot & owner) != {DEPTH{1'b0}};
   end
 
   // message compare, event range check and translation address
@@ -567,21 +557,19 @@ module its_walker #(
   wire        s2_forward = s3_valid & s3_action[ISSUE] & (s3_device == s2_device) & (s3_event == s2_event);
 
   always @(posedge clk) begin
-    if (step_advance) begin
-      s3_onehot <= s2_onehot;
-      s3_tag <= s2_tag;
-      s3_action <= s2_action;
-      s3_address <= s2_action[DT_DONE] ? s2_ite_address : s2_address;
-      s3_size <= s2_size;
-      s3_base <= s2_base;
-      s3_device <= s2_device;
-      s3_event <= s2_event;
-      s3_intid <= s2_intid;
-      s3_collection <= s2_collection;
-      s3_failed <= s2_failed | (s2_action[DT_DONE] & s2_out_of_range);
-      s3_owner <= s2_owner;
-      s3_match <= s2_match | ({DEPTH{s2_forward}} & s3_onehot);
-    end
+    s3_onehot <= s2_onehot;
+    s3_tag <= s2_tag;
+    s3_action <= s2_action;
+    s3_address <= s2_action[DT_DONE] ? s2_ite_address : s2_address;
+    s3_size <= s2_size;
+    s3_base <= s2_base;
+    s3_device <= s2_device;
+    s3_event <= s2_event;
+    s3_intid <= s2_intid;
+    s3_collection <= s2_collection;
+    s3_failed <= s2_failed | (s2_action[DT_DONE] & s2_out_of_range);
+    s3_owner <= s2_owner;
+    s3_match <= s2_match | ({DEPTH{s2_forward}} & s3_onehot);
   end
 
   // act
@@ -590,12 +578,24 @@ module its_walker #(
   wire             s3_wait = (s3_live != {DEPTH{1'b0}});
   wire [5:0]       s3_owner_tag = encode(lowest(s3_live));
 
+  wire             dt_full;
+  wire             tc_full;
+  wire [DEPTH-1:0] dt_queued;
+
+  // the result of a walk frees its entry, so it waits until the walk's own device-table fill has left the queue
+  wire s3_wants_dt = s3_action[DT_DONE] & ~s3_failed & s3_owner & ~s3_stale;
+  wire s3_wants_tc = s3_action[ITE_DONE] & ~s3_failed & s3_owner & ~s3_stale;
+  wire s3_dt_same = (s3_onehot & dt_queued) != {DEPTH{1'b0}};
+  wire s3_defer = s3_valid & ((s3_action[ISSUE] & ~queue_room) |
+                              (s3_wants_dt & dt_full) |
+                              (s3_action[ITE_DONE] & ((s3_wants_tc & tc_full) | s3_dt_same)));
+  wire step_commit = s3_valid & ~s3_defer;
+
   wire s3_issue = step_commit & s3_action[ISSUE];
   wire s3_dt_ok = step_commit & s3_action[DT_DONE] & ~s3_failed;
-  wire s3_ite = step_commit & s3_action[ITE_DONE];
-  wire s3_fill_dt = s3_dt_ok & s3_owner & ~s3_stale;
-  wire s3_fill_tc = s3_ite & ~s3_failed & s3_owner & ~s3_stale;
-  wire s3_result = step_commit & ~s3_action[ISSUE] & (s3_failed | (s3_action[ITE_DONE] & ~s3_fill_tc));
+  wire s3_fill_dt = step_commit & s3_wants_dt;
+  wire s3_fill_tc = step_commit & s3_wants_tc;
+  wire s3_result = step_commit & ~s3_action[ISSUE] & (s3_failed | (s3_action[ITE_DONE] & ~s3_wants_tc));
 
   assign step_push = s3_issue & ~s3_wait;
   assign step_push_id = s3_tag;
@@ -607,68 +607,125 @@ module its_walker #(
   wire [DEPTH-1:0] s3_ite_issue_mask = {DEPTH{step_push}} & s3_onehot;
   wire [DEPTH-1:0] s3_ite_wait_mask = {DEPTH{s3_issue & s3_wait}} & s3_onehot;
   wire [DEPTH-1:0] s3_reissue_mask = walk_address_write;
+  wire [DEPTH-1:0] s3_defer_mask = {DEPTH{s3_defer}} & s3_onehot;
 
-  // fills
-  // A fill is offered only while its walk's entry is not stale in that same cycle, so the stale flag is
-  // selected with a one-hot copy of the tag to keep that path short.
-  reg  [DEPTH-1:0] dt_onehot;
-  reg  [DEPTH-1:0] tc_onehot;
-  wire dt_stale = (dt_onehot & entry_stale) != {DEPTH{1'b0}};
-  wire tc_stale = (tc_onehot & entry_stale) != {DEPTH{1'b0}};
-  wire dt_finish = dt_pending & (dt_stale | dt_fill_ready);
-  wire tc_finish = tc_pending & (tc_stale | tc_fill_ready);
+  // fill queues
+  // The head of each queue is offered while its walk's entry is not stale in that same cycle, so the stale flag
+  // is selected with a one-hot copy of the tag to keep that path short. A stale head is dropped.
+  reg [FILL_SLOTS-1:0]       dt_slot_valid;
+  reg [FILL_SLOTS*DEPTH-1:0] dt_slot_onehot;
+  reg [FILL_SLOTS*16-1:0]    dt_slot_device;
+  reg [FILL_SLOTS*5-1:0]     dt_slot_size;
+  reg [FILL_SLOTS*40-1:0]    dt_slot_base;
 
-  assign dt_fill_valid = dt_pending & ~dt_stale;
-  assign tc_fill_valid = tc_pending & ~tc_stale;
+  reg [FILL_SLOTS-1:0]       tc_slot_valid;
+  reg [FILL_SLOTS*6-1:0]     tc_slot_tag;
+  reg [FILL_SLOTS*DEPTH-1:0] tc_slot_onehot;
+  reg [FILL_SLOTS*45-1:0]    tc_slot_address;
+  reg [FILL_SLOTS*11-1:0]    tc_slot_intid;
+  reg [FILL_SLOTS*6-1:0]     tc_slot_collection;
+  reg [FILL_SLOTS*8-1:0]     tc_slot_device;
+
+  wire dt_stale = (dt_slot_onehot[DEPTH-1:0] & entry_stale) != {DEPTH{1'b0}};
+  wire tc_stale = (tc_slot_onehot[DEPTH-1:0] & entry_stale) != {DEPTH{1'b0}};
+  wire dt_finish = dt_slot_valid[0] & (dt_stale | dt_fill_ready);
+  wire tc_finish = tc_slot_valid[0] & (tc_stale | tc_fill_ready);
+
+  assign dt_fill_valid = dt_slot_valid[0] & ~dt_stale;
+  assign dt_fill_device = dt_slot_device[15:0];
+  assign dt_fill_size = dt_slot_size[4:0];
+  assign dt_fill_base = dt_slot_base[39:0];
+  assign tc_fill_valid = tc_slot_valid[0] & ~tc_stale;
+  assign tc_fill_address = tc_slot_address[44:0];
+  assign tc_fill_intid = tc_slot_intid[10:0];
+  assign tc_fill_collection = tc_slot_collection[5:0];
+  assign tc_fill_device_low = tc_slot_device[7:0];
+
+  assign dt_full = dt_slot_valid[FILL_SLOTS-1];
+  assign tc_full = tc_slot_valid[FILL_SLOTS-1];
+
+  reg [DEPTH-1:0] dt_queued_any;
+  integer slot;
+
+  always @(*) begin
+    dt_queued_any = {DEPTH{1'b0}};
+    for (slot = 0; slot < FILL_SLOTS; slot = slot + 1)
+      dt_queued_any = dt_queued_any | ({DEPTH{dt_slot_valid[slot]}} & dt_slot_onehot[slot*DEPTH +: DEPTH]);
+  end
+
+  assign dt_queued = dt_queued_any;
+
+  // each slot shifts down when the head leaves, and a new fill takes the first slot that is free after the shift
+  wire [FILL_SLOTS-1:0] dt_slot_valid_shift = dt_slot_valid >> 1;
+  wire [FILL_SLOTS-1:0] dt_slot_valid_lower = {dt_slot_valid[FILL_SLOTS-2:0], 1'b1};
+  wire [FILL_SLOTS-1:0] tc_slot_valid_shift = tc_slot_valid >> 1;
+  wire [FILL_SLOTS-1:0] tc_slot_valid_lower = {tc_slot_valid[FILL_SLOTS-2:0], 1'b1};
+  wire [FILL_SLOTS*DEPTH-1:0] dt_slot_onehot_shift = dt_slot_onehot >> DEPTH;
+  wire [FILL_SLOTS*16-1:0] dt_slot_device_shift = dt_slot_device >> 16;
+  wire [FILL_SLOTS*5-1:0] dt_slot_size_shift = dt_slot_size >> 5;
+  wire [FILL_SLOTS*40-1:0] dt_slot_base_shift = dt_slot_base >> 40;
+  wire [FILL_SLOTS*6-1:0] tc_slot_tag_shift = tc_slot_tag >> 6;
+  wire [FILL_SLOTS*DEPTH-1:0] tc_slot_onehot_shift = tc_slot_onehot >> DEPTH;
+  wire [FILL_SLOTS*45-1:0] tc_slot_address_shift = tc_slot_address >> 45;
+  wire [FILL_SLOTS*11-1:0] tc_slot_intid_shift = tc_slot_intid >> 11;
+  wire [FILL_SLOTS*6-1:0] tc_slot_collection_shift = tc_slot_collection >> 6;
+  wire [FILL_SLOTS*8-1:0] tc_slot_device_shift = tc_slot_device >> 8;
+  wire [FILL_SLOTS-1:0] dt_load = {FILL_SLOTS{s3_fill_dt}} & (dt_finish ? (dt_slot_valid & ~dt_slot_valid_shift) : (~dt_slot_valid & dt_slot_valid_lower));
+  wire [FILL_SLOTS-1:0] tc_load = {FILL_SLOTS{s3_fill_tc}} & (tc_finish ? (tc_slot_valid & ~tc_slot_valid_shift) : (~tc_slot_valid & tc_slot_valid_lower));
 
   always @(posedge clk) begin
     if (rst_q) begin
-      dt_pending <= 1'b0;
-      tc_pending <= 1'b0;
+      dt_slot_valid <= {FILL_SLOTS{1'b0}};
+      tc_slot_valid <= {FILL_SLOTS{1'b0}};
     end else begin
-      if (s3_fill_dt)
-        dt_pending <= 1'b1;
-      else if (dt_finish)
-        dt_pending <= 1'b0;
-      if (s3_fill_tc)
-        tc_pending <= 1'b1;
-      else if (tc_finish)
-        tc_pending <= 1'b0;
+      dt_slot_valid <= dt_load | (dt_finish ? dt_slot_valid_shift : dt_slot_valid);
+      tc_slot_valid <= tc_load | (tc_finish ? tc_slot_valid_shift : tc_slot_valid);
     end
-    if (s3_fill_dt) begin
-      dt_tag <= s3_tag;
-      dt_onehot <= s3_onehot;
-      dt_fill_device <= s3_device;
-      dt_fill_size <= s3_size;
-      dt_fill_base <= s3_base;
-    end
-    if (s3_fill_tc) begin
-      tc_tag <= s3_tag;
-      tc_onehot <= s3_onehot;
-      tc_fill_address <= s3_address;
-      tc_fill_intid <= s3_intid;
-      tc_fill_collection <= s3_collection;
-      tc_fill_device_low <= s3_device[7:0];
+    for (slot = 0; slot < FILL_SLOTS; slot = slot + 1) begin
+      if (dt_load[slot]) begin
+        dt_slot_onehot[slot*DEPTH +: DEPTH] <= s3_onehot;
+        dt_slot_device[slot*16 +: 16] <= s3_device;
+        dt_slot_size[slot*5 +: 5] <= s3_size;
+        dt_slot_base[slot*40 +: 40] <= s3_base;
+      end else if (dt_finish) begin
+        dt_slot_onehot[slot*DEPTH +: DEPTH] <= dt_slot_onehot_shift[slot*DEPTH +: DEPTH];
+        dt_slot_device[slot*16 +: 16] <= dt_slot_device_shift[slot*16 +: 16];
+        dt_slot_size[slot*5 +: 5] <= dt_slot_size_shift[slot*5 +: 5];
+        dt_slot_base[slot*40 +: 40] <= dt_slot_base_shift[slot*40 +: 40];
+      end
+      if (tc_load[slot]) begin
+        tc_slot_tag[slot*6 +: 6] <= s3_tag;
+        tc_slot_onehot[slot*DEPTH +: DEPTH] <= s3_onehot;
+        tc_slot_address[slot*45 +: 45] <= s3_address;
+        tc_slot_intid[slot*11 +: 11] <= s3_intid;
+        tc_slot_collection[slot*6 +: 6] <= s3_collection;
+        tc_slot_device[slot*8 +: 8] <= s3_device[7:0];
+      end else if (tc_finish) begin
+        tc_slot_tag[slot*6 +: 6] <= tc_slot_tag_shift[slot*6 +: 6];
+        tc_slot_onehot[slot*DEPTH +: DEPTH] <= tc_slot_onehot_shift[slot*DEPTH +: DEPTH];
+        tc_slot_address[slot*45 +: 45] <= tc_slot_address_shift[slot*45 +: 45];
+        tc_slot_intid[slot*11 +: 11] <= tc_slot_intid_shift[slot*11 +: 11];
+        tc_slot_collection[slot*6 +: 6] <= tc_slot_collection_shift[slot*6 +: 6];
+        tc_slot_device[slot*8 +: 8] <= tc_slot_device_shift[slot*8 +: 8];
+      end
     end
   end
 
   // results
-  // A step result waits while a translation fill is pending, so the two never meet on one edge.
+  // A finished translation fill has its own result port, so step results never wait for one.
   always @(posedge clk) begin
     if (rst_q) begin
       walk_result_valid <= 1'b0;
+      fill_result_valid <= 1'b0;
       error_inc_walk <= 1'b0;
     end else begin
-      walk_result_valid <= tc_finish | s3_result;
+      walk_result_valid <= s3_result;
+      fill_result_valid <= tc_finish;
       error_inc_walk <= s3_result & s3_failed;
     end
-    if (tc_finish) begin
-      walk_result_tag <= tc_tag;
-      walk_result_ok <= 1'b1;
-    end else begin
-      walk_result_tag <= s3_tag;
-      walk_result_ok <= ~s3_failed;
-    end
+    walk_result_tag <= s3_tag;
+    walk_result_ok <= ~s3_failed;
+    fill_result_tag <= tc_slot_tag[5:0];
   end
 
   // walk state update
@@ -684,11 +741,11 @@ module its_walker #(
     end else begin
       dt_reading <= (dt_reading & ~b_dt_mask) | x_dt_issue_mask;
       dt_waiting <= (dt_waiting & ~b_dt_mask) | x_dt_wait_mask;
-      dt_done <= (dt_done & ~step_pick_mask) | b_dt_mask;
-      ite_issue <= (ite_issue & ~step_pick_mask) | x_ite_mask | s3_reissue_mask;
+      dt_done <= (dt_done & ~step_pick_mask) | b_dt_mask | ({DEPTH{s3_action[DT_DONE]}} & s3_defer_mask);
+      ite_issue <= (ite_issue & ~step_pick_mask) | x_ite_mask | s3_reissue_mask | ({DEPTH{s3_action[ISSUE]}} & s3_defer_mask);
       ite_reading <= (ite_reading & ~b_ite_mask) | s3_ite_issue_mask;
       ite_waiting <= (ite_waiting & ~b_ite_mask) | s3_ite_wait_mask;
-      ite_done <= (ite_done & ~step_pick_mask) | b_ite_mask;
+      ite_done <= (ite_done & ~step_pick_mask) | b_ite_mask | ({DEPTH{s3_action[ITE_DONE]}} & s3_defer_mask);
     end
     owner <= (owner & ~x_dt_wait_mask & ~s3_ite_wait_mask) | x_dt_issue_mask | s3_ite_issue_mask;
     failed <= (failed & ~b_dt_mask & ~b_ite_mask) | ({DEPTH{~b_ok}} & (b_dt_mask | b_ite_mask));

@@ -138,6 +138,8 @@ module safflower_its #(
   wire                walk_result_valid;
   wire [5:0]          walk_result_tag;
   wire                walk_result_ok;
+  wire                fill_result_valid;
+  wire [5:0]          fill_result_tag;
 
   // fills and the command read
   wire        dt_fill_valid;
@@ -468,7 +470,9 @@ module safflower_its #(
     .walk_address        (walk_address),
     .walk_result_valid   (walk_result_valid),
     .walk_result_tag     (walk_result_tag),
-    .walk_result_ok      (walk_result_ok)
+    .walk_result_ok      (walk_result_ok),
+    .fill_result_valid   (fill_result_valid),
+    .fill_result_tag     (fill_result_tag)
   );
 
   its_miss_buffer u_miss_buffer (
@@ -529,6 +533,8 @@ module safflower_its #(
     .walk_result_valid   (walk_result_valid),
     .walk_result_tag     (walk_result_tag),
     .walk_result_ok      (walk_result_ok),
+    .fill_result_valid   (fill_result_valid),
+    .fill_result_tag     (fill_result_tag),
     .error_inc_walk      (error_inc_walk),
     .dt_fill_valid       (dt_fill_valid),
     .dt_fill_device      (dt_fill_device),
