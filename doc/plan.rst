@@ -174,13 +174,41 @@ Misses and walks
 ~~~~~~~~~~~~~~~~
 
 A miss parks the message in the miss buffer, and its in-flight entry records the walk. The
-walker reads the device-table entry when needed, fills the device-table cache, reads the
-ITE and fills the translation cache. It issues one read a cycle at most, with ``arid``
-equal to the entry index, and can have a read outstanding for each entry. It writes the
-result (interrupt number, collection) into the entry, and the message replays from there
-into the collection stage at edge 7. A replay never looks up the caches again, so it uses
-the data that its walk read. A miss on an entry whose walk is in flight, and not stale,
-waits for that walk.
+walker reads the device-table entry when needed, fills the device-table cache, reads the ITE
+and fills the translation cache. It issues one read a cycle at most, with ``arid`` equal to
+the entry index, and can have a read outstanding for each entry. A miss waits for a walk
+that is not stale and is already reading the same device-table entry (same device) or the same
+ITE (same device and event), and takes that walk's beat. The beat writes the result
+(interrupt number, collection) into the entry, and the message replays from there into the
+collection stage at edge 7. A replay never looks up the caches again, so it uses the data
+that its walk read.
+
+The device-table read is issued as the miss is taken from the miss buffer. The other steps
+of every walk go through one step pipeline that serves all entries. Its stages pick an entry
+round robin among those with a step to take, read the entry, form the ITE address and the
+range check of the event, and act. A step issues an ITE read, takes a device-table beat on
+to its fill and ITE address, or takes an ITE beat on to its fill or result. The pipeline
+never stalls. A step that cannot act in its last stage is requested again and picked later,
+so only the steps that need a busy resource wait. This happens to an ITE read while the
+four-entry read queue has fewer than two free places, to a beat that makes a fill while the
+fill queue of its kind is full, and to an ITE beat while its own walk's device-table fill is
+still queued. The last rule keeps an entry from being freed before its device-table fill has
+left the walker.
+
+Fills of each kind wait in a two-slot queue in the walker. The head of a queue is offered to
+the lookup only while its walk is not stale, checked in the cycle of acceptance, and a stale
+head is dropped without a fill. A translation fill that leaves its queue, taken or dropped,
+reports its entry to the tracker on its own result port (``fill_result_valid``,
+``fill_result_tag``). A walk that ends without a translation fill reports on the step result
+port (``walk_result_valid``), so neither kind of result waits for the other.
+
+The lookup takes a fill only while no command updates the caches. It takes a device-table
+fill when no device-table set update is in progress, and a translation fill when no
+translation set update is in progress and no message in the device stage hit the
+device-table cache, because such a message reads a translation set at the fill's read edge.
+A message that missed the device-table cache reads no translation set and never holds a fill
+back. While a translation fill waits for a message that hit, no message is read from the
+queue.
 
 A device-table set update is a read and a write of one set that no other access
 splits, because the macro has no write mask. A fill first reads its set, overwrites the
@@ -195,9 +223,21 @@ Commands
 A command enters at the queue-read point. The tracker copies each busy entry that the
 command covers into the wait mask and marks their walks stale. Until the command's cache
 updates are done, no message is read and no fill is taken. ``INV_DEVICE`` and ``INV_ALL``
-sweep the 512 translation sets in 256 cycles, both halves at once. ``INV_EVENT`` takes the
-ITE address from the device-table cache, or from a read with ID 63 when the device is not
-cached. The command completes when its updates are done and the wait mask is empty.
+sweep the 512 translation sets in 256 cycles, both halves at once, and ``INV_ALL`` clears
+the 64 device-table sets in the first 64 cycles of its sweep. The command completes when its
+updates are done and the wait mask is empty.
+
+``INV_EVENT`` looks up its device in the device-table cache once the lookup pipeline has
+drained. On a hit the cached ITT base and size give the ITE address and the range check.
+When the device is not cached, the walker reads the device-table entry with ID 63, and a
+valid entry returned with an OKAY response and ``m_axi_rlast`` high stands in for the cache
+result. That read fills nothing. The purge then reads the ITE's translation set and writes
+the matching way invalid only when the event is within the ITT size, so an event out of
+range invalidates nothing. An invalid entry also invalidates nothing. When the read returns
+an error response or a beat with ``m_axi_rlast`` low, the command has no ITE address, and a
+way of an ITE that devices share records the device of its last fill. The command then
+clears every translation way with the 256-cycle sweep of ``INV_ALL``, leaving the
+device-table cache as it is, before it is acknowledged.
 
 Pending banks and delivery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,12 +318,59 @@ Sizing of the in-flight tracker
 -------------------------------
 
 At one message per cycle a hit holds its entry from edge 2 to its landing after edge 9, so
-hits alone need about 8 entries. Up to 32 further messages can be parked. Entries beyond 40
-are never used, and below 16 the miss rate falls short of what the AXI port can carry, so
-``TRACKER_DEPTH`` lies in 16 to 40. The tracker is the largest unit: an entry is about 150
-flops with its compares, about 750 cells. With all messages missing both caches and a read
-latency of L cycles, each message holds its entry for about 2L + 20 cycles, so the miss rate
-is about ``TRACKER_DEPTH`` / (2L + 20) messages a cycle (an estimate).
+hits alone need about 8 entries. Up to 32 further messages can be parked, so entries beyond
+40 are never used. The tracker is the largest unit: an entry is about 150 flops with its
+compares, about 750 cells.
+
+With all messages missing both caches and a read latency of L cycles, each message holds its
+entry for about 2L + 20 cycles, so the tracker allows about ``TRACKER_DEPTH`` / (2L + 20)
+messages a cycle (an estimate). The queue-read point caps the rate at 0.25, because every
+such message takes four of its cycles: its queue read, its device-table fill, its
+translation fill and its replay. From 16 entries up the estimate at a read latency of 20
+cycles exceeds the cap, so ``TRACKER_DEPTH`` lies in 16 to 40.
+
+The directed test ``+test=miss_rate`` measures the rate at depth 32, and
+``make bench-depth`` runs the same test at depth 16 and fails if depth 32 is slower at any
+latency. ``CTRL.enable`` is 1, ``msg_valid`` is held high, every message comes from a new
+device, ``m_axi_arready`` is high and each beat returns exactly L cycles after its address.
+The rate is taken from the 300th to the 1,100th acceptance of 1,200 messages, and the test
+fails below half of the capped estimate.
+
+.. list-table:: All-miss rate in messages a cycle (simulation of the RTL)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - L
+     - Depth 32, capped estimate
+     - Depth 32, ``+test=miss_rate``
+     - Depth 16, capped estimate
+     - Depth 16, ``make bench-depth``
+   * - 20
+     - 0.25
+     - 0.2434
+     - 0.25
+     - 0.1935
+   * - 40
+     - 0.25
+     - 0.2482
+     - 0.16
+     - 0.1322
+   * - 60
+     - 0.229
+     - 0.1965
+     - 0.114
+     - 0.0994
+   * - 100
+     - 0.145
+     - 0.1328
+     - 0.073
+     - 0.0664
+
+At depth 32 and a latency of 20 or 40 cycles the cap limits the rate, which comes within 3%
+of 0.25. Where the estimate is under the cap, at depth 32 from L = 60 on and at depth 16
+from L = 40 on, the tracker limits the rate to 83 to 91% of the estimate. At depth 16 and
+L = 20 the estimate of 0.267 only just exceeds the cap, and the rate is 0.1935, 77% of the
+cap.
 
 .. list-table:: Effect of the depth (estimates, 0.152 um2 a logic cell)
    :header-rows: 1
