@@ -32,8 +32,12 @@ set die_height [um [$die dy]]
 if {abs($die_width - 2.0 * $die_height) > 0.001} {
   fail outline "die is $die_width x $die_height um, not 2:1"
 }
+if {abs($die_width - 267.84) > 0.005 || abs($die_height - 133.92) > 0.005} {
+  fail outline "die is $die_width x $die_height um, not the frozen 267.84 x 133.92 um"
+}
 
-# utilization: cells, taps and macros over the core, fill aside, 52% at the floorplan
+# utilization: cells, taps and macros over the core, fill aside. The outline was sized for 52% at RTL freeze
+# (51.86% on the row grid), and RTL mends since then may raise it by up to one point before it is sized again
 set used 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -49,8 +53,8 @@ set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
 set stage [expr {$unplaced > 0 ? "floorplan" : "placed"}]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%% (%s)" \
   $die_width $die_height [um [$core dx]] [um [$core dy]] $utilization $stage]
-if {$stage eq "floorplan" && abs($utilization - 52.0) > 0.5} {
-  fail utilization [format "%.2f%% at the floorplan, not 52%%" $utilization]
+if {$stage eq "floorplan" && ($utilization < 51.5 || $utilization > 53.0)} {
+  fail utilization [format "%.2f%% at the floorplan, outside 51.5%% to 53%%" $utilization]
 }
 if {$stage eq "placed" && ($utilization < 51.5 || $utilization > 70.0)} {
   fail utilization [format "%.2f%% once placed" $utilization]

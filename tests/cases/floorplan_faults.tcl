@@ -1,5 +1,5 @@
 # planted faults for the floorplan check, applied to the placed database in memory
-set expected_failures {keepout_cells orientation pin_side keepout_wires scan_clock vt_mix}
+set expected_failures {keepout_cells orientation pin_side keepout_wires scan_clock vt_mix outline}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -69,3 +69,6 @@ foreach inst [$block getInsts] {
     $inst swapMaster $twin
   }
 }
+
+# the die rounded up by one row pair, still 2:1
+$block setDieArea [odb::new_Rect 0 0 [expr {round(268.92 * $dbu)}] [expr {round(134.46 * $dbu)}]]
