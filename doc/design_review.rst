@@ -25,9 +25,9 @@ protocol models). ``make flow-floorplan-check`` is the floorplan and scan check 
        so it is lost or overwrites a parked message, and each later ``SYNC`` waits
        forever.
      - high
-     - The queue is read only when a parking slot can be reserved, and a hit releases its
-       reservation. Entries beyond 40 are never used, so the depth is chosen within 16
-       to 40.
+     - The queue is read only when a parking slot can be reserved. A hit or a drop
+       releases its reservation when it resolves, and a miss when the walker takes it
+       from the buffer (A7).
      - The case at depth 48 cannot run, because the testbench cannot override
        parameters. ``test=misses`` sends 48 messages for new devices with reads of 200 to
        220 cycles, which fills every entry and parking slot at the built depth, and
@@ -137,10 +137,11 @@ protocol models). ``make flow-floorplan-check`` is the floorplan and scan check 
      - medium
      - The depth is set, the netlist is synthesized again, and the outline is sized from
        that netlist. Depth and outline are frozen together.
-     - ``make flow-floorplan-check`` fails unless the utilization at the floorplan is
-       within 0.5 points of 52% for the netlist built at the set depth (51.86% for the
-       trial netlist at depth 32). Depth and outline are frozen at 32 and
-       267.84 x 133.92 um, and the sign-off configuration holds the outline as goals.
+     - ``make flow-floorplan-check`` fails on any outline but the frozen
+       267.84 x 133.92 um and on a utilization at the floorplan outside 51.5 to 53%
+       (51.86% for the trial netlist at depth 32, 52.77% for the current RTL, A5). Depth
+       and outline are frozen at 32 and 267.84 x 133.92 um, and the sign-off
+       configuration holds the outline as goals.
    * - R12
      - A lookup misses ITE address A in the cycle after a fill of A was written past it.
        Its new walk fills A into a second way. After the ITE changes, ``INV_EVENT``
@@ -291,3 +292,122 @@ The edge-6 stage was judged marginal, not shown to fail: the tree is about 90 to
 deeper than the tag compare, against the 150 ps kept. On release 1.0's block without the
 check the stage had 160.7 ps at SS and the macro data 205.6 ps, and the tree runs beside the
 compare, so the check stays in the edge-6 stage (runs/016_closure_margins.rst).
+
+Walker fill queues, INV_EVENT and frozen outline
+------------------------------------------------
+
+Three later changes were reviewed in the same way against the requirements and the design
+as built: the walker's fill queues and step retries, ``INV_EVENT`` after a failed read or
+with its event out of range, and the floorplan on the frozen outline. A8 concerns a part of
+the design that the changes left as it was. Each case was checked on the RTL. None showed
+the RTL breaking a rule of the specification or the requirements, so the fixes are to the
+Interface specification and the Implementation plan, except A4, which is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - A device-table fill reads its set at edge a and writes it at a + 2 on the
+       single-port macro. If only the queue read of the fill's own cycle were withheld, a
+       message read two cycles later would read the macro at a + 2, the edge of the
+       write. The documents did not say how the block avoids this.
+     - medium
+     - None in the RTL. The lookup also withholds the queue read whose device-table read
+       would fall on the write edge, and a message read between the two takes edge
+       a + 1, so a device-table fill costs two queue reads. The Implementation plan
+       (Misses and walks) gives the edges and the Interface specification (Requests that
+       meet) the cost. The pipeline model withholds every queue read whose device-table
+       read would meet a scheduled access of the port.
+     - ``test=workload``, ``test=random`` and ``test=miss_rate`` take fills under message
+       traffic. No check of the testbench watches the macro port itself.
+   * - A2
+     - Where the tracker limits the all-miss rate (depth 16 at L = 20 to 100, depth 32
+       at L = 60 and 100), the rates are 98 to 100% of ``TRACKER_DEPTH`` / (2L + 41) and
+       83 to 91% of the plan's ``TRACKER_DEPTH`` / (2L + 20). At depth 16 and L = 20 the
+       tracker, not the cap, limits the rate (0.1935 against 16 / 81). The depth range
+       and the depth table's rates at L = 100 rested on 2L + 20.
+     - medium
+     - The plan derives the holding time from the stages, 2L + 38 cycles and about 3
+       more until the entry is taken again. It gives the depth table's rates as
+       ``TRACKER_DEPTH`` / 241 and states how the measured rates stand against the
+       specification's estimate, whose claim and goal stay as they are.
+     - ``test=miss_rate`` at depth 32 and ``make bench-depth`` at depth 16, at
+       L = 20, 40, 60 and 100. Both fail under half of the specification's capped
+       estimate.
+   * - A3
+     - Messages (D, E1) and (D, E2) of one new device: the second waits for the first
+       walk's device-table read and makes no device-table fill, so the pair takes four to
+       six queue-read cycles and exceeds 0.25. Invalid ITEs make no translation fill.
+       With every message from a new device the block can also exceed 0.25, because a
+       translation fill taken in a cycle of a device-table fill costs no queue read of its
+       own (0.2747 at depth 32 and L = 28).
+     - low
+     - The Misses row of the Interface specification states the conditions of its
+       estimate (each message from a new device, valid entries, events in range, OKAY
+       responses with ``m_axi_rlast`` high) and that the rate may exceed the cap. The
+       plan gives the queue-read point's range of 0.25 to 1/3.
+     - ``test=miss_rate`` sends messages of new devices only. It checks the goal of half
+       the estimate, so a rate above the cap passes.
+   * - A4
+     - The Ordering protocol models were checked before the walker had its two-slot fill
+       queues and step retries. The stale check of a fill at its acceptance from the head
+       of its queue, and the rule that a walk's result waits until its own device-table
+       fill has left the queue, are not model-checked. Without the second rule an entry
+       can be freed and taken by a new message while its fill is queued, and the fill's
+       stale check then reads the new message's entry.
+     - medium
+     - Open. The Ordering protocol models are being extended for it, with model variants
+       for the fill queue's stale check at acceptance and for the rule that a walk's
+       result waits for its own device-table fill to leave the queue.
+     - Ordering protocol models
+   * - A5
+     - The plan said that the floorplan script computes the outline from the synthesized
+       netlist. The script takes the frozen 267.84 x 133.92 um outline, and the netlist of
+       the current RTL fills 52.77% of its core at the floorplan (8,495.8 um2 of cells,
+       171.1 um2 of taps and 9,804.2 um2 of macros in 265.68 x 131.76 um), against 51.86%
+       at the freeze.
+     - medium
+     - The plan (Outline, Outline and depth) states that the outline is frozen and taken
+       as it stands, the current utilization and the floorplan check's range of 51.5 to
+       53%.
+     - ``make flow-floorplan-check``, with its planted case of another outline, and the
+       sign-off goals on die width and height.
+   * - A6
+     - Under full traffic of messages that hit the device-table cache, a translation fill
+       waits, with the queue held, for the two messages read just before it and then
+       takes its own cycle, so it costs three queue reads. A device-table fill costs two.
+       The specification gave one for each fill and each completed walk.
+     - low
+     - The Interface specification (Requests that meet) gives one to three queue reads for
+       a translation fill, two for a device-table fill, and one for a completed walk only
+       when a hit holds the collection stage in its cycle.
+     - ``test=workload`` and ``test=random`` check that misses complete under message
+       traffic. No test measures the cost.
+   * - A7
+     - The plan gave only a hit's release of its miss-buffer reservation, at edge 6, and
+       concluded that entries beyond 40 are never used. A hit or a drop releases it at
+       edge 8, and a miss when the walker reads it from the buffer, at edge 10 at the
+       earliest, so a walk holds its entry without a slot. With 48 entries and reads of
+       100 cycles, about 43 entries are busy on average in the all-miss test.
+     - low
+     - The plan (Translation pipeline, Sizing of the in-flight tracker) states the release
+       points and that every entry can hold a walk, so the whole range of 16 to 48
+       entries is used. R1 is corrected.
+     - ``test=misses`` fills every entry and parking slot with reads of 200 to 220 cycles.
+       No test checks the cycle of the release.
+   * - A8
+     - ``INV_DEVICE`` with a matching or bad way in every row of the eight translation
+       macros: each such row is written in a cycle that holds the sweep's reads, so the
+       sweep takes 514 cycles instead of 256, and 259 when no way is removed.
+     - low
+     - The Interface specification (Commands) and the plan give about 260 cycles and one
+       more for each pair of sets with a way to remove, about 515 at most. No rule bounds
+       the time to the acknowledge, so the RTL stays as it is.
+     - ``test=invalidate`` checks the outcome of ``INV_DEVICE`` against traffic. No test
+       holds its duration.

@@ -773,9 +773,11 @@ completes its own message with the data that it read, but its fill is discarded.
      - Those with the same device and event.
    * - ``INV_DEVICE``
      - The device's device-table way, and every translation way whose recorded device ID
-       bits 7:0 match. The translation cache is swept in 256 cycles. Ways of other devices
-       with the same low bits are also removed, which costs only misses. A way of an ITE
-       that devices share records the device of its last fill, so it may stay.
+       bits 7:0 match. The translation cache is swept in about 260 cycles, and one cycle
+       more for each pair of sets s and s + 256 in which a way is removed, so in about
+       515 at most. Ways of other devices with the same low bits are also removed, which
+       costs only misses. A way of an ITE that devices share records the device of its
+       last fill, so it may stay.
      - Those with the same device.
    * - ``INV_ALL``
      - Both caches, swept in 256 cycles.
@@ -857,8 +859,12 @@ order is free, either outcome is correct and the testbench must accept both.
    * - A translation that completes in the cycle in which a command enters
      - Order free. The acknowledge follows that translation in both cases.
    * - Message traffic against cache fills and replays
-     - Fills and completed walks each take a cycle in which no message leaves the
-       queue, so misses complete under full message traffic.
+     - A device-table fill takes two cycles in which no message leaves the queue. A
+       translation fill takes one to three, because it waits, with the queue held, for
+       up to two messages that were read just before it and hit the device-table cache.
+       A completed walk takes one only when a message that hits both caches holds the
+       collection stage in its cycle. Fills and replays are taken ahead of the queue, so
+       misses complete under full message traffic.
    * - A ``CTRL.enable`` write against arriving messages
      - Queue reads start or stop at the ``clk`` edge at which the write is performed.
        Which messages are read before it is free.
@@ -1019,8 +1025,11 @@ fixed delay from pending write to ``dlv_valid``.
        returns each credit within 8 cycles of its delivery.
    * - Misses (estimate)
      - ``TRACKER_DEPTH`` / (2L + 20) messages per cycle, at most 0.25
-     - All messages miss both caches, and each read takes L cycles from address to
-       beat. At most ``TRACKER_DEPTH`` messages are in flight.
+     - Every message comes from a device that no earlier message used, so it misses
+       both caches and makes its own device-table read and fill. Every device-table
+       entry and ITE is valid, every event is in range, and every read returns OKAY with
+       ``m_axi_rlast`` high, L cycles after its address. ``m_axi_arready`` is high. At
+       most ``TRACKER_DEPTH`` messages are in flight. The rate may exceed the cap.
 
 Both rates are measured as a percentage of cycles with a transfer, over a window after the
 caches have been filled, and the specification's goal is at least 99%. For misses the

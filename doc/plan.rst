@@ -167,8 +167,10 @@ The pending bit is written 9 cycles after acceptance, within the specification's
 A message is read from the queue only when an in-flight entry is free, a miss-buffer slot
 can be reserved for it, each bank can take eight more sets, ``CTRL.enable`` is 1 and no
 command is updating the caches. Fills, then the slot needed by a replay, then the queue,
-take the pipeline in that order. A hit releases its reservation at edge 6, so the
-32-entry miss buffer cannot overflow.
+take the pipeline in that order. A hit or a drop releases its reservation at edge 8, when
+the tracker has registered its resolution, and a miss releases it when the walker reads the
+message from the miss buffer, at edge 10 at the earliest. The 32-slot miss buffer therefore
+cannot overflow, while a walk keeps only its in-flight entry.
 
 Misses and walks
 ~~~~~~~~~~~~~~~~
@@ -202,13 +204,19 @@ reports its entry to the tracker on its own result port (``fill_result_valid``,
 ``fill_result_tag``). A walk that ends without a translation fill reports on the step result
 port (``walk_result_valid``), so neither kind of result waits for the other.
 
-The lookup takes a fill only while no command updates the caches. It takes a device-table
-fill when no device-table set update is in progress, and a translation fill when no
-translation set update is in progress and no message in the device stage hit the
-device-table cache, because such a message reads a translation set at the fill's read edge.
-A message that missed the device-table cache reads no translation set and never holds a fill
-back. While a translation fill waits for a message that hit, no message is read from the
-queue.
+The lookup takes a fill only while no command updates the caches and no set update of the
+same cache is in progress. A fill taken in the cycle before edge a reads its set at edge a
+and writes it at edge a + 2, so the next fill of that cache is taken for edge a + 3 at the
+earliest. A message reads the device-table cache one edge after its queue read and the
+translation cache three edges after it. For a device-table fill the lookup withholds the two
+queue reads whose device-table reads would fall at edges a and a + 2, and a message read
+between them takes edge a + 1. A translation fill is taken only when no message in the
+device stage hit the device-table cache, because such a message reads a translation set at
+edge a, and the queue read of the cycle of acceptance is withheld because its translation
+read would fall at edge a + 2. While a translation fill waits for a message that hit, no
+message is read from the queue, so it waits two cycles at most. A message that missed the
+device-table cache reads no translation set and never holds a fill back. Under full traffic
+a device-table fill therefore costs two queue reads and a translation fill one to three.
 
 A device-table set update is a read and a write of one set that no other access
 splits, because the macro has no write mask. A fill first reads its set, overwrites the
@@ -222,9 +230,13 @@ Commands
 
 A command enters at the queue-read point. The tracker copies each busy entry that the
 command covers into the wait mask and marks their walks stale. Until the command's cache
-updates are done, no message is read and no fill is taken. ``INV_DEVICE`` and ``INV_ALL``
-sweep the 512 translation sets in 256 cycles, both halves at once, and ``INV_ALL`` clears
-the 64 device-table sets in the first 64 cycles of its sweep. The command completes when its
+updates are done, no message is read and no fill is taken. ``INV_ALL`` writes the 512
+translation sets invalid in 256 cycles, both halves at once, and clears the 64 device-table
+sets in the first 64 cycles of its sweep. The ``INV_DEVICE`` sweep reads one row of the eight
+translation macros (sets s and s + 256) a cycle and checks it in the next cycle. A row with a
+matching or bad way is written in the cycle after that, which holds the reads for one cycle.
+The sweep takes 259 cycles from its start when no way is removed and one more for each row
+with a way to remove, up to 514 cycles when every row has one. The command completes when its
 updates are done and the wait mask is empty.
 
 ``INV_EVENT`` looks up its device in the device-table cache once the lookup pipeline has
@@ -318,16 +330,46 @@ Sizing of the in-flight tracker
 -------------------------------
 
 At one message per cycle a hit holds its entry from edge 2 to its landing after edge 9, so
-hits alone need about 8 entries. Up to 32 further messages can be parked, so entries beyond
-40 are never used. The tracker is the largest unit: an entry is about 150 flops with its
-compares, about 750 cells.
+hits alone need about 8 entries. The miss buffer bounds only the parked messages, because a
+miss gives its slot back when the walker takes it (`Translation pipeline`_), so every entry
+can hold a walk and the whole accepted range of 16 to 48 entries is used. The tracker is the
+largest unit: an entry is about 150 flops with its compares, about 750 cells.
 
-With all messages missing both caches and a read latency of L cycles, each message holds its
-entry for about 2L + 20 cycles, so the tracker allows about ``TRACKER_DEPTH`` / (2L + 20)
-messages a cycle (an estimate). The queue-read point caps the rate at 0.25, because every
-such message takes four of its cycles: its queue read, its device-table fill, its
-translation fill and its replay. From 16 entries up the estimate at a read latency of 20
-cycles exceeds the cap, so ``TRACKER_DEPTH`` lies in 16 to 40.
+A message that misses both caches, with a read latency of L cycles, holds its entry for
+2L + 38 cycles when nothing else waits.
+
+.. list-table:: Entry holding time of an all-miss message (simulation of the RTL)
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Step
+     - Cycles
+   * - Queue read to the walker's read of the parked message
+     - 8
+   * - Device-table read address transferred
+     - 4
+   * - Device-table read
+     - L
+   * - Beat through the step pipeline (fill queued, ITE address), ITE read address
+       transferred
+     - 12
+   * - ITE read
+     - L
+   * - Beat through the step pipeline, translation fill, replay, pending write, entry freed
+     - 14
+
+A freed entry is taken again about 3 cycles later, so each entry serves one message every
+2L + 41 cycles and the tracker allows ``TRACKER_DEPTH`` / (2L + 41) messages a cycle. The
+Interface specification's estimate, ``TRACKER_DEPTH`` / (2L + 20) capped at 0.25, counts 21
+cycles fewer.
+
+The queue-read point takes three or four cycles of each such message: its queue read, the
+two queue reads withheld for its device-table fill, and one for its translation fill unless
+that fill is taken in one of the other two (`Misses and walks`_). Its replay takes none,
+because no hit holds the collection stage. The point therefore allows 0.25 to 1/3 of a
+message a cycle, and the specification's cap of 0.25 can be exceeded. At L = 20 the tracker
+reaches 0.25 from 21 entries up (81 / 4), so at depth 16 it limits the rate even at short
+latency.
 
 The directed test ``+test=miss_rate`` measures the rate at depth 32, and
 ``make bench-depth`` runs the same test at depth 16 and fails if depth 32 is slower at any
@@ -366,11 +408,13 @@ fails below half of the capped estimate.
      - 0.073
      - 0.0664
 
-At depth 32 and a latency of 20 or 40 cycles the cap limits the rate, which comes within 3%
-of 0.25. Where the estimate is under the cap, at depth 32 from L = 60 on and at depth 16
-from L = 40 on, the tracker limits the rate to 83 to 91% of the estimate. At depth 16 and
-L = 20 the estimate of 0.267 only just exceeds the cap, and the rate is 0.1935, 77% of the
-cap.
+Where the tracker limits the rate, at depth 16 at every latency and at depth 32 from L = 60
+on, the rate is 98 to 100% of ``TRACKER_DEPTH`` / (2L + 41), which is 83 to 91% of the
+specification's estimate. At depth 16 and L = 20 the rate is 77% of the capped estimate. At
+depth 32 and a latency of 20 or 40 cycles the tracker allows more than 0.25, and the
+queue-read point and the fill queues set the rate. Every rate is above the specification's
+goal of half the estimate. The same test at depth 32 with a latency of 28 cycles gives
+0.2747, above the cap.
 
 .. list-table:: Effect of the depth (estimates, 0.152 um2 a logic cell)
    :header-rows: 1
@@ -387,25 +431,33 @@ cap.
      - 5,780
      - 29,960
      - 245 x 122
-     - 0.07
+     - 0.066
    * - 24
      - 44,000
      - 6,690
      - 31,720
      - 252 x 126
-     - 0.11
+     - 0.100
    * - 32
      - 50,000
      - 7,600
      - 33,470
      - 259 x 129
-     - 0.15
+     - 0.133
    * - 40
      - 56,000
      - 8,510
      - 35,220
      - 265 x 133
-     - 0.18
+     - 0.166
+   * - 48
+     - 62,000
+     - 9,420
+     - 36,970
+     - 272 x 136
+     - 0.199
+
+The miss rate is ``TRACKER_DEPTH`` / 241, the tracker's limit at L = 100.
 
 The depth is set after the first synthesis to come nearest to 50,000 logic cells. The
 netlist is then synthesized again at that depth and the outline is sized from it, so that
@@ -641,12 +693,13 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle twice as wide as it is tall, with the core inset by 1.08 um on
-every side and the height on the 0.54 um row-pair grid. The core is sized for 52%
-utilization, counting cells, taps and macros. The floorplan script computes the outline
-from the synthesized netlist, with each flop counted at the area of its scan twin, in two
-passes so that the taps are counted. With the estimates of 7,600 um2 of cells and 9,804 um2
-of macros the core would be 33,470 um2, about 129 by 260 um. The trial netlist has
-8,178.5 um2 of cells, so the core is 265.68 by 131.76 um (see `Outline and depth`_).
+every side and the height on the 0.54 um row-pair grid. The core was sized at RTL freeze
+for 52% utilization, counting cells, taps and macros, with each flop at the area of its scan
+twin. With the estimates of 7,600 um2 of cells and 9,804 um2 of macros the core would be
+33,470 um2, about 129 by 260 um. The trial netlist had 8,178.5 um2 of cells, which gave a die
+of 267.84 by 133.92 um and a core of 265.68 by 131.76 um (see `Outline and depth`_). The
+outline has stayed fixed since then. The floorplan script takes it as it stands and reports
+the utilization of the netlist that it reads.
 
 Placement
 ~~~~~~~~~
@@ -766,7 +819,10 @@ The sign-off configuration holds the die width and height as goals.
      - 13.9%
 
 The die height is rounded to the 0.54 um grid, which leaves the utilization at 51.86%
-rather than exactly 52%.
+rather than exactly 52%. The parity and the later RTL changes raise it in the same outline.
+The netlist of the current RTL has 8,495.8 um2 of cells, 171.1 um2 of taps and 9,804.2 um2
+of macros, 52.77% of the core at the floorplan. The floorplan check of CI holds the frozen
+outline and a utilization of 51.5 to 53% at the floorplan.
 
 
 Power grid
