@@ -2693,7 +2693,7 @@ module tb_safflower_its;
   endtask
 
   task automatic test_miss_rate();
-    int    latencies[4] = '{20, 40, 60, 100};
+    int    latencies[7] = '{20, 30, 40, 50, 60, 80, 100};
     real   rate;
     real   estimate;
     string slow;
