@@ -371,50 +371,67 @@ message a cycle, and the specification's cap of 0.25 can be exceeded. At L = 20 
 reaches 0.25 from 21 entries up (81 / 4), so at depth 16 it limits the rate even at short
 latency.
 
-The directed test ``+test=miss_rate`` measures the rate at depth 32, and
-``make bench-depth`` runs the same test at depth 16 and fails if depth 32 is slower at any
-latency. ``CTRL.enable`` is 1, ``msg_valid`` is held high, every message comes from a new
-device, ``m_axi_arready`` is high and each beat returns exactly L cycles after its address.
-The rate is taken from the 300th to the 1,100th acceptance of 1,200 messages, and the test
-fails below half of the capped estimate.
+The directed test ``+test=miss_rate`` measures the rate at L = 20, 30, 40, 50, 60, 80 and
+100. ``CTRL.enable`` is 1, ``msg_valid`` is held high, every message comes from a new device,
+``m_axi_arready`` is high and each beat returns exactly L cycles after its address. The rate
+is taken from the 300th to the 1,100th acceptance of 1,200 messages, and the test fails below
+half of the capped estimate. Sign-off runs it at depth 32. ``make bench-depth`` builds the
+testbench at depths 16, 40 and 48 as well, runs every test there, and fails if a deeper
+tracker is slower than a shallower one at any latency.
 
-.. list-table:: All-miss rate in messages a cycle (simulation of the RTL)
+.. list-table:: All-miss rate in messages a cycle (simulation of the RTL, ``make bench-depth``)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
    * - L
-     - Depth 32, capped estimate
-     - Depth 32, ``+test=miss_rate``
-     - Depth 16, capped estimate
-     - Depth 16, ``make bench-depth``
+     - Depth 16
+     - Depth 32
+     - Depth 40
+     - Depth 48
    * - 20
-     - 0.25
-     - 0.2434
-     - 0.25
      - 0.1935
+     - 0.2434
+     - 0.2713
+     - 0.2841
+   * - 30
+     - 0.1584
+     - 0.2740
+     - 0.2533
+     - 0.2734
    * - 40
-     - 0.25
-     - 0.2482
-     - 0.16
      - 0.1322
+     - 0.2482
+     - 0.2776
+     - 0.2630
+   * - 50
+     - 0.1135
+     - 0.2168
+     - 0.2636
+     - 0.2468
    * - 60
-     - 0.229
-     - 0.1965
-     - 0.114
      - 0.0994
+     - 0.1965
+     - 0.2415
+     - 0.2651
+   * - 80
+     - 0.0796
+     - 0.1592
+     - 0.1938
+     - 0.2293
    * - 100
-     - 0.145
-     - 0.1328
-     - 0.073
      - 0.0664
+     - 0.1328
+     - 0.1653
+     - 0.1923
 
 Where the tracker limits the rate, at depth 16 at every latency and at depth 32 from L = 60
 on, the rate is 98 to 100% of ``TRACKER_DEPTH`` / (2L + 41), which is 83 to 91% of the
-specification's estimate. At depth 16 and L = 20 the rate is 77% of the capped estimate. At
-depth 32 and a latency of 20 or 40 cycles the tracker allows more than 0.25, and the
-queue-read point and the fill queues set the rate. Every rate is above the specification's
-goal of half the estimate. The same test at depth 32 with a latency of 28 cycles gives
-0.2747, above the cap.
+specification's estimate. At depth 16 and L = 20 the rate is 77% of the capped estimate.
+Every rate is above the specification's goal of half the estimate. Where the tracker allows
+more than 0.25, the queue-read point and the fill queues set the rate, and it depends on how
+the fills of the two caches line up: depth 40 is slower than depth 32 at L = 30, and depth 48
+slower than depth 40 at L = 40 and 50. A deeper tracker is therefore not always faster above
+the cap, and ``make bench-depth`` fails on it (an open item).
 
 .. list-table:: Effect of the depth (estimates, 0.152 um2 a logic cell)
    :header-rows: 1

@@ -1,8 +1,8 @@
 # the bench at other tracker depths. The bench may not override the design's parameters, so the top is copied
 # with its default changed, and the kit's clock gate is given a latch model of its function.
-# The all-miss rates of every depth are then compared at each read latency, and a deeper tracker must not be slower
+# The all-miss rates of every depth, 16 to 48, are then compared at each read latency, and a deeper tracker must not be slower
 BENCH_DEPTH       ?= 16
-BENCH_DEPTH_HIGH  ?= 40
+BENCH_DEPTH_HIGH  ?= 40 48
 BENCH_DEPTH_BASE  := 32
 BENCH_DEPTH_LIST  := $(shell printf '%s\n' $(BENCH_DEPTH) $(BENCH_DEPTH_BASE) $(BENCH_DEPTH_HIGH) | sort -nu)
 BENCH_DEPTH_OUT   := $(BUILD)/bench_depth
