@@ -1,6 +1,6 @@
 RUMUR ?= rumur
 CC ?= cc
-THREADS ?= 4
+THREADS ?= 3
 TIME_LIMIT ?= 300
 BUILD ?= ../../build/murphi
 
@@ -10,13 +10,17 @@ CFLAGS := -O2 -mcx16
 MODELS := ordering_protocol ordering_pipeline
 
 # each variant switches one rule of the design off and must fail on a matching check
-# (an extended regular expression, because the search on four threads may find any of them)
+# (an extended regular expression, because the search on three threads may find any of them)
 VARIANTS := \
 	ordering_protocol.DROP_STALE_FILLS \
 	ordering_protocol.MATCH_BEFORE_VICTIM \
 	ordering_protocol.ACK_AFTER_WAIT_MASK \
 	ordering_protocol.NO_WAIT_ON_STALE_WALK \
 	ordering_protocol.REPLAY_FROM_TRACKER \
+	ordering_protocol.STALE_CHECK_AT_ACCEPTANCE \
+	ordering_protocol.ITE_DONE_AFTER_OWN_DT_FILL \
+	ordering_protocol.JOIN_CHECKED_AT_ACT \
+	ordering_protocol.SWEEP_ON_FAILED_READ \
 	ordering_pipeline.SET_UPDATE_UNSPLIT \
 	ordering_pipeline.QUEUE_HELD_FOR_COMMAND
 
@@ -25,6 +29,10 @@ expect.ordering_protocol.MATCH_BEFORE_VICTIM := one valid (translation|device-ta
 expect.ordering_protocol.ACK_AFTER_WAIT_MASK := acknowledge while
 expect.ordering_protocol.NO_WAIT_ON_STALE_WALK := acknowledge while
 expect.ordering_protocol.REPLAY_FROM_TRACKER := every command is acknowledged" violated
+expect.ordering_protocol.STALE_CHECK_AT_ACCEPTANCE := fill after its invalidation|acknowledge with an invalidated
+expect.ordering_protocol.ITE_DONE_AFTER_OWN_DT_FILL := invalidated device-table fill queued|stale device-table fill after
+expect.ordering_protocol.JOIN_CHECKED_AT_ACT := acknowledge while a translation holds|every command is acknowledged" violated
+expect.ordering_protocol.SWEEP_ON_FAILED_READ := acknowledge with an invalidated translation way
 expect.ordering_pipeline.SET_UPDATE_UNSPLIT := written back after its invalidation|acknowledge with an invalidated device-table way
 expect.ordering_pipeline.QUEUE_HELD_FOR_COMMAND := acknowledge while a translation holds
 

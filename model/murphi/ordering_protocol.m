@@ -4,6 +4,7 @@ const
   ENTRIES: 2;
   DT_WAYS: 1;
   TC_WAYS: 2;
+  FILL_SLOTS: 2;
 
   -- plan rules, each switched off by one variant
   DROP_STALE_FILLS: true;
@@ -11,6 +12,10 @@ const
   ACK_AFTER_WAIT_MASK: true;
   NO_WAIT_ON_STALE_WALK: true;
   REPLAY_FROM_TRACKER: true;
+  STALE_CHECK_AT_ACCEPTANCE: true;
+  ITE_DONE_AFTER_OWN_DT_FILL: true;
+  JOIN_CHECKED_AT_ACT: true;
+  SWEEP_ON_FAILED_READ: true;
 
 type
   Device: scalarset(DEVICES);
@@ -18,14 +23,18 @@ type
   Tag: scalarset(ENTRIES);
   DtWay: 0..DT_WAYS-1;
   TcWay: 0..TC_WAYS-1;
+  FillSlot: 0..FILL_SLOTS-1;
 
   -- age of a copy of a table entry: OLD once software rewrote the entry in
   -- memory, DOOMED once an invalidation covering it was written
   Age: enum { FRESH, OLD, DOOMED };
 
   EntryState: enum { E_FREE, E_PARKED, E_RESULT, E_PIPE };
+  -- W_ISSUE_READ is an ITE-read step that has read the other walks and not yet
+  -- acted, W_FILL_TC a walk whose translation fill is queued
   WalkState: enum { W_IDLE, W_QUEUED_DT, W_QUEUED_TC, W_WAIT_DT, W_WAIT_TC,
-                    W_AXI_DT, W_AXI_TC, W_FILL_DT, W_FILL_TC, W_REPORT };
+                    W_AXI_DT, W_AXI_TC, W_ISSUE_READ, W_DT_DONE,
+                    W_ITE_DONE, W_ITE_JOINED, W_FILL_TC, W_REPORT };
   AxiState: enum { AXI_IDLE, AXI_REQUEST, AXI_DATA };
   CommandKind: enum { INV_EVENT, INV_DEVICE, INV_ALL, SYNC };
   CommandPhase: enum { C_IDLE, C_ISSUED, C_READ, C_WAIT };
@@ -43,6 +52,22 @@ type
     state: WalkState;
     wait_on: Tag;
     ok: boolean;
+    match: array [Tag] of boolean;
+  end;
+
+  DtFill: record
+    valid: boolean;
+    tag: Tag;
+    device: Device;
+    age: Age;
+  end;
+
+  TcFill: record
+    valid: boolean;
+    tag: Tag;
+    device: Device;
+    event: Event;
+    age: Age;
   end;
 
   DtCacheWay: record
@@ -71,6 +96,8 @@ var
 
   dtc: array [DtWay] of DtCacheWay;
   tc: array [TcWay] of TcCacheWay;
+  dt_fills: array [FillSlot] of DtFill;
+  tc_fills: array [FillSlot] of TcFill;
 
   entry: array [Tag] of Entry;
   walk: array [Tag] of Walk;
@@ -115,14 +142,95 @@ begin
   walk[t].state := W_IDLE;
   undefine walk[t].wait_on;
   undefine walk[t].ok;
+  undefine walk[t].match;
 end;
 
+-- fill queues
+
+function dt_fill_queued(t: Tag): boolean;
+begin
+  for s: FillSlot do
+    if dt_fills[s].valid then
+      if dt_fills[s].tag = t then return true; endif;
+    endif;
+  end;
+  return false;
+end;
+
+procedure clear_dt_fill(s: FillSlot);
+begin
+  dt_fills[s].valid := false;
+  undefine dt_fills[s].tag;
+  undefine dt_fills[s].device;
+  undefine dt_fills[s].age;
+end;
+
+procedure clear_tc_fill(s: FillSlot);
+begin
+  tc_fills[s].valid := false;
+  undefine tc_fills[s].tag;
+  undefine tc_fills[s].device;
+  undefine tc_fills[s].event;
+  undefine tc_fills[s].age;
+end;
+
+procedure push_dt_fill(t: Tag);
+var placed: boolean;
+begin
+  placed := false;
+  for s: FillSlot do
+    if !placed & !dt_fills[s].valid then
+      placed := true;
+      dt_fills[s].valid := true;
+      dt_fills[s].tag := t;
+      dt_fills[s].device := entry[t].device;
+      dt_fills[s].age := entry[t].dt_age;
+    endif;
+  end;
+  if !placed then error "device-table fill queue overrun"; endif;
+end;
+
+procedure push_tc_fill(t: Tag);
+var placed: boolean;
+begin
+  placed := false;
+  for s: FillSlot do
+    if !placed & !tc_fills[s].valid then
+      placed := true;
+      tc_fills[s].valid := true;
+      tc_fills[s].tag := t;
+      tc_fills[s].device := entry[t].device;
+      tc_fills[s].event := entry[t].event;
+      tc_fills[s].age := entry[t].ite_age;
+    endif;
+  end;
+  if !placed then error "translation fill queue overrun"; endif;
+end;
+
+procedure pop_dt_fill();
+begin
+  for s: FillSlot do
+    if s < FILL_SLOTS - 1 then dt_fills[s] := dt_fills[s + 1]; endif;
+  end;
+  clear_dt_fill(FILL_SLOTS - 1);
+end;
+
+procedure pop_tc_fill();
+begin
+  for s: FillSlot do
+    if s < FILL_SLOTS - 1 then tc_fills[s] := tc_fills[s + 1]; endif;
+  end;
+  clear_tc_fill(FILL_SLOTS - 1);
+end;
+
+-- the tracker clears a stale flag only when it allocates the entry again, so a
+-- fill still queued for a freed entry reads the flag of the old walk
 procedure free_entry(t: Tag);
 begin
   entry[t].state := E_FREE;
   undefine entry[t].device;
   undefine entry[t].event;
-  undefine entry[t].stale;
+  if !dt_fill_queued(t) then undefine entry[t].stale; endif;
   undefine entry[t].dt_age;
   undefine entry[t].ite_age;
   command.mask[t] := false;
@@ -148,7 +256,7 @@ end;
 procedure fill_dtc(d: Device; a: Age; victim: DtWay);
 var way: DtWay; found: boolean;
 begin
-  assert !(command.phase = C_WAIT & a = DOOMED) "stale device-table fill after its invalidation";
+  assert !(command.phase != C_ISSUED & a = DOOMED) "stale device-table fill after its invalidation";
   found := false;
   for w: DtWay do
     if MATCH_BEFORE_VICTIM & !found & dtc[w].valid then
@@ -169,7 +277,7 @@ end;
 procedure fill_tc(d: Device; e: Event; a: Age; victim: TcWay);
 var way: TcWay; found: boolean;
 begin
-  assert !(command.phase = C_WAIT & a = DOOMED) "stale translation fill after its invalidation";
+  assert !(command.phase != C_ISSUED & a = DOOMED) "stale translation fill after its invalidation";
   found := false;
   for w: TcWay do
     if MATCH_BEFORE_VICTIM & !found & tc[w].valid then
@@ -232,23 +340,51 @@ begin
   return !NO_WAIT_ON_STALE_WALK | !entry[o].stale;
 end;
 
-procedure start_ite_read(t: Tag);
+function same_ite(t: Tag; o: Tag): boolean;
+begin
+  return entry[o].device = entry[t].device & entry[o].event = entry[t].event;
+end;
+
+-- read and act are one cycle apart in the walker, too short to free and reuse
+-- an entry, so the act compares the ITE again where the model lets more happen
+procedure issue_or_join(t: Tag);
 var waiting: boolean;
 begin
   waiting := false;
   for o: Tag do
-    if !waiting & walk_in_flight(t, o, W_AXI_TC) then
-      if entry[o].device = entry[t].device & entry[o].event = entry[t].event then
+    if !waiting & walk[t].match[o] & entry[o].state != E_FREE then
+      if same_ite(t, o) & (!JOIN_CHECKED_AT_ACT | walk_in_flight(t, o, W_AXI_TC)) then
         walk[t].state := W_WAIT_TC;
         walk[t].wait_on := o;
         waiting := true;
       endif;
     endif;
   end;
+  undefine walk[t].match;
   if !waiting then
     walk[t].state := W_AXI_TC;
     axi[t] := AXI_REQUEST;
+    -- forward to the step behind, which read the walks before this issue
+    for o: Tag do
+      if walk[o].state = W_ISSUE_READ then
+        if same_ite(o, t) then walk[o].match[t] := true; endif;
+      endif;
+    end;
   endif;
+end;
+
+-- the step pipeline reads the other walks one cycle before it acts, and the
+-- model keeps that gap open only when the read found a walk to join
+procedure start_ite_read(t: Tag);
+begin
+  walk[t].state := W_ISSUE_READ;
+  for o: Tag do
+    walk[t].match[o] := false;
+    if walk_in_flight(t, o, W_AXI_TC) then
+      walk[t].match[o] := same_ite(t, o);
+    endif;
+  end;
+  if !exists o: Tag do walk[t].match[o] end then issue_or_join(t); endif;
 end;
 
 procedure report(t: Tag; ok: boolean);
@@ -256,6 +392,44 @@ begin
   walk[t].state := W_REPORT;
   walk[t].ok := ok;
   walk_result[t] := true;
+end;
+
+function wants_dt_fill(t: Tag): boolean;
+begin
+  return !DROP_STALE_FILLS | !entry[t].stale;
+end;
+
+function wants_tc_fill(t: Tag): boolean;
+begin
+  return walk[t].state = W_ITE_DONE & (!DROP_STALE_FILLS | !entry[t].stale);
+end;
+
+function dt_step_ready(t: Tag): boolean;
+begin
+  return !wants_dt_fill(t) | !dt_fills[FILL_SLOTS - 1].valid;
+end;
+
+-- the result frees the entry, so it must not pass the walk's own device-table fill
+function ite_step_ready(t: Tag): boolean;
+begin
+  return (!ITE_DONE_AFTER_OWN_DT_FILL | !dt_fill_queued(t))
+         & (!wants_tc_fill(t) | !tc_fills[FILL_SLOTS - 1].valid);
+end;
+
+procedure dt_step(t: Tag);
+begin
+  if wants_dt_fill(t) then push_dt_fill(t); endif;
+  start_ite_read(t);
+end;
+
+procedure ite_step(t: Tag);
+begin
+  if wants_tc_fill(t) then
+    push_tc_fill(t);
+    walk[t].state := W_FILL_TC;
+  else
+    report(t, true);
+  endif;
 end;
 
 -- table data reaches a walk, from its own read or from one it waited on
@@ -267,7 +441,8 @@ begin
   else
     entry[t].dt_age := a;
     if owner then
-      walk[t].state := W_FILL_DT;
+      walk[t].state := W_DT_DONE;
+      if dt_step_ready(t) then dt_step(t); endif;
     else
       start_ite_read(t);
     endif;
@@ -279,10 +454,11 @@ begin
   undefine walk[t].wait_on;
   entry[t].ite_age := a;
   if owner then
-    walk[t].state := W_FILL_TC;
+    walk[t].state := W_ITE_DONE;
   else
-    report(t, true);
+    walk[t].state := W_ITE_JOINED;
   endif;
+  if ite_step_ready(t) then ite_step(t); endif;
 end;
 
 procedure invalidate_caches();
@@ -335,6 +511,19 @@ begin
       endif;
     endif;
   end;
+  for s: FillSlot do
+    if dt_fills[s].valid then
+      if kind = INV_ALL | (kind = INV_DEVICE & dt_fills[s].device = command.device) then
+        dt_fills[s].age := doom(dt_fills[s].age);
+      endif;
+    endif;
+    if tc_fills[s].valid then
+      if kind = INV_ALL | (kind = INV_DEVICE & tc_fills[s].device = command.device)
+         | (kind = INV_EVENT & tc_fills[s].device = command.device & tc_fills[s].event = command.event) then
+        tc_fills[s].age := doom(tc_fills[s].age);
+      endif;
+    endif;
+  end;
   for t: Tag do
     if entry[t].state != E_FREE then
       if kind != SYNC & covers_entry(t) then
@@ -366,6 +555,11 @@ ruleset d: Device; valid: boolean do
         if dtc[w].device = d then dtc[w].age := age_out(dtc[w].age); endif;
       endif;
     end;
+    for s: FillSlot do
+      if dt_fills[s].valid then
+        if dt_fills[s].device = d then dt_fills[s].age := age_out(dt_fills[s].age); endif;
+      endif;
+    end;
     for t: Tag do
       if entry[t].state != E_FREE then
         if entry[t].device = d & !isundefined(entry[t].dt_age) then
@@ -388,6 +582,13 @@ ruleset d: Device; e: Event do
     for w: TcWay do
       if tc[w].valid then
         if tc[w].device = d & tc[w].event = e then tc[w].age := age_out(tc[w].age); endif;
+      endif;
+    end;
+    for s: FillSlot do
+      if tc_fills[s].valid then
+        if tc_fills[s].device = d & tc_fills[s].event = e then
+          tc_fills[s].age := age_out(tc_fills[s].age);
+        endif;
       endif;
     end;
     for t: Tag do
@@ -434,8 +635,13 @@ rule "software writes SYNC"
   issue(SYNC);
 end;
 
+-- traffic is stopped only with no command waiting to enter, no command read
+-- data, empty fill queues and no walk result or landing on its way, to keep the
+-- liveness pass short; every state gets there by those steps alone
 rule "traffic stops"
-  !drain
+  !drain & command.phase != C_ISSUED & !command_read
+  & !dt_fills[0].valid & !tc_fills[0].valid
+  & forall t: Tag do !walk_result[t] & !bank_set[t] end
 ==>
   drain := true;
 end;
@@ -482,13 +688,22 @@ begin
   endif;
 end;
 
-rule "command device-table read returns"
-  command_read
-==>
-  command_read := false;
-  if command.phase != C_READ then error "unexpected command read data"; endif;
-  if device_table[command.device] then invalidate_caches(); endif;
-  command.phase := C_WAIT;
+-- a read that fails leaves no ITE address, so every translation way is cleared
+ruleset failed: boolean do
+  rule "command device-table read returns"
+    command_read
+  ==>
+    command_read := false;
+    if command.phase != C_READ then error "unexpected command read data"; endif;
+    if failed then
+      if SWEEP_ON_FAILED_READ then
+        for w: TcWay do clear_tc_way(w); end;
+      endif;
+    elsif device_table[command.device] then
+      invalidate_caches();
+    endif;
+    command.phase := C_WAIT;
+  end;
 end;
 
 rule "command acknowledged"
@@ -509,6 +724,12 @@ rule "command acknowledged"
   end;
   for w: TcWay do
     assert !tc[w].valid | tc[w].age != DOOMED "acknowledge with an invalidated translation way";
+  end;
+  for s: FillSlot do
+    assert !dt_fills[s].valid | dt_fills[s].age != DOOMED
+      "acknowledge with an invalidated device-table fill queued";
+    assert !tc_fills[s].valid | tc_fills[s].age != DOOMED
+      "acknowledge with an invalidated translation fill queued";
   end;
   command.phase := C_IDLE;
   undefine command.kind;
@@ -544,6 +765,25 @@ ruleset t: Tag do
     walk[t].state = W_QUEUED_TC
   ==>
     start_ite_read(t);
+  end;
+
+  rule "step pipeline issues or joins an ITE read"
+    walk[t].state = W_ISSUE_READ
+  ==>
+    issue_or_join(t);
+  end;
+
+  -- a beat step that had to wait is taken again later
+  rule "device-table beat step"
+    walk[t].state = W_DT_DONE & dt_step_ready(t)
+  ==>
+    dt_step(t);
+  end;
+
+  rule "ITE beat step"
+    (walk[t].state = W_ITE_DONE | walk[t].state = W_ITE_JOINED) & ite_step_ready(t)
+  ==>
+    ite_step(t);
   end;
 
   -- memory is read at some time between the address and the data beat
@@ -591,25 +831,42 @@ ruleset t: Tag do
 
 end;
 
--- any victim, so no replacement policy is assumed
-ruleset t: Tag; victim: DtWay do
-  rule "device-table fill accepted"
-    walk[t].state = W_FILL_DT & command.phase != C_READ
+-- the head of a queue is taken or dropped on the stale flag of its entry as it
+-- stands in the cycle of acceptance; any victim, so no replacement policy is assumed
+function head_stale(t: Tag): boolean;
+begin
+  if !STALE_CHECK_AT_ACCEPTANCE | !DROP_STALE_FILLS then return false; endif;
+  if isundefined(entry[t].stale) then error "fill for an entry without a walk"; endif;
+  return entry[t].stale;
+end;
+
+ruleset victim: DtWay do
+  rule "device-table fill leaves its queue"
+    dt_fills[0].valid & command.phase != C_READ
   ==>
-    if entry[t].state != E_PARKED then error "fill for an entry that is not parked"; endif;
-    if !DROP_STALE_FILLS | !entry[t].stale then fill_dtc(entry[t].device, entry[t].dt_age, victim); endif;
-    start_ite_read(t);
+    var t: Tag;
+  begin
+    t := dt_fills[0].tag;
+    if !head_stale(t) then fill_dtc(dt_fills[0].device, dt_fills[0].age, victim); endif;
+    pop_dt_fill();
+    if entry[t].state = E_FREE & !dt_fill_queued(t) then undefine entry[t].stale; endif;
   end;
 end;
 
-ruleset t: Tag; victim: TcWay do
-  rule "translation fill accepted"
-    walk[t].state = W_FILL_TC & command.phase != C_READ
+ruleset victim: TcWay do
+  rule "translation fill leaves its queue"
+    tc_fills[0].valid & command.phase != C_READ
   ==>
-    if entry[t].state != E_PARKED then error "fill for an entry that is not parked"; endif;
-    if !DROP_STALE_FILLS | !entry[t].stale then
-      fill_tc(entry[t].device, entry[t].event, entry[t].ite_age, victim);
+    var t: Tag;
+  begin
+    t := tc_fills[0].tag;
+    if entry[t].state != E_PARKED | walk[t].state != W_FILL_TC then
+      error "fill result for an entry that is not waiting on its fill";
     endif;
+    if !head_stale(t) then
+      fill_tc(tc_fills[0].device, tc_fills[0].event, tc_fills[0].age, victim);
+    endif;
+    pop_tc_fill();
     report(t, true);
   end;
 end;
@@ -669,6 +926,10 @@ begin
   end;
   for w: DtWay do clear_dtc_way(w); end;
   for w: TcWay do clear_tc_way(w); end;
+  for s: FillSlot do
+    clear_dt_fill(s);
+    clear_tc_fill(s);
+  end;
   for t: Tag do
     axi[t] := AXI_IDLE;
     undefine axi_valid[t];
