@@ -301,7 +301,7 @@ as built: the walker's fill queues and step retries, ``INV_EVENT`` after a faile
 with its event out of range, and the floorplan on the frozen outline. A8 concerns a part of
 the design that the changes left as it was. Each case was checked on the RTL. None showed
 the RTL breaking a rule of the specification or the requirements, so the fixes are to the
-Interface specification and the Implementation plan, except A4, which is open.
+Interface specification and the Implementation plan, and A4 in the Ordering protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -362,10 +362,12 @@ Interface specification and the Implementation plan, except A4, which is open.
        can be freed and taken by a new message while its fill is queued, and the fill's
        stale check then reads the new message's entry.
      - medium
-     - Open. The Ordering protocol models are being extended for it, with model variants
-       for the fill queue's stale check at acceptance and for the rule that a walk's
-       result waits for its own device-table fill to leave the queue.
-     - Ordering protocol models
+     - The message model holds both fill queues, entry reuse and both rules, each behind
+       a constant, and a check at the act of a step that joins another walk's ITE read.
+       The cycle-timed pipeline model does not hold the queues (Ordering protocol models).
+     - ``make model``: the message model passes, and ``STALE_CHECK_AT_ACCEPTANCE``,
+       ``ITE_DONE_AFTER_OWN_DT_FILL`` and ``JOIN_CHECKED_AT_ACT`` each fail when switched
+       off
    * - A5
      - The plan said that the floorplan script computes the outline from the synthesized
        netlist. The script takes the frozen 267.84 x 133.92 um outline, and the netlist of
