@@ -108,7 +108,7 @@ HANDOFF_JOBS ?= 3
 signoff-block: flow-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k targets scan-shift four-state netlist-faults ir-assumed stage-slack \
+	$(MAKE) --no-print-directory -k targets scan-shift four-state netlist-faults ir-assumed stage-slack bench-depth \
 	  stage-slack-faults || status=1; \
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff HANDOFF_THREADS=2 || status=1; \
 	exit $$status
