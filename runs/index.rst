@@ -279,3 +279,14 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - ECO route rounds 12, 3, 0 violations; first pass 1,532 markers (run 024: 91,882)
      - ECO 1,255 cells imported, 31 repaired
      - :doc:`025_eco_passes`
+   * - 026
+     - 1efdeb2
+     - the whole design again, with the parity in the RTL and the three RTL mends: detailed route with 0
+       violations; the repair stage's route over the whole block had not ended at the record
+     - +9.6 (routed, flow's extraction)
+     - 0
+     - +1.7 (routed, flow's extraction, FF)
+     - 0
+     - 0 router violations after detailed route
+     - 19,946 with macros after detailed route
+     - :doc:`026_one_design`
