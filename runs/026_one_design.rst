@@ -66,12 +66,11 @@ Flow
      -
      - 23,904 violations after the first iteration, 12 left from the 6th to the 10th, 0 after the 11th
    * - repair
-     - not ended
+     - stopped
      - +9.6
      - +1.7
      - routed database extracted by the flow; two slew misses (332.8 and 331.8 ps against 320 ps) on one net,
-       repaired with one buffer; the incremental route over the whole block counted 1,559 violations after its
-       first iteration
+       repaired with one buffer; the route that followed stopped on DRT-1231 (see below)
    * - final
      - not run
      -
@@ -121,10 +120,32 @@ The three changes were reviewed against the requirements and the documents (Desi
 finding showed the RTL breaking a rule; the fixes are to the Interface specification, the Implementation plan
 and the message model.
 
+Repair stage
+------------
+
+The repair stage extracts the routed database and repairs only real violations. It found two slew misses at the
+inputs of ``_61046_`` and ``_61513_`` (332.8 and 331.8 ps against 320 ps), both on net ``_22110_``, which a
+``BUFx2`` drives to ten ``OAI22x1`` inputs spread over about 50 x 55 um beside the hot spot. The global route's
+repair, with its 30% slew margin, had not seen them. One buffer was inserted, and 2 nets lost their wires.
+
+Any detailed route after that runs the router's iterations over the whole block. Its first iteration counted
+1,559 violations and its second 1,481, on wires that the repair had not touched, and 30 minutes in the third
+stopped on::
+
+   [ERROR DRT-1231] Pin gen_bank\[2\].u_bank.queue_entry\[0\].data\[18\]$_DFF_P_/SI does not have access point
+
+The stage's fallback then destroyed every signal net's wires and started a route of the whole block from its
+guides, which would take about as long as the detailed route (8,523 s), and the run was stopped there. A second
+try of the stage outside the build, with the rows filled before its route as for the detailed route, counted the
+same 573 violations at 30% of the first iteration, so the fillers are not the cause, and it was stopped too.
+
+Two changes follow, each for the next run: the global route's repair must leave no slew miss for the routed
+database, and the repair stage must route only the repaired nets, with every other net held, and free only the
+net of a pin that stops the router, as the ECO's held route did.
+
 Not run
 -------
 
-The repair stage's route had not ended when this record was made, so there is no final database, sign-off run,
-own-script run on the layout, hand-off view or release bar of this RTL. ``make signoff`` from a clean checkout
-makes all of them.
+There is no final database, sign-off run, own-script run on the layout, hand-off view or release bar of this
+RTL. ``make signoff`` from a clean checkout makes all of them.
 

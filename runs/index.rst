@@ -282,7 +282,7 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
    * - 026
      - 1efdeb2
      - the whole design again, with the parity in the RTL and the three RTL mends: detailed route with 0
-       violations; the repair stage's route over the whole block had not ended at the record
+       violations; the repair stage's route stopped on DRT-1231 and the run was stopped
      - +9.6 (routed, flow's extraction)
      - 0
      - +1.7 (routed, flow's extraction, FF)

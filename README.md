@@ -28,9 +28,10 @@ all-miss traffic reaches 0.13 to 0.27 messages a cycle at depth 32 where it stay
 
 The whole design was laid out again from this RTL in run 026 (commit 1efdeb2, runs/026_one_design.rst). It
 reached a routed database with 0 router violations on the frozen outline, with the flow's own extraction giving +9.6 ps setup at SS and +1.7 ps hold at FF. Its repair
-stage found two slew violations (332.8 ps against 320 ps) and inserted one buffer, and its incremental route
-over the whole block had not ended when this commit was made, so the run has no final database, sign-off run,
-hand-off views or release bars yet. **Nothing of the current RTL is signed off**, and release 1.1 is not
+stage found two slew violations (332.8 ps against 320 ps) and inserted one buffer, and the route over the whole
+block that follows any repair stopped on DRT-1231 at a scan-in pin after 30 minutes, whereupon the stage began to
+route every net again. The run was stopped there, so it has no final database, sign-off run, hand-off views or
+release bars. **Nothing of the current RTL is signed off**, and release 1.1 is not
 declared. Release 1.0's figures below are those of the previous RTL.
 
 The scripts and patches that built release 1.0's ECO stay in eco/ and flow/scripts/eco_*.py, outside the
@@ -69,7 +70,9 @@ CI at commit 380a01d and from `make bench-depth`.
   the floorplan's utilization to 52.77% in the same outline; the floorplan check allows 51.5% to 53%.
 - **Hold margins** are thin: +1.7 ps at the routed database of run 026 by the flow's extraction, and +2.5 ps in
   release 1.0's block at sign-off. Hold inside a block can read 4 to 6 ps worse in flat top-level timing.
-- **Repair stage cost**: one repaired net makes the repair stage route the whole block again.
+- **Repair stage**: one repaired net makes the repair stage route the whole block again, which in run 026
+  stopped on DRT-1231 and fell back to routing every net. The global route's repair must leave no slew miss,
+  and the stage must route only the repaired nets with the others held.
 - **Checks with gaps**: DRC covers the 76 of 378 windows that sign-off samples; the hand-off SDC names each
   budget's reference register at TT; the cycle-timed pipeline model does not hold the walker's fill queues
   (Ordering protocol models).
