@@ -85,11 +85,26 @@ $(FLOW_BUILD)/5_2_route.odb: private override FLOW_THREADS := $(FLOW_ROUTE_THREA
 
 # repair on the routed database against its extracted parasitics, then a route of the nets that it touched
 $(FLOW_STAMPS)/eco.sum: FLOW_FORCE | $(FLOW_STAMPS)/detail_route.sum
-	$(call flow_stamp,$(FLOW_STAMPS)/detail_route.sum $(FLOW_KIT) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
+	$(call flow_stamp,$(FLOW_STAMPS)/detail_route.sum $(FLOW_KIT) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/repair_route.py flow/scripts/eco_hold.py flow/scripts/eco_keepout.py flow/scripts/corners.tcl flow/constraints/func.sdc,$(FLOW_PLATFORM))
 
+# eco.tcl writes 5_3_eco.odb itself when nothing needs repair, else 5_3_unrouted.odb for repair_route.py, which
+# routes the changed cells' nets with every other wire held (ECO_START_DB: the routed block, whose metal cuts
+# back the keep-out beside held clock wires)
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_BUILD)/5_2_route.odb
+	@rm -f $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_unrouted.odb
+	@rm -rf $(FLOW_BUILD)/repair_rounds
 	$(call flow_openroad,flow/scripts/extract.tcl,5_2_extract,EXTRACT_DB=$(abspath $(FLOW_BUILD)/5_2_route.odb) EXTRACT_SPEF=$(abspath $(FLOW_BUILD)/5_2_route.spef))
 	$(call flow_openroad,flow/scripts/eco.tcl,5_3_eco)
+	@if [ ! -f $@ ]; then \
+	  echo "openroad -python flow/scripts/repair_route.py > $(FLOW_LOGS)/5_3_repair_route.log"; \
+	  start=$$(date +%s); \
+	  $(FLOW_ENV) ECO_START_DB=$(abspath $(FLOW_BUILD)/5_2_route.odb) ECO_BUILD=$(abspath $(FLOW_BUILD)) \
+	    openroad -python -threads $(FLOW_THREADS) -exit flow/scripts/repair_route.py \
+	    > $(FLOW_LOGS)/5_3_repair_route.log 2>&1 \
+	    || { tail -40 $(FLOW_LOGS)/5_3_repair_route.log; echo "5_3_repair_route failed, see $(FLOW_LOGS)/5_3_repair_route.log"; exit 1; }; \
+	  echo "5_3_repair_route: $$(( $$(date +%s) - start )) s"; \
+	fi
+	@test -f $@ || { echo "the repair stage wrote no $@"; exit 1; }
 
 $(FLOW_BUILD)/5_3_eco.odb: private override FLOW_THREADS := $(FLOW_ROUTE_THREADS)
 

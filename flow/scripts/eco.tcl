@@ -75,27 +75,16 @@ foreach inst $changed {
 puts "eco: [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $build/logs/5_3_congestion.rpt
 
-# the router can stop on a pin with no access point (DRT-1231) on nets that the repair did not touch; the whole
-# block is then routed again on the global route's guides, with every signal net's wires destroyed
-if {[catch {detailed_route -output_drc $build/logs/5_3_eco_drc.rpt -verbose 1} message]} {
-  puts "eco: detailed route stopped ($message); every signal net is routed again on its guides"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $build/logs/5_3_eco_drc.rpt -verbose 1
+# A detailed route of the whole block after the repair reruns the router's first pass over every net: in run 026
+# that pass took 17 minutes and left 1,481 violations on wires that the repair had not touched, and the second
+# pass stopped on a pin with no access point (DRT-1231) away from the new cell. The nets of the changed cells are
+# therefore routed with every other wire held (flow/scripts/repair_route.py), from this database and these lists.
+set handle [open $build/5_3_nets.txt w]
+puts $handle [join [lsort [dict keys $rerouted]] "\n"]
+close $handle
+set handle [open $build/5_3_cells.txt w]
+foreach inst $changed {
+  puts $handle [$inst getName]
 }
-
-# fill as in detailed routing
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-write_stage 5_3_eco
+close $handle
+write_stage 5_3_unrouted
