@@ -525,7 +525,7 @@ def _session(path, log, threads):
 
 
 def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_iter=12, retries=5, corner_rounds=1,
-          check=True, copy_zones=(), copy_guides=False):
+          check=True, copy_zones=()):
     """Detailed route of the nets named in names, with every other routed signal net held. The nets whose wires
     on M1 to M3 meet a zone (the new or changed cells) are routed too, so that the router can move them aside
     for the new pins. Where violations remain, the signal nets named in them and the nets on M1 to M3 at the
@@ -565,8 +565,7 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_
     if message is not None:
         return f"write_db {start}: {message}", None, None
     state = {"first_round": sorted(to_route), "to_route": sorted(to_route), "free": [], "in": start,
-             "routed_all": sorted(to_route), "check": False, "copy_zones": list(copy_zones),
-             "copy_guides": copy_guides}
+             "routed_all": sorted(to_route), "check": False, "copy_zones": list(copy_zones)}
     routed = None
     corners_done = 0
     cut_pins = []
@@ -782,14 +781,7 @@ def round_main():
     print(f"eco_hold: round {state['round']}: {len(held)} routed nets held as special wiring, {waiting} nets "
           f"to route", flush=True)
     obstructions = clock_keepout(block, held, state.get("cut_points", []), f"round {state['round']}")
-    zones = list(state.get("copy_zones", []))
-    if state.get("copy_guides"):
-        # the router then sees every held shape that the routed nets can meet, not only those by earlier markers
-        for name in to_route:
-            for guide in block.findNet(name).getGuides():
-                box = guide.getBox()
-                zones.append([box.xMin(), box.yMin(), box.xMax(), box.yMax()])
-    obstructions += held_copies(block, held, zones, state.get("cut_points", []),
+    obstructions += held_copies(block, held, state.get("copy_zones", []), state.get("cut_points", []),
                                 f"round {state['round']}")
     # the router ends with a segmentation fault in dbITerm::setAccessPoint when it writes its access points
     # over those that the database keeps from an earlier route and the block holds special signal nets; it

@@ -2,10 +2,11 @@
 # It reads the repaired database (5_3_unrouted.odb), whose changed cells' nets have lost their wires and have
 # incremental global-route guides, and routes those nets, and the nets beside the changed cells on M1 to M3, with
 # every other routed net held (flow/scripts/eco_hold.py). The router counts no corner spacing against held wiring,
-# so held shapes within the routed nets' guides are copied as routing obstructions, which it does judge. In run 027
-# with copies only beside earlier markers, the whole-block check found 19 corner-spacing pairs after the first
-# round and 6 after one corner round. The route ends with that check and at most three corner rounds. A second
-# session then fills the rows and writes 5_3_eco.odb.
+# so the route ends with the router's checker over the whole block and corner rounds, in which held shapes near
+# each marker are copied as obstructions that the router does judge. In run 027 one such round took 19 pairs to
+# 6, so up to four are run. Copies over every held shape in the routed nets' guides were tried in their place and
+# left two end-of-line keep-out violations against the copies that three rounds did not clear. A second session
+# then fills the rows and writes 5_3_eco.odb.
 import os
 import subprocess
 import sys
@@ -73,7 +74,7 @@ print(f"repair_route: {len(names)} nets of {len(cells)} changed cells to route",
 
 work = os.path.join(build, "repair_rounds")
 message, routed_path, markers = eco_hold.route(design, block, names, os.path.join(logs, "5_3_eco_drc.rpt"), zones,
-                                               work, threads, check=True, corner_rounds=3, copy_guides=True)
+                                               work, threads, check=True, corner_rounds=4)
 if message is not None:
     sys.exit(f"repair_route: detailed route of the repaired nets: {message}")
 # markers left after the corner round are written down by the route (eco_hold: ... corner-spacing markers left)
