@@ -290,7 +290,9 @@ def held_copies(block, held, zones, cut_points, label, margin_um=COPY_MARGIN_UM)
     every held clock shape in run 025's reroute passes, they stopped the router on DRT-1231 at scan flops' SE
     pins, likely because the router gives every instance of a master and orientation the access points of one
     of them (not traced). In run 025's one corner round with copies within 1 um, all 137 pairs were cleared and
-    68 new ones came where the rerouted nets met held wires away from the markers."""
+    68 new ones came where the rerouted nets met held wires away from the markers. The zones of every corner
+    round so far are kept: in run 027's repair stage, with only the last round's markers copied, the same nets
+    went back and forth between two routes, at 6, 6, 4 and 8 pairs after four rounds."""
     if not zones:
         return []
     scale = block.getDbUnitsPerMicron()
@@ -568,6 +570,7 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_
              "routed_all": sorted(to_route), "check": False, "copy_zones": list(copy_zones)}
     routed = None
     corners_done = 0
+    fewest = None
     cut_pins = []
     for round_number in range(1, rounds + 1):
         state.update(round=round_number, end_iter=None if round_number == rounds else end_iter, check=False,
@@ -637,16 +640,20 @@ def route(design, block, names, drc_report, zones, work, threads, rounds=6, end_
             result = json.load(handle)
         if result["error"] is not None:
             return f"check after round {round_number}: {result['error']} (log {check_log})", routed, None
+        if fewest is None or result["violations"] < fewest[0]:
+            fewest = (result["violations"], routed, check["report"])
         if result["violations"] == 0 or corners_done == corner_rounds:
-            print(f"eco_hold: {result['violations']} corner-spacing markers left after {corners_done} corner rounds, "
-                  f"see {check['report']}", flush=True)
-            return None, routed, result["violations"]
+            # a corner round can leave more pairs than the round before it, so the route with the fewest is kept
+            print(f"eco_hold: {fewest[0]} corner-spacing markers left after {corners_done} corner rounds, in "
+                  f"{fewest[1]}, see {fewest[2]}", flush=True)
+            return None, fewest[1], fewest[0]
         corners_done += 1
         if not result["next"]:
             return f"check after round {round_number}: {result['violations']} corner-spacing markers between special " \
                    f"nets only, see {check['report']}", routed, None
         state.update(to_route=result["next"], free=result["next"], **{"in": routed},
-                     routed_all=sorted(set(state["routed_all"]) | set(result["next"])), copy_zones=result["zones"])
+                     routed_all=sorted(set(state["routed_all"]) | set(result["next"])),
+                     copy_zones=state["copy_zones"] + result["zones"])
     return f"violations remain after {rounds} rounds, see {drc_report}", routed, None
 
 

@@ -3,8 +3,8 @@
 # incremental global-route guides, and routes those nets, and the nets beside the changed cells on M1 to M3, with
 # every other routed net held (flow/scripts/eco_hold.py). The router counts no corner spacing against held wiring,
 # so the route ends with the router's checker over the whole block and corner rounds, in which held shapes near
-# each marker are copied as obstructions that the router does judge. In run 027 one such round took 19 pairs to
-# 6, so up to four are run. Copies over every held shape in the routed nets' guides were tried in their place and
+# the markers of every round so far are copied as obstructions that the router does judge, and the round with
+# the fewest pairs is kept. Copies over every held shape in the routed nets' guides were tried in their place and
 # left two end-of-line keep-out violations against the copies that three rounds did not clear. A second session
 # then fills the rows and writes 5_3_eco.odb.
 import os
