@@ -9,6 +9,8 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+`ifndef ITS_PLAIN_MACROS
+  // the testbench's parity faults; Icarus, which runs the netlist simulations, cannot build them
   // translation macro index, from gen_macro[N] in the instance name of the RTL and of the netlists
   int index = -1;
   int flip_address;
@@ -33,6 +35,7 @@ module fakeram_256x64 (
       for (int a = 0; a < 256; a++)
         its_fault_pkg::stored[index][a] = mem[a];
   end
+`endif
 
   // a write cycle also reads, and returns the word as it was before the write
   always @(posedge clk) begin
@@ -42,6 +45,7 @@ module fakeram_256x64 (
         mem[addr_in] <= wd_in;
     end
 
+`ifndef ITS_PLAIN_MACROS
     if (its_fault_pkg::parity_checks && ce_in && we_in && ^wd_in)
       $error("write of 0x%016h at address %0d has odd parity", wd_in, addr_in);
 
@@ -54,6 +58,7 @@ module fakeram_256x64 (
         its_fault_pkg::stored[index][flip_address][flip_position] = ~its_fault_pkg::stored[index][flip_address][flip_position];
       end
     end
+`endif
   end
 
 endmodule

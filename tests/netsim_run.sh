@@ -32,7 +32,7 @@ if [ "$mode" = compile ]; then
   for file in tests/$bench.v $NETSIM_CELLS $NETSIM_MACROS $directory/safflower_its.v; do
     [ -f "$file" ] || { echo "FAIL: $file is missing"; exit 1; }
   done
-  if ! iverilog -g2012 -o "$directory/$bench.vvp" -s "$bench" -I "$directory" tests/$bench.v $NETSIM_CELLS \
+  if ! iverilog -g2012 -DITS_PLAIN_MACROS -o "$directory/$bench.vvp" -s "$bench" -I "$directory" tests/$bench.v $NETSIM_CELLS \
       $NETSIM_MACROS "$directory/safflower_its.v" > "$log" 2>&1; then
     grep -v 'sorry: ifnone' "$log" | tail -30
     echo "FAIL: $bench does not compile, see $log"
