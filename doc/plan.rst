@@ -993,16 +993,18 @@ own, and ``flow/flow.mk`` reruns a stage when the content of its inputs changes.
    * - Global route
      - ``5_1_global_route``
      - Route with M2 and M3 kept half free, repair against the routed parasitics, with
-       slew held to 80% of its limit and hold repaired again after legalization.
+       slew held to 70% of its limit and hold repaired again after legalization.
    * - Detailed route
      - ``5_2_route``
      - Fill, then the detailed router.
    * - Repair
      - ``5_3_eco``
      - Slew, setup and hold repaired against the extracted parasitics of the routed
-       wires. Only new and resized cells move and only their nets lose their wires, but
-       the detailed router's first pass covers the whole block again. A routed block that
-       needs no repair is passed on unchanged.
+       wires. Only new and resized cells move. Their nets, and the nets that cross them on
+       M1 to M3, are routed again with every other wire held. The whole block is then
+       checked for corner spacing against the held wires, and up to four rounds route the
+       nets of such pairs again. A routed block that needs no repair is passed on
+       unchanged.
    * - Final
      - ``final/safflower_its``
      - Database and DEF, extraction, reports, and the GDS streamed by KLayout.
@@ -1016,3 +1018,10 @@ functional constraints exclude. Their hold is the same check as in shift mode, w
 trees and the same port delays at the mean clock arrival, so hold repair reaches the first
 flop of each chain. Slew is repaired with a margin because routed nets from weak drivers
 read up to 47% more slew than the global-route estimate.
+
+The repair stage holds every untouched wire as special wiring while it routes, because a
+detailed route of the routed block reruns the router's first pass over every net, which left
+1,481 violations on untouched wires in run 026. The router judges no corner spacing against
+special wiring, so the stage checks the whole block with the router's checker and routes the
+nets of each corner-spacing pair again. In those rounds the held shapes near every pair seen
+so far are copied as routing obstructions, which the router does judge.
