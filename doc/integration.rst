@@ -158,13 +158,13 @@ configuration lists the same points, and their coordinates are confirmed from th
 database. The block's static drop limit is 3% of the supply from these points down, and
 the drop in the quadrant's grid above them is the quadrant's share of the chip's budget.
 
-On release 1.0's block, which has no parity (run 015's database, rebuilt byte for byte in
-run 023), sign-off's workload gives 33.0 mW at SS with the macros at the specified 1.8 and
-0.6 mW, and ``make ir-assumed`` gives a drop of 2.78% on VDD and 2.45% on VSS. The drop is
-highest at the south row, 2.78% at the bank 2 macros, 2.69% at bank 3 and 2.64% at the
-south translation macros, and at most 2.34% elsewhere (run 016 gives every region). The
-quadrant's grid must keep its own drop within the chip's budget above the block's, since
-the two add.
+On release 1.1's block (run 028), sign-off's workload gives 33.5 mW at SS with the macros at
+the specified 1.8 and 0.6 mW (22.2 mW of it in the macros), and ``make ir-assumed`` gives a
+drop of 2.85% on VDD and 2.56% on VSS. The drop is highest at the south row, 2.85% at the
+bank 3 macros, 2.74% at bank 2 and 2.66% at the south translation macros, and at most 2.37%
+elsewhere (the run record gives every region). These are estimates, since the macros' views
+are typical only. The quadrant's grid must keep its own drop within the chip's budget above
+the block's, since the two add.
 
 
 Hand-off views
@@ -391,11 +391,10 @@ shortest paths as well, as a single delay table would be, with the setup time of
 are reported at 416 slacks, every output's hold in every case and the setup of
 ``m_axi_arready``.
 
-The differences below are those of release 1.0's block, which has no parity. They were
-measured by ``make handoff`` on run 015's final database (the flow of commit 83ab0b5) with its
-SPEF, and release 1.0's ``make signoff`` (run 023, on a final DEF byte for byte run 015's)
-printed the same figures. Each cell gives the most pessimistic difference and the median over
-every port, clock and case, in ps, as the target's lines ``in every case`` print them.
+The differences below are those of release 1.1's block, measured by ``make handoff`` in its
+``make signoff`` (run 028) on the final database with its SPEF. Each cell gives the most
+pessimistic difference and the median over every port, clock and case, in ps, as the target's
+lines ``in every case`` print them.
 
 .. list-table::
    :header-rows: 1
@@ -407,41 +406,42 @@ every port, clock and case, in ps, as the target's lines ``in every case`` print
      - Output setup
      - Output hold
    * - ``func``, SS
-     - -0.48, median -0.03
-     - -1.08, median -0.26
-     - -9.92, median -0.40
-     - -5.43, median -0.12
+     - -0.55, median -0.06
+     - -1.37, median -0.10
+     - -6.51, median -0.30
+     - -3.74, median -0.21
    * - ``func``, TT
-     - -1.02, median -0.05
-     - -0.96, median -0.24
-     - -10.32, median -0.40
-     - -5.43, median -0.16
+     - -0.68, median -0.03
+     - -1.17, median -0.05
+     - -6.59, median -0.29
+     - -3.72, median -0.18
    * - ``func``, FF
-     - -0.60, median -0.06
-     - -0.76, median -0.20
-     - -10.07, median -0.42
-     - -5.50, median -0.18
+     - -0.66, median -0.07
+     - -0.81, median -0.01
+     - -6.63, median -0.30
+     - -3.71, median -0.13
    * - ``shift``, SS
-     - -0.48, median -0.04
-     - -1.08, median -0.26
-     - -9.91, median -0.40
-     - -5.43, median -0.12
+     - -0.55, median -0.07
+     - -1.37, median -0.10
+     - -6.51, median -0.30
+     - -3.74, median -0.21
    * - ``shift``, TT
-     - -1.02, median -0.05
-     - -0.96, median -0.23
-     - -10.32, median -0.39
-     - -5.43, median -0.17
+     - -0.68, median -0.03
+     - -1.17, median -0.05
+     - -6.59, median -0.30
+     - -3.72, median -0.20
    * - ``shift``, FF
-     - -0.60, median -0.06
-     - -0.76, median -0.19
-     - -10.07, median -0.39
-     - -5.50, median -0.19
+     - -0.66, median -0.07
+     - -0.81, median -0.01
+     - -6.63, median -0.30
+     - -3.71, median -0.20
 
-No difference is above 0.03 ps. At the load of 10 fF no port is more than 1.3 ps pessimistic.
-The large figures at the outputs come from the case of 60 fF, at ``m_axi_arvalid`` (10.3 ps for
-setup, 5.5 ps for hold) and the ``m_axi_arid`` outputs (up to 6.7 and 4.3 ps), whose tables were
-moved over a step of OpenSTA's effective capacitance. The tables were moved by up to 8.7 ps up
-and 7.9 ps down in all.
+No difference is above 0.13 ps. At the load of 10 fF no port is more than 1.4 ps pessimistic.
+The large figures at the outputs come from the case of 60 fF, at the ``m_axi_arid`` outputs (up
+to 6.6 ps for setup at ``m_axi_arid[4]`` and 3.7 ps for hold at ``m_axi_arid[1]``), whose tables
+were moved over a step of OpenSTA's effective capacitance. The tables were moved by up to 5.7 ps
+up and 5.2 ps down in all. Release 1.0's block, without parity, gave up to 10.3 ps there
+(``m_axi_arvalid``).
 
 Outside their indexes, above 320 ps or 92.16 fF, the tables are extrapolated and not checked,
 and a step of the effective capacitance that begins and ends between two samples is not seen.

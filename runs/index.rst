@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at the commit named, on 6 threads through global route and 8 threads in detailed routing (runs 001 to 005: 8 threads after placement; run 013: 8 threads in every stage; runs 014 and 015: 12 threads in detailed routing). Timing is at SS (0.63 V, 100 C) with 5%
+Each row is one run of the flow at the commit named, on 6 threads through global route and 8 threads in detailed routing (runs 001 to 005: 8 threads after placement; run 013: 8 threads in every stage; runs 014, 015 and 026 to 028: 12 threads in detailed routing and repair). Timing is at SS (0.63 V, 100 C) with 5%
 derates, 10% on the typical-only SRAM views and 35 ps of setup uncertainty, so every slack that crosses a
 macro is an estimate. Placement figures use ideal clocks and placement parasitics.
 
@@ -290,3 +290,25 @@ macro is an estimate. Placement figures use ideal clocks and placement parasitic
      - 0 router violations after detailed route
      - 19,946 with macros after detailed route
      - :doc:`026_one_design`
+   * - 027
+     - 7191655 to b86c169
+     - run 026's routed database through the repair stage with held wires (three tries), final database and
+       sign-off: ``SIGNOFF FAIL`` on 8 corner-spacing pairs that the corner rounds left
+     - +9.5
+     - 0
+     - +1.7 (FF)
+     - 0
+     - routing 8 corner-spacing pairs, drc 5 in the sampled windows
+     - 9,970.8 without macros
+     - :doc:`027_held_repair`
+   * - 028
+     - 2bd1350 (flow of 0040d18)
+     - release 1.1: the repair stage with every earlier pair copied (19, 6, 1, 0 pairs), final database,
+       sign-off ``SIGNOFF OPEN`` with only ir open, own checks and hand-off views
+     - +9.5
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0 router violations, drc 3 of 3
+     - 9,970.8 without macros
+     - :doc:`028_release_1_1`

@@ -11,68 +11,64 @@ implemented flat in ASAP7 at 850 MHz, with about 50,000 logic cells and 19 SRAM 
 
 ![Placement by unit, macros, keep-out and pin ranges](doc/images/block.png)
 
-The picture is release 1.0's block (commit 31468eb, run 015's database, without the parity): standard cells
-coloured by top-level unit, the macros named, the south-west keep-out and the pin range of each interface
-(`make picture`). doc/images/block_congestion.png is the global route's congestion map of run 026
+The picture is release 1.1's final database (run 028, commit 2bd1350): standard cells coloured by top-level
+unit, the macros named, the south-west keep-out and the pin range of each interface (`make picture`).
+doc/images/block_congestion.png is the congestion map of the global route that run 028 continues from run 026
 (`make congestion-picture`).
 
 ## Release and status
 
-**Release 1.0 is commit 31468eb** (run 023): the block, and the translation-cache parity as an ECO on its
-closed database (ID revision 0x02). Both ended their sign-off runs in `SIGNOFF OPEN` with only `ir` open.
+**Release 1.1 is commit 2bd1350** (run 028, runs/028_release_1_1.rst): the block with the translation-cache
+parity in its RTL and three RTL faults mended (ID revision 0x03). An `INV_EVENT` whose read with ID 63 fails
+now clears the translation cache before its acknowledge, an `INV_EVENT` with its event out of range
+invalidates nothing, and the walker no longer holds every walk behind one pending fill. Its sign-off run ended
+in `SIGNOFF OPEN` with only `ir` open, as release 1.0's did, and the release bars fail on `ir` alone.
+Commits after 2bd1350 change documents only.
 
-Since then the parity is part of the RTL, and three RTL faults are mended (ID revision 0x03): an `INV_EVENT`
-whose read with ID 63 fails now clears the translation cache before its acknowledge, an `INV_EVENT` with its
-event out of range invalidates nothing, and the walker no longer holds every walk behind one pending fill, so
-all-miss traffic reaches 0.13 to 0.27 messages a cycle at depth 32 where it stayed at 0.12 to 0.13.
-
-The whole design was laid out again from this RTL in run 026 (commit 1efdeb2, runs/026_one_design.rst). It
-reached a routed database with 0 router violations on the frozen outline, with the flow's own extraction giving +9.6 ps setup at SS and +1.7 ps hold at FF. Its repair
-stage found two slew violations (332.8 ps against 320 ps) and inserted one buffer, and the route over the whole
-block that follows any repair stopped on DRT-1231 at a scan-in pin after 30 minutes, whereupon the stage began to
-route every net again. The run was stopped there, so it has no final database, sign-off run, hand-off views or
-release bars. **Nothing of the current RTL is signed off**, and release 1.1 is not
-declared. Release 1.0's figures below are those of the previous RTL.
-
-The scripts and patches that built release 1.0's ECO stay in eco/ and flow/scripts/eco_*.py, outside the
-build and CI. They run at commit 32b4d58 (`make eco-final`), the last commit whose Makefile includes them.
+Release 1.0 (commit 31468eb, run 023) is the previous RTL, with the parity added by an ECO on the closed block
+(ID revision 0x02). The scripts and patches that built that ECO stay in eco/ and flow/scripts/eco_*.py,
+outside the build and CI. They run at commit 32b4d58 (`make eco-final`), the last commit whose Makefile
+includes them. The repair stage of this flow uses the ECO's held route (flow/scripts/eco_hold.py).
 
 ## Targets and results
 
-| Target | Specification | Current RTL (run 026, commit 1efdeb2) | Release 1.0 block (31468eb, run 023) |
+Release 1.1's figures come from sign-off's run 028 on its final database, unless another source is named.
+Slacks that cross a macro are estimates, since the SRAM timing views are typical only.
+
+| Target | Specification | Release 1.1 (2bd1350, run 028) | Release 1.0 block (31468eb, run 023) |
 |---|---|---|---|
-| clk setup | 850 MHz (1.176 ns) at SS with OCV, 35 ps uncertainty | +9.6 ps at the routed database (flow's extraction, estimate); sign-off not run | +16.7 ps WNS at SS, +178 ps at TT, +271 ps at FF |
-| Hold | 8 ps uncertainty, every mode and corner | +1.7 ps at the routed database (flow's extraction); sign-off not run | worst +2.5 ps (FF, shift), +2.8 ps (FF, func) |
-| Slew, capacitance | 320 ps, 23.04 fF | two slew misses at the routed database (332.8 ps), one buffer inserted by the repair stage | worst 289.1 ps and 19.23 fF |
-| Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, frozen; 52.77% at the floorplan | 267.84 x 133.92 um, 51.86% at the floorplan |
-| Layers and routing | signals on M1 to M7, no router violation | 0 router violations after detailed route | held, 0 router violations |
-| Size | about 50,000 logic cells | 52,073 logic cells, 10,689 flip-flops (sign-off's `size` on the synthesized netlist) | 49,473 logic cells, 10,472 flip-flops |
+| clk setup | 850 MHz (1.176 ns) at SS with OCV, 35 ps uncertainty | +9.5 ps WNS at SS, +186.5 ps at TT, +274.1 ps at FF | +16.7 ps WNS at SS, +178 ps at TT, +271 ps at FF |
+| Hold | 8 ps uncertainty, every mode and corner | worst +1.7 ps (FF, func and shift), +6.7 ps at TT, +15.1 ps at SS | worst +2.5 ps (FF, shift), +2.8 ps (FF, func) |
+| Slew, capacitance | 320 ps, 23.04 fF | `electrical` 13 of 13 | worst 289.1 ps and 19.23 fF |
+| Outline | 2:1 rectangle, 52% starting utilization | 267.84 x 133.92 um, frozen; 52.77% at the floorplan, 56.98% placed | 267.84 x 133.92 um, 51.86% at the floorplan |
+| Layers and routing | signals on M1 to M7, no router violation | 0 router violations, `routing` 5 of 5, `drc` 3 of 3 | held, 0 router violations |
+| Size | about 50,000 logic cells | 52,073 logic cells, 10,689 flip-flops | 49,473 logic cells, 10,472 flip-flops |
 | Hit latency | pending bit within 10 cycles | 9 cycles | 9 cycles |
 | Message and delivery rate | one a cycle each | 100% and 100% | 100% and 100% |
-| Miss rate | `TRACKER_DEPTH` / (2L + 20), at most 0.25; goal at least half | 0.243, 0.274, 0.248, 0.217, 0.197, 0.159, 0.133 at L = 20, 30, 40, 50, 60, 80, 100 (depth 32) | 0.12 to 0.13 at every L (depth 32) |
+| Miss rate | `TRACKER_DEPTH` / (2L + 20), at most 0.25; goal at least half | 0.243, 0.274, 0.248, 0.217, 0.197, 0.159, 0.133 at L = 20, 30, 40, 50, 60, 80, 100 (depth 32, `make bench-depth`) | 0.12 to 0.13 at every L (depth 32) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% and 99.5%; 29 of 30 and 19 of 20 | 99.8% and 99.8%; 29 of 30 and 19 of 20 |
-| Static IR drop | at most 3% per rail | not run | 2.78% with `make ir-assumed`; 10.89% as sign-off counts it (open) |
-| SLVT share | at most 25% | 14.9% of 58,853 standard cells at placement | 12.3% of 64,603 standard cells |
-
-The current RTL's coverage, mutants and rates come from sign-off's `bench`, `coverage` and `mutants` checks in
-CI at commit 380a01d and from `make bench-depth`.
+| Static IR drop | at most 3% per rail | 2.85% (VDD) and 2.56% (VSS) with `make ir-assumed`; 10.90% as sign-off counts it (open) | 2.78% with `make ir-assumed`; 10.89% as sign-off counts it (open) |
+| SLVT share | at most 25% | 13.2% of 67,428 standard cells | 12.3% of 64,603 standard cells |
 
 ## What is open
 
-- **The current RTL's layout and sign-off**: run 026's repair stage, final database, sign-off run, own scripts,
-  hand-off views and release bars. `make signoff` from a clean checkout does all of them.
 - **A deeper tracker is not always faster above the 0.25 estimate** (`make bench-depth` fails, signoff/pending):
   depth 40 is slower than depth 32 at L = 30 (0.2533 against 0.2740 a cycle), and depth 48 slower than depth 40
-  at L = 40 and 50. Every rate is above the specification's goal, and the layout is at depth 32.
+  at L = 40 and 50. Every rate is above the specification's goal, and the layout is at depth 32. A mend changes
+  the walker and the lookup, so it needs a new layout.
+- **Edge-6 budget** (`make stage-slack` fails, signoff/pending): the registered interrupt number and collection
+  have 120.4 ps and 93.9 ps of setup slack at SS, under the 150 ps that the plan keeps for the parity check.
+  The check is in the RTL now, and the block meets sign-off's setup slack.
 - **IR drop** as sign-off counts it: sign-off adds the specified macro power to the power that the fakeram views
-  already carry (`tool:` rows in signoff/pending). `make ir-assumed` stands in.
+  already carry (`tool:` rows in signoff/pending, retried in run 028 with signoff 1.6d). `make ir-assumed`
+  stands in.
 - **Floorplan utilization**: the outline was sized for 52% at RTL freeze, and the parity and the RTL mends raise
   the floorplan's utilization to 52.77% in the same outline; the floorplan check allows 51.5% to 53%.
-- **Hold margins** are thin: +1.7 ps at the routed database of run 026 by the flow's extraction, and +2.5 ps in
-  release 1.0's block at sign-off. Hold inside a block can read 4 to 6 ps worse in flat top-level timing.
-- **Repair stage**: one repaired net makes the repair stage route the whole block again, which in run 026
-  stopped on DRT-1231 and fell back to routing every net. The global route's repair must leave no slew miss,
-  and the stage must route only the repaired nets with the others held.
+- **Hold margins** are thin: +1.7 ps at FF in release 1.1 and +2.5 ps in release 1.0. Hold inside a block can
+  read 4 to 6 ps worse in flat top-level timing.
+- **Repair stage**: it routes the changed cells' nets with every other wire held, then needs up to four corner
+  rounds, because the router judges no corner spacing against held wiring (run 028: 19, 6, 1 and 0 pairs,
+  2,863 s for one buffer). The global route's repair still left two slew misses (332.8 ps) for it.
 - **Checks with gaps**: DRC covers the 76 of 378 windows that sign-off samples; the hand-off SDC names each
   budget's reference register at TT; the cycle-timed pipeline model does not hold the walker's fill queues
   (Ordering protocol models).
