@@ -608,6 +608,12 @@ and the other macros fewer. The ports behind it stay closed until the sweep ends
 ``msg_ready`` rises at most 300 cycles after the pin rises (4 cycles of reset tree, 256 of
 sweep and the queue's ready pipeline, with margin).
 
+The reset also ends an ``INV_DEVICE`` sweep of the translation cache that is running, so
+the initialization sweep alone addresses the macros. ``test=reset_clk`` asserts ``rst_n``
+30, 250 and 470 ``clk`` cycles after the request of an ``INV_DEVICE`` whose device has a way
+in every row of one half of the sets, while another device has a way in every row of the
+other half, and fails if a translation cached before the reset is delivered after it.
+
 The minimum low time of 60 ns is six ``cfg_clk`` periods: one for the phase of the
 asynchronous edge, two for the synchronizer, two for the reset tree and one for the other
 domain to see the request or acknowledge level fall through its own synchronizer. At

@@ -1735,6 +1735,51 @@ module tb_safflower_its;
     warm_small();
     traffic_burst(200);
     drain();
+
+    for (int round = 0; round < 3; round++)
+      device_sweep_against_reset(round, 30 + 220 * round);
+  endtask
+
+  // rst_n asserted while an INV_DEVICE sweep runs through the translation cache. Device 0x0A21 has a way in
+  // every row of the first half of the sets and device 0x0B42 in every row of the second half. Both ITTs are
+  // rewritten before the command, so after the reset only the new entries may be delivered: a way of either
+  // device that was cached before the reset must not be used after it, whatever row the sweep had reached.
+  task automatic device_sweep_against_reset(int round, int clk_delay);
+    bit [15:0] devices [2];
+    bit [39:0] bases [2];
+    devices = '{16'h0A21, 16'h0B42};
+    bases = '{40'h00_0A00_0000, 40'h00_0B00_1000};
+    test_case = $sformatf("INV_DEVICE sweep against rst_n, round %0d", round);
+    if (round == 0)
+      for (int k = 0; k < 2; k++) begin
+        model.set_device(devices[k], 1, 5'd8, bases[k], 0);
+        for (int e = 0; e < 256; e++) begin
+          if (tc_set(ite_address(bases[k], e[15:0])) != 9'(256 * k + e))
+            fail("translation set arithmetic");
+          model.set_event(bases[k], e[15:0], 1, 11'(256 * k + e), 6'(9 * (e % 4)), 0);
+        end
+      end
+    for (int k = 0; k < 2; k++)
+      warm_device(devices[k], 256);
+    for (int k = 0; k < 2; k++)
+      for (int e = 0; e < 256; e++)
+        change_event(bases[k], e[15:0], 1, 11'(512 * (round + 1) + 256 * k + e), 6'(9 * ((e + round + 1) % 4)));
+    command_start(CMD_INV_DEVICE, devices[0]);
+    wait_cycles(clk_delay);
+    if (!command_running)
+      fail($sformatf("INV_DEVICE acknowledged within %0d cycles, before the reset", clk_delay));
+    pulse_clk_reset();
+    command_finish();
+    wait_up();
+    u_source.flush();
+    u_memory.release_all();
+    program_block();
+    for (int k = 0; k < 2; k++)
+      for (int e = 0; e < 256; e++)
+        u_source.send(devices[k], e[15:0]);
+    drain();
+    check_errors(test_case);
+    test_case = "";
   endtask
 
   task automatic test_reset_cfg();
